@@ -25,8 +25,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memory grid
-define_pdn_grid -name memories -macro -default -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+# The register files have a dozen M4 supply bars each, and the standard cell straps cross every bar once, so
+# a register file dropped 25 mV on its few V4 cuts. Dense M5 straps over the memories give each bar a cut
+# every 1.2 um. That grid ends at the memory's edge, since with a halo the rails between the granule
+# manager's memories and the rows above them were left without straps.
+define_pdn_grid -name memories -macro -default
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
