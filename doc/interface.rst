@@ -305,6 +305,7 @@ Configuration registers
 
 The free count that the thresholds are compared with includes the granules popped ahead into the granule manager's prefetch queue.
 The age timeout plus the quota offset must stay below 8,192 ticks (2^13), so that the span of live keys never passes half the key range.
+A write sets as many low bits of the register as the Bits column gives, and the higher data bits are ignored.
 Writes to other addresses are ignored.
 
 Counters

@@ -31,6 +31,13 @@ output_ns = [0.0, 7.487]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]",
+  "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]",
+  "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the granule manager's registers are 12 bits wide, and a write ignores the higher data bits of the configuration bus"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
