@@ -1,48 +1,14 @@
-# layout stages of the top, on abstracts of the placed partitions, rebuilt when the content of their inputs changes
+# layout stages of the top, on the views of the routed partitions, rebuilt when the content of their inputs changes
 
 top := sabarmati_ree
 top_dir := $(BUILD)/$(top)
 top_flow := flow/$(top)
 top_sdc ?= constraints/$(top).func.sdc
-abstract_dir := $(top_dir)/abstracts
-view_corners := SS FF TT
-partition_db ?= $(BUILD)/$(1)/place/$(1).odb
 
-.PHONY: abstracts top
+.PHONY: top
 
-# abstracts: a LEF of each placed partition, and a timing view for each corner, written in a session of its own
-
-abstract_lef_command = $(call pin_cpus,$(top)) env PARTITION=$(1) PARTITION_DB=$(call partition_db,$(1)) \
-  ABSTRACT_DIR=$(abstract_dir) $(run_layout) $(top_flow)/abstract_lef.tcl
-
-timing_view_command = $(call pin_cpus,$(top)) env PARTITION=$(1) CORNER=$(2) PARTITION_DB=$(call partition_db,$(1)) \
-  PARTITION_SDC=constraints/$(1).func.sdc ABSTRACT_DIR=$(abstract_dir) \
-  LIBS="$(call cell_libs,$(2)) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \
-  $(run_layout) $(top_flow)/timing_view.tcl
-
-define abstract_rules
-$(abstract_dir)/$(1).lef.digest: $(call partition_db,$(1)) $(top_flow)/abstract_lef.tcl FORCE
-	$$(call digest,$$(call abstract_lef_command,$(1)))
-
-$(abstract_dir)/$(1).lef: $(abstract_dir)/$(1).lef.digest
-	$$(call logged,$$(call abstract_lef_command,$(1)),$(abstract_dir)/$(1).lef.log,abstract)
-endef
-
-define view_rules
-$(abstract_dir)/$(1)_$(2).lib.digest: $(call partition_db,$(1)) constraints/$(1).func.sdc $(top_flow)/timing_view.tcl FORCE
-	$$(call digest,$$(call timing_view_command,$(1),$(2)))
-
-$(abstract_dir)/$(1)_$(2).lib: $(abstract_dir)/$(1)_$(2).lib.digest
-	$$(call logged,$$(call timing_view_command,$(1),$(2)),$(abstract_dir)/$(1)_$(2).lib.log,timing view)
-endef
-
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
-$(foreach partition,$(PARTITIONS),$(foreach corner,$(view_corners),$(eval $(call view_rules,$(partition),$(corner)))))
-
-partition_lefs := $(foreach p,$(PARTITIONS),$(abstract_dir)/$(p).lef)
-partition_views = $(foreach p,$(PARTITIONS),$(abstract_dir)/$(p)_$(1).lib)
-
-abstracts: $(partition_lefs) $(foreach corner,$(view_corners),$(call partition_views,$(corner)))
+partition_lefs := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+partition_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 
 # stages; each reads the database of the stage before it and writes its own, with a DEF beside it
 
@@ -69,10 +35,10 @@ top_script_place := $(top_flow)/place.tcl
 top_layout_command = $(call pin_cpus,$(top)) env $(top_env) STAGE_DIR=$(top_dir)/$(1) \
   INPUT_DB=$(top_dir)/$(top_previous_$(1))/$(top).odb $(run_layout) $(top_script_$(1))
 
-top_floorplan_command = env $(top_env) $(PYTHON) $(top_flow)/outline.py $(abstract_dir) $(top_dir)/synth/cells.rpt \
+top_floorplan_command = env $(top_env) $(PYTHON) $(top_flow)/outline.py $(top_dir)/synth/cells.rpt \
   $(top_dir)/floorplan/outline.tcl $(top_dir)/floorplan/outline.txt && $(call top_layout_command,floorplan)
 top_pins_command = env $(top_env) $(PYTHON) $(top_flow)/pin_places.py $(top_dir)/synth/$(top).v \
-  $(top_dir)/floorplan/outline.tcl $(abstract_dir) $(top_dir)/pins/pin_places.tcl && $(call top_layout_command,pins)
+  $(top_dir)/floorplan/outline.tcl $(top_dir)/pins/pin_places.tcl && $(call top_layout_command,pins)
 top_stage_command = $(if $(filter floorplan pins,$(1)),$(top_$(1)_command),$(call top_layout_command,$(1)))
 
 top_inputs_floorplan = $(top_dir)/synth/$(top).v $(top_dir)/synth/cells.rpt $(partition_lefs) $(call partition_views,SS) \
@@ -113,3 +79,15 @@ $(top)-picture: doc/images/$(top)_placed.png
 .PHONY: $(top)-picture
 
 top: $(top)-place $(top)-picture
+
+# bump pads as the sign-off's power sources, written from the grid stage and committed
+.PHONY: bump-sources bump-check
+bump_sources = signoff/$(top).bumps.toml
+
+bump-sources: $(top_dir)/grid/$(top).odb
+	$(PYTHON) $(top_flow)/bump_sources.py $(top_dir)/grid/bump_points.txt $(bump_sources)
+
+bump-check: $(top_dir)/grid/$(top).odb
+	@$(PYTHON) $(top_flow)/bump_sources.py $(top_dir)/grid/bump_points.txt - | diff -q - $(bump_sources) > /dev/null \
+	  || { echo "$(bump_sources) differs from the bump pads of the grid: run make bump-sources"; false; }
+	@echo "bump sources PASS"

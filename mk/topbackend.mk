@@ -19,7 +19,7 @@ top_backend_script_cts := $(top_flow)/cts.tcl
 top_backend_script_route := $(top_flow)/route.tcl
 top_backend_script_final := $(top_flow)/finish.tcl
 
-top_backend_input_cts = INPUT_DEF=$(top_dir)/place/$(top).def
+top_backend_input_cts = INPUT_DB=$(top_dir)/place/$(top).odb
 top_backend_input_route = INPUT_DB=$(top_dir)/cts/$(top).odb
 top_backend_input_final = INPUT_DB=$(top_dir)/route/$(top).odb
 

@@ -45,4 +45,4 @@ early-check: context_slice-place granule_manager-place sabarmati_ree-place views
 	$(call early_command,granule_manager)
 	$(call early_command,sabarmati_ree)
 
-ci: model-check function-check context_slice-place equivalence early-check layout-check layout-check-fault
+ci: model-check function-check context_slice-place equivalence early-check bump-check layout-check layout-check-fault

@@ -1,4 +1,4 @@
-include = "signoff/sabarmati_ree.limits.toml"
+include = ["signoff/sabarmati_ree.limits.toml", "signoff/sabarmati_ree.bumps.toml"]
 design = "design.json"
 patience = 3
 

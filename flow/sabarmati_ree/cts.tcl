@@ -7,13 +7,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
-# The placed top is read from its DEF over the abstracts of the routed partitions. The placement database
-# holds the abstracts of the placed ones, whose obstructions and clock latency are not final.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(INPUT_DEF)
+read_db $::env(INPUT_DB)
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)

@@ -7,7 +7,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(PARTITION_LEFS)] {
 read_verilog $::env(NETLIST)
 link_design $level
 
-# L-shaped die and core from the partitions' abstracts
+# L-shaped die and core from the partitions' views
 source $stage_dir/outline.tcl
 initialize_floorplan -site asap7sc7p5t -die_area $die_polygon -core_area $core_polygon
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""L-shaped outline of the top and the places of its partitions, from the partitions' abstracts."""
+"""L-shaped outline of the top and the places of its partitions, from the partitions' LEF views."""
 
 import math
 import os
@@ -24,7 +24,7 @@ def standard_cell_area(report):
 
 
 def main():
-    abstract_dir, cells_report, output, summary = sys.argv[1:5]
+    cells_report, output, summary = sys.argv[1:4]
     settings = read_settings(os.environ["SETTINGS"])
 
     def number(name):
@@ -45,7 +45,7 @@ def main():
 
     partitions = [settings.splitlist(p) for p in settings.splitlist(settings.getvar("partitions"))]
     cells = sorted({cell for _, cell, _ in partitions})
-    sizes = lef_sizes([os.path.join(abstract_dir, f"{cell}.lef") for cell in cells])
+    sizes = lef_sizes(os.environ["PARTITION_LEFS"].split())
     slice_width, slice_height = sizes["context_slice"]
     granule_width, granule_height = sizes["granule_manager"]
 

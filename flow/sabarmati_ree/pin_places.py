@@ -39,7 +39,8 @@ def tcl_name(pin):
 
 
 def main():
-    netlist, outline, abstract_dir, output = sys.argv[1:5]
+    netlist, outline, output = sys.argv[1:4]
+    lefs = {os.path.basename(path)[:-4]: path for path in os.environ["PARTITION_LEFS"].split()}
     settings = read_settings(os.environ["SETTINGS"])
     settings.eval(f"source {{{outline}}}")
 
@@ -56,7 +57,7 @@ def main():
         instance, _, x, y = settings.splitlist(entry)
         places[instance] = (float(x), float(y))
     partitions = {i: c for i, c, _ in map(settings.splitlist, settings.splitlist(settings.getvar("partitions")))}
-    sizes = lef_sizes([os.path.join(abstract_dir, f"{c}.lef") for c in set(partitions.values())])
+    sizes = lef_sizes([lefs[c] for c in set(partitions.values())])
 
     ports = netlist_ports(netlist)
     placed = set()
@@ -108,7 +109,7 @@ def main():
             side, spec = words
             order[side].extend(expand(spec, ports))
     granule = [i for i, c in partitions.items() if c == "granule_manager"][0]
-    granule_pins = lef_pin_x(os.path.join(abstract_dir, "granule_manager.lef"), set(order["south"]))
+    granule_pins = lef_pin_x(lefs["granule_manager"], set(order["south"]))
     if len(granule_pins) == len(order["south"]):
         xs = sorted(places[granule][0] + x for x in granule_pins.values())
     else:

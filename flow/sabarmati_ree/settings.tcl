@@ -48,14 +48,21 @@ set notch_corner_offset 1.2
 set pin_pitch 0.192
 
 # power grid
-# M8 and M9 form the mesh, fed at bump sites on a 50 um pitch. M7 stripes carry it down to the M6 supply
-# pins of each partition and to the straps of the top's own rows.
+# M8 and M9 form the mesh, fed at bump sites on a 50 um pitch for each rail, with the VSS columns half a
+# pitch east of the VDD columns. Each bump is a 16 um pad over the M9 straps beneath it. M9 is thin here
+# (0.4 ohm a square), so both mesh layers are near-solid 2 um straps. M7 stripes at 3.6 um over the
+# partitions carry the mesh down to their M6 supply pins, and at 10.8 um elsewhere to the top's own rows.
 set bump_pitch 50.0
-set m9_width 1.6
-set m8_width 1.6
-set m8_pitch 25.0
+set bump_pad 16.0
+set bump_origin {VDD {34.0 15.0} VSS {9.0 15.0}}
+set m9_width 2.0
+set m9_pitch 6.25
+set m8_width 2.0
+set m8_pitch 6.25
 set m7_width 0.544
 set m7_pitch 10.8
+set m7_partition_pitch 3.6
+set m7_partition_offset 3.0
 set m6_width 0.288
 set m6_pitch 10.8
 set m5_width 0.12
