@@ -16,7 +16,7 @@ clock_slew_ps := 60
 # up to one point under the planned utilization.
 utilization_below_pct := 1
 
-own_checks := scan-shift-check reset-x-check slvt-check floorplan-check figures-check clock-slew-check
+own_checks := scan-shift-check reset-x-check slvt-check floorplan-check figures-check clock-slew-check flat-timing-check
 
 .PHONY: own-checks own-checks-faults $(own_checks)
 
@@ -121,6 +121,34 @@ clock_slew_all = $(foreach level,$(LEVELS),$(call clock_slew_level,$(level)))
 own_clock_inputs := $(foreach level,$(LEVELS),$(if $(filter final,$(call own_stage,$(level))),\
   $(BUILD)/$(level)/final/$(level).odb $(if $(filter $(top),$(level)),$(foreach corner,$(own_corners),$(call clock_slew_views,$(corner))))))
 
+# flat timing
+# every level's final netlist linked under the top, each partition copy's extraction read under its instance,
+# at the slow and fast corners in both modes, one corner a session
+flat_corners := SS FF
+flat_memories := $(sort $(foreach partition,$(PARTITIONS),$(memories_$(partition))))
+flat_instances := u_slice0:context_slice u_slice1:context_slice u_slice2:context_slice u_slice3:context_slice \
+  u_granule:granule_manager
+flat_netlists := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+flat_partition_spefs = $(foreach entry,$(flat_instances),\
+  $(word 1,$(subst :, ,$(entry))):$(BUILD)/$(word 2,$(subst :, ,$(entry)))/views/$(word 2,$(subst :, ,$(entry)))_$(1).spef)
+
+flat_timing_command = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=$(or $(3),constraints/$(top).$(2).sdc) \
+  LIBS="$(call cell_libs,$(1)) $(foreach memory,$(flat_memories),$(lib_dir)/$(memory).lib)" \
+  NETLISTS="$(flat_netlists)" TOP_SPEF=$(or $(4),$(top_dir)/final/$(top).spef) \
+  PARTITION_SPEFS="$(call flat_partition_spefs,$(1))" $(own_layout) checks/flat_timing.tcl
+
+flat_timing_run = echo "ran checks/flat_timing.tcl on $(flat_netlists), the final extraction of each level and \
+  $(or $(3),constraints/$(top).$(2).sdc) with the $(1) libraries > $(5)"; \
+  { $(call flat_timing_command,$(1),$(2),$(3),$(4)) > $(5) 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(5); \
+  [ $$status -eq 0 ] || { grep -q ' FAIL$$' $(5) || tail -n 20 $(5); false; }; }
+
+flat_timing_all = $(foreach corner,$(flat_corners),$(foreach mode,$(own_modes),\
+  $(call flat_timing_run,$(corner),$(mode),,,$(own_dir)/flat/$(corner)_$(mode).log) || failed=1;))
+
+flat_timing_inputs := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).odb) \
+  $(foreach corner,$(flat_corners),$(foreach entry,$(flat_instances),\
+  $(BUILD)/$(word 2,$(subst :, ,$(entry)))/views/$(word 2,$(subst :, ,$(entry)))_$(corner).lib))
+
 # targets
 
 scan-shift-check: $(own_netlists) $(own_models_file)
@@ -139,13 +167,18 @@ floorplan-check: $(layout_check_inputs)
 figures-check: $(figures_files)
 	@$(figures_run)
 
+flat-timing-check: $(flat_timing_inputs)
+	@mkdir -p $(own_dir)/flat
+	@failed=0; $(flat_timing_all) exit $$failed
+
 clock-slew-check: $(own_clock_inputs)
 	@mkdir -p $(own_dir)/clock-slew
 	@failed=0; $(clock_slew_all) exit $$failed
 
 # every check runs, and the target fails if any of them failed
-own-checks: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inputs) $(figures_files) $(own_clock_inputs)
-	@mkdir -p $(own_dir)/floorplan $(own_dir)/clock-slew
+own-checks: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inputs) $(figures_files) $(own_clock_inputs) \
+  $(flat_timing_inputs)
+	@mkdir -p $(own_dir)/floorplan $(own_dir)/clock-slew $(own_dir)/flat
 	@failed=0; \
 	$(scan_shift_all) \
 	$(reset_x_run) || failed=1; \
@@ -153,6 +186,7 @@ own-checks: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inp
 	{ $(floorplan_all); } || failed=1; \
 	$(figures_run) || failed=1; \
 	$(clock_slew_all) \
+	$(flat_timing_all) \
 	exit $$failed
 
 # faults
@@ -165,7 +199,8 @@ open_scan_enable = {line = $$0; gsub(/\\/, "", line)} index(line, " " flop " ") 
 own_fault = if $(1) > $(2) 2>&1; then echo "the check passed on a fault, see $(2)"; false; \
   elif grep -E '$(3)' $(2); then true; else echo "no line of $(2) matches $(3)"; false; fi
 
-own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inputs) $(figures_files)
+own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inputs) $(figures_files) \
+  $(flat_timing_inputs)
 	@mkdir -p $(own_fault_dir)
 	@failed=0; \
 	echo "scan shift: scan enable of the flop at chain 1, position 10 of context_slice left open"; \
@@ -198,4 +233,8 @@ own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_ch
 	  $(BUILD)/context_slice/final/context_slice.spef > $(own_fault_dir)/context_slice.spef; \
 	$(call own_fault,$(call clock_slew_command,context_slice,TT,func,$(own_fault_dir)/context_slice.spef),\
 	  $(own_fault_dir)/clock_slew.log,^context_slice TT func clock slew: .* FAIL$$) || failed=1; \
+	echo "flat timing: clock period of the top cut to half"; \
+	sed 's/^set period 1120$$/set period 560/' constraints/$(top).func.sdc > $(own_fault_dir)/$(top).func.sdc; \
+	$(call own_fault,$(call flat_timing_command,SS,func,$(own_fault_dir)/$(top).func.sdc),\
+	  $(own_fault_dir)/flat_timing.log,^$(top) flat SS func setup: .* FAIL$$) || failed=1; \
 	exit $$failed
