@@ -61,8 +61,7 @@ set m8_width 2.0
 set m8_pitch 6.25
 set m7_width 0.544
 set m7_pitch 10.8
-set m7_partition_pitch 3.6
-set m7_partition_offset 3.0
+set m7_partition_stripes {context_slice {3.6 0.544 3.069} granule_manager {3.6 1.088 3.0}}
 set m6_width 0.288
 set m6_pitch 10.8
 set m5_width 0.12
