@@ -93,7 +93,7 @@ Results are those of the runs in the README's table of targets, at the commit it
      - medium
      - Vias join adjacent layers only, and M7 over a partition was given to signals alone, so the mesh on M8 and M9 reaches no partition.
        At 2% of 0.7 V, the granule manager's macros alone need about 50 stacked cut pairs from M8 down to M6 per rail.
-     - M7 landing stripes under every M8 strap over each partition, meeting the M6 supply pins of both slice orientations, on tracks taken from the top's signal budget.
+     - M7 landing stripes over each partition, in a grid of their own on a 3.6 um pitch, meeting the M6 supply pins of both slice orientations, on tracks taken from the top's signal budget.
      - the top's grid and IR-drop checks in sign-off
      - top grid and IR drop not yet judged by sign-off
    * - DR11

@@ -142,7 +142,7 @@ A chip team that places the partitions itself must meet them.
 * ``rst_n`` reaches each partition from a register in the top, and the partition registers it once more.
 * Each partition port is driven or captured by a flop at the partition pin, and the top joins two partitions with wire and buffers only, within its share of the crossing budget.
 * Plain channels between partitions are at most 12 um wide, and the top routes over a partition on M7 only.
-* The top's power mesh on M8 and M9 is fed at bump sites on a 50 um pitch and reaches each partition's M6 supply pins through M7 landing stripes under every M8 strap, in both slice orientations.
+* The top's power mesh on M8 and M9 is fed at bump sites on a 50 um pitch and reaches each partition's M6 supply pins through M7 landing stripes over the partition, in both slice orientations.
 * The supply at a partition's pins stays within the top's share of the static IR-drop limit.
 * The north-row slices are placed mirrored (MX) and the south-row slices unmirrored (R0), so that their pins face the spine.
 * ``scan_en`` reaches every partition, and each partition's four scan chains are joined to the top's scan ports.

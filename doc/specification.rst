@@ -544,8 +544,28 @@ Plain channels between partitions are at most 12 um wide.
      - top power mesh, fed at bump sites on a 50 um pitch
 
 M7 is vertical, so every horizontal top wire runs in the spine or in a channel.
-The top mesh reaches the M6 supply pins of each partition through M7 landing stripes under every M8 strap.
-The stripes are placed to meet the pins of both slice orientations, and their tracks are taken from the top's signal budget.
+The top mesh reaches the M6 supply pins of each partition through M7 landing stripes, which cross the east-to-west pins in both slice orientations.
+Their tracks are taken from the top's signal budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each rail
+   * - M9
+     - 2 um on a 6.25 um pitch, fed at 16 um bump pads on a 50 um pitch for each rail
+   * - M8
+     - 2 um on a 6.25 um pitch
+   * - M7 over a slice
+     - 0.544 um on a 3.6 um pitch
+   * - M7 over the granule manager
+     - 1.088 um on a 3.6 um pitch
+   * - M7 elsewhere
+     - 0.544 um on a 10.8 um pitch
+
+M8 and M9 have 0.4 ohm a square and no strap may be wider than 2 um, so both are near-solid and carry no signals.
+The VSS bump columns stand 25 um east of the VDD columns, and both rails have three columns over the granule manager, whose 62.9 mW is the largest load.
+Each partition's memories carry dense M5 straps (0.216 um on a 1.2 um pitch), because the register files' few M4 supply bars would otherwise meet the cell grid's straps once each.
 
 Each partition builds its own clock tree.
 SRAM clock pins load 25 fF each, and a register file has two.

@@ -72,3 +72,16 @@ $(foreach level,$(PARTITIONS),$(eval $(call views_target,$(level))))
 
 final: $(foreach level,$(PARTITIONS),$(level)-final)
 views: $(foreach level,$(PARTITIONS),$(level)-views)
+
+# hand-off: every level's GDS, netlist, extraction and constraints, and each partition's LEF and timing views
+handoff_dir := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  $(if $(filter $(PARTITIONS),$(1)),$(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(view_corners),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@$(foreach level,$(LEVELS),mkdir -p $(handoff_dir)/$(level) && cp $(call handoff_files,$(level)) $(handoff_dir)/$(level)/ &&) true
+	@cd $(handoff_dir) && find . -type f | sort | xargs sha256sum > manifest.sha256
+	@echo "hand-off views in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"

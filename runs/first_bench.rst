@@ -30,7 +30,7 @@ The failures fell into seven faults, of which four were in the design and three 
      - the interface now lets records of different slices leave in any order
    * - E
      - victims within a slice apparently not the oldest
-     - equal keys within one tick, compared by the bench as ordered
+     - the bench ordered victims by opening cycle, and contexts opened within one tick share a key (inferred from the records, not traced cycle by cycle)
      - bench compares keys, not opening cycles
    * - F
      - a phantom record ``0x30000000``

@@ -1,0 +1,41 @@
+name,figure,value
+context_slice,bench_cycles,10985
+context_slice,bench_descriptor_interval,1.55
+context_slice,bench_grant_latency,11
+context_slice,bench_single_slice_descriptor_interval,3.1
+context_slice,bench_single_slice_victim_interval,14.66
+context_slice,bench_victim_interval,3.7
+context_slice,bench_workload_end_ns,11798
+context_slice,bench_workload_start_ns,348
+context_slice,cell_area_um2,2923.19
+context_slice,core_area_um2,5687.34
+context_slice,die_area_um2,6367.81
+context_slice,excepted_endpoints,0
+context_slice,exceptions,2
+context_slice,hold_slack_ns,0.014402
+context_slice,period_ns,1.12
+context_slice,power_mw,25.3245
+context_slice,setup_slack_ns,0.031122
+context_slice,synth_cells,13329
+context_slice,timed_endpoints,17786
+context_slice,wire_length_um,114376
+granule_manager,bench_cycles,10985
+granule_manager,bench_descriptor_interval,1.55
+granule_manager,bench_grant_latency,11
+granule_manager,bench_single_slice_descriptor_interval,3.1
+granule_manager,bench_single_slice_victim_interval,14.66
+granule_manager,bench_victim_interval,3.7
+granule_manager,bench_workload_end_ns,11798
+granule_manager,bench_workload_start_ns,348
+granule_manager,cell_area_um2,1731.64
+granule_manager,core_area_um2,3499.29
+granule_manager,die_area_um2,9967.95
+granule_manager,excepted_endpoints,0
+granule_manager,exceptions,2
+granule_manager,hold_slack_ns,0.010124
+granule_manager,period_ns,1.12
+granule_manager,power_mw,62.8608
+granule_manager,setup_slack_ns,0.041774
+granule_manager,synth_cells,7152
+granule_manager,timed_endpoints,11218
+granule_manager,wire_length_um,92576.1
