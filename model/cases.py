@@ -482,6 +482,119 @@ def case_refusals():
     return case
 
 
+def heap_sifts(case, heap_slice):
+    keys = case.keys
+    case.label(f"DR2 heap sifts {heap_slice}")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 2)
+    case.config(engine.CFG_CROWD_LEVEL, 255)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    case.auto_tick = True
+    live = {}
+    free_slots = list(range(256))
+    case.random.shuffle(free_slots)
+    for _ in range(150):
+        index = free_slots.pop()
+        live[index] = [keys.at(heap_slice, index), 100 + index, 1]
+        case.frag(live[index][0], live[index][1])
+    for _ in range(500):
+        choice = case.random.random()
+        if choice < 0.55:
+            index = case.random.choice(list(live))
+            if live[index][2] < 6:
+                live[index][2] += 1
+                case.frag(live[index][0], live[index][1])
+        elif choice < 0.78 and len(live) > 40:
+            index = case.random.choice(list(live))
+            case.release(live[index][0], live[index][1])
+            del live[index]
+            free_slots.insert(0, index)
+        elif len(live) < 200:
+            index = free_slots.pop()
+            live[index] = [keys.at(heap_slice, index), 100 + index, 1]
+            case.frag(live[index][0], live[index][1])
+    case.auto_tick = False
+    case.drain()
+    case.evict_all()
+
+
+def flop_release(case, heap_slice):
+    keys = case.keys
+    case.label(f"flop release {heap_slice}")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 1)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    case.config(engine.CFG_AGE_TIMEOUT, 8000)
+    order = [index for index in range(256) if index not in (0x24, 0x2C)]
+    case.random.shuffle(order)
+    order = order[:70]
+    order.insert(4, 0x2C)
+    order.insert(61, 0x24)
+    flows = {index: (keys.at(heap_slice, index), 600 + index) for index in order}
+
+    # keys rise with every opening, so the heap fills in arrival order and node n holds the nth
+    # context: 0x2C at node 5, 0x24 at node 62
+    case.auto_tick = True
+    for index in order:
+        case.frag(*flows[index], gap=8)
+    case.auto_tick = False
+    case.drain()
+    case.release(*flows[0x2C])
+    case.drain()
+    case.evict_all()
+    case.tally()
+
+
+def settle_window(case, pressure_slice):
+    keys = case.keys
+    case.label(f"settle window {pressure_slice}")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    flows = [(keys.at(pressure_slice, index), 650 + number) for number, index in enumerate((0x31, 0x72, 0xB5))]
+    for flow in flows:
+        for _ in range(20):
+            case.frag(*flow)
+        case.ticks(1)
+
+    # 60 granules held leave 1,988 free (1,984 without the prefetch queue), and the first chain
+    # brings both counts over the high threshold, so exactly one context goes
+    case.config(engine.CFG_HIGH_THRESHOLD, 2002)
+    case.config(engine.CFG_LOW_THRESHOLD, 2000)
+    case.drain(ordered=True)
+    case.config(engine.CFG_LOW_THRESHOLD, 64)
+    case.config(engine.CFG_HIGH_THRESHOLD, 128)
+    case.evict_all()
+    case.tally()
+
+
+def limit_order(case):
+    keys = case.keys
+    case.label("limit order")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_CLASS_LIMIT + 6, 10)
+    case.config(engine.CFG_QUOTA_OFFSET, 500)
+    case.config(engine.CFG_AGE_TIMEOUT, 3000)
+
+    # all three in one slice, where the order of victims is checked: the last context opens with
+    # its source over the written limit, is keyed 500 ticks back and goes first
+    heavy = keys.at(3, 0x40)
+    for _ in range(20):
+        case.frag(heavy, 310, 6)
+    case.ticks(2)
+    plain = keys.at(3, 0x81)
+    for _ in range(4):
+        case.frag(plain, 311, 0)
+    case.ticks(2)
+    late = keys.at(3, 0xC2)
+    for _ in range(3):
+        case.frag(late, 310, 6)
+    case.ticks(1)
+    case.evict_all()
+    case.tally()
+
+
 # eviction run
 
 def case_eviction():
@@ -534,38 +647,7 @@ def case_eviction():
     case.drain()
     case.tally()
 
-    case.label("DR2 heap sifts")
-    case.reset()
-    case.config(engine.CFG_TICK_PERIOD, 2)
-    case.config(engine.CFG_CROWD_LEVEL, 255)
-    case.config(engine.CFG_QUOTA_OFFSET, 0)
-    case.auto_tick = True
-    live = {}
-    free_slots = list(range(256))
-    case.random.shuffle(free_slots)
-    for _ in range(150):
-        index = free_slots.pop()
-        live[index] = [keys.at(0, index), 100 + index, 1]
-        case.frag(live[index][0], live[index][1])
-    for _ in range(500):
-        choice = case.random.random()
-        if choice < 0.55:
-            index = case.random.choice(list(live))
-            if live[index][2] < 6:
-                live[index][2] += 1
-                case.frag(live[index][0], live[index][1])
-        elif choice < 0.78 and len(live) > 40:
-            index = case.random.choice(list(live))
-            case.release(live[index][0], live[index][1])
-            del live[index]
-            free_slots.insert(0, index)
-        elif len(live) < 200:
-            index = free_slots.pop()
-            live[index] = [keys.at(0, index), 100 + index, 1]
-            case.frag(live[index][0], live[index][1])
-    case.auto_tick = False
-    case.drain()
-    case.evict_all()
+    heap_sifts(case, 0)
 
     case.label("crowd flood")
     case.reset()
@@ -639,6 +721,15 @@ def case_eviction():
         case.drain()
         case.evict_all()
         case.tally()
+
+    # every slice is its own instance, so the heap and word-buffer cases run in each
+    for heap_slice in range(1, 4):
+        heap_sifts(case, heap_slice)
+    for heap_slice in range(4):
+        flop_release(case, heap_slice)
+    for pressure_slice in range(4):
+        settle_window(case, pressure_slice)
+    limit_order(case)
     return case
 
 
