@@ -25,6 +25,9 @@ set pin_groups {
   {north 0.66 0.97 {alloc_valid alloc_data alloc_credit grant_valid grant_data link_valid link_data link_credit}}
 }
 
+# power grid
+set supply_pin_width 0.288
+
 # scan
 set scan_side north
 
@@ -58,7 +61,3 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# final layout
-# the memories ship no layout, so the GDS holds them as empty abstracts
-set abstract_macros {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64}

@@ -44,6 +44,11 @@ set pin_groups [list \
   [list north 0.45 0.95 {bm_tx_valid bm_tx_data bm_rx_valid bm_rx_data}] \
 ]
 
+# power grid
+# The top reaches the granule manager's 62.9 mW through its M6 supply pins, and the solver takes that current
+# at the middle of each pin, so the pins are twice the slice's width.
+set supply_pin_width 0.576
+
 # scan
 set scan_side west
 
@@ -77,7 +82,3 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# final layout
-# the memories ship no layout, so the GDS holds them as empty abstracts
-set abstract_macros fakeram7_256x32

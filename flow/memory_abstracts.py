@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""GDS abstracts of the memories, holding the pin shapes of their LEF on the metal layers."""
+import sys
+
+import klayout.db as db
+
+# drawing layers of the platform's GDS
+LAYERS = {f"M{level}": (10 * level, 0) for level in range(2, 10)}
+LAYERS["M1"] = (19, 0)
+
+
+def lef_pins(path):
+    """{macro: [(layer, (x1, y1, x2, y2)), ...]} of every pin shape."""
+    macros = {}
+    macro = pin = layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PROPERTYDEFINITIONS":
+            pin = None
+        elif words[0] == "MACRO" and len(words) == 2:
+            macro = words[1]
+            macros[macro] = []
+        elif words[0] == "PIN":
+            pin = words[1]
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = layer = None
+        elif words[0] == "LAYER" and pin:
+            layer = words[1]
+        elif words[0] == "RECT" and pin and layer:
+            macros[macro].append((layer, tuple(float(value) for value in words[1:5])))
+    return macros
+
+
+def main():
+    output, *lefs = sys.argv[1:]
+    layout = db.Layout()
+    layout.dbu = 0.001
+    for path in lefs:
+        for macro, shapes in lef_pins(path).items():
+            if not shapes:
+                raise SystemExit(f"{path}: {macro} has no pin shapes")
+            cell = layout.create_cell(macro)
+            for layer, (x1, y1, x2, y2) in shapes:
+                if layer not in LAYERS:
+                    raise SystemExit(f"{path}: {macro} has a pin on {layer}, which has no GDS layer here")
+                index = layout.layer(*LAYERS[layer])
+                cell.shapes(index).insert(db.DBox(x1, y1, x2, y2))
+    layout.write(output)
+
+
+if __name__ == "__main__":
+    main()
