@@ -78,6 +78,21 @@ doc/images/$(top)_placed.png: $(top_dir)/picture/digest
 $(top)-picture: doc/images/$(top)_placed.png
 .PHONY: $(top)-picture
 
+# picture of the routed top
+top_routed_picture_command = QT_QPA_PLATFORM=offscreen $(call pin_cpus,$(top)) env TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS="$(CELL_LEFS)" PARTITION_LEFS="$(partition_lefs)" DEF=$(top_dir)/final/$(top).def \
+  IMAGE=doc/images/$(top)_routed.png openroad -exit -no_splash $(top_flow)/picture.tcl
+
+$(top_dir)/picture/routed.digest: $(top_dir)/final/$(top).odb $(partition_lefs) $(top_flow)/picture.tcl FORCE
+	$(call digest,$(top_routed_picture_command))
+
+doc/images/$(top)_routed.png: $(top_dir)/picture/routed.digest
+	@mkdir -p $(@D)
+	$(call logged,$(top_routed_picture_command),$(top_dir)/picture/routed.log,$(top))
+
+$(top)-routed-picture: doc/images/$(top)_routed.png
+.PHONY: $(top)-routed-picture
+
 top: $(top)-place $(top)-picture
 
 # bump pads as the sign-off's power sources, written from the grid stage and committed

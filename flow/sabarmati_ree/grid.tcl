@@ -35,13 +35,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Over each partition, M7 stripes at a finer pitch land on its M6 supply pins. Those pins run east to west,
 # so every stripe meets them whichever way the partition is mirrored. The stripes keep off the partition's
 # edges, where the top's wires reach its pins, and the channels keep the coarse pitch for the top's signals.
-foreach {cell stripes} $m7_partition_stripes {
-  lassign $stripes pitch width offset
-  define_pdn_grid -name $cell -macro -cells $cell -grid_over_boundary
-  add_pdn_stripe -grid $cell -layer M7 -width $width -pitch $pitch -offset $offset
-  add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $cell -layers {M7 M8}
-}
+define_pdn_grid -name partitions -macro -cells {context_slice granule_manager} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $m7_partition_pitch -offset $m7_partition_offset
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 

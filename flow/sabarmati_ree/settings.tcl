@@ -61,7 +61,8 @@ set m8_width 2.0
 set m8_pitch 6.25
 set m7_width 0.544
 set m7_pitch 10.8
-set m7_partition_stripes {context_slice {3.6 0.544 3.069} granule_manager {3.6 1.088 3.0}}
+set m7_partition_pitch 3.6
+set m7_partition_offset 3.0
 set m6_width 0.288
 set m6_pitch 10.8
 set m5_width 0.12
@@ -99,7 +100,3 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# final layout
-# the memories inside the partitions ship no layout, so the GDS holds them as empty abstracts
-set abstract_macros {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fakeram7_256x32}
