@@ -1040,6 +1040,30 @@ def case_reset():
     case.ticks(2)
     case.evict_all()
     case.tally()
+
+    # every class limit is back at 256 after a reset and stays there until it is written. each source
+    # holds two granules in slice 1 already, so a limit left at 1 keys its context in slice 2 as over
+    # quota and has it evicted early. classes 0 and 1 also open the first two contexts, so that a wrong
+    # limit of theirs still moves a context that would be evicted first anyway
+    case.label("every limit")
+    for traffic_class in range(8):
+        case.config(engine.CFG_CLASS_LIMIT + traffic_class, 1)
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    classes = [0, 1] + list(range(8))
+    sources = [420 + number for number in range(len(classes))]
+    holders = [keys.fresh(1) for _ in sources]
+    for key, source in zip(holders, sources):
+        case.frag(key, source)
+        case.frag(key, source)
+    case.ticks(1)
+    for source, traffic_class in zip(sources, classes):
+        case.frag(keys.fresh(2), source, traffic_class)
+        case.ticks(1)
+    for key, source in zip(holders, sources):
+        case.release(key, source)
+    case.evict_all()
+    case.tally()
     return case
 
 
