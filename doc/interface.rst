@@ -385,6 +385,7 @@ Reset
 It clears every control register at every level.
 It must be held low for at least 8 cycles.
 After it rises, each level clears its memories in a sweep of 256 cycles: the context tables' valid bits and heap words, the free list threaded through all 2,048 granules, and the quota counters.
+The sweep threads the free list in granule order, with granule 0 at the head and 2,047 at the tail, so until the first splice the granules are granted in ascending order.
 ``desc_ready`` stays low until every sweep has finished.
 ``desc_ready`` and ``stat_valid`` are low from the third cycle of reset, and ``bm_tx_valid`` from the fourth, until the sweep has ended.
 Configuration registers return to their reset values.

@@ -398,6 +398,7 @@ Granule ``g`` is described in link bank ``g[2:0]`` at word ``g[10:3]``, so conse
 Each of the eight 256x32 link banks holds, per granule, the next pointer (11 bits), the owning slice (2 bits) and the context index (8 bits).
 
 The free list has a head, a tail and a count.
+After reset it holds every granule in ascending order, from head 0 to tail 2,047.
 Four granules are popped ahead into a prefetch queue, which counts as an owner of its granules.
 One controller orders pops and splices and updates head, tail and count in one register stage.
 
