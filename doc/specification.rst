@@ -608,39 +608,47 @@ The drops of the two levels add, so their shares make up the 3% limit per rail.
 The top takes the larger share because its current runs from the bumps through M9, M8 and the M7 stripes before it reaches any partition.
 The macro load used for static IR drop is 2.5 mW per single-port macro and 4 mW per 1R1W macro, so each slice carries 10.5 mW of macros and the granule manager 30 mW.
 
-The outline will be derived again from the areas below, which are 3,188.
+Outline at RTL freeze
+---------------------
+
+The outline is derived from the synthesized areas of the frozen RTL with each partition at 54% utilization.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition
+   * - Level
      - Planned cells
      - Synthesized cells
      - Standard-cell area
      - Macro area
-     - Area at 54%
+     - Core at 54%
+     - Outline
    * - ``context_slice``
      - 20,000
      - 13,351
-     - 2,216 um2
+     - 2,221 um2
      - 1,039 um2 (table 702, level 6 102, level 7 234)
-     - 89.96 x 63.18 um core
+     - 90.02 x 63.18 um
+     - 94.34 x 67.50 um
    * - ``granule_manager``
      - 19,000
      - 7,152
      - 1,213 um2
      - 4,213 um2 (12 of 351)
-     - 127.06 x 71.55 um core
-   * - top
+     - 127.06 x 71.55 um
+     - 131.38 x 75.87 um
+   * - ``sabarmati_ree``
      - 12,000
+     - 3,188
      - 577 um2
      - none
-     - in the L outline
-     - not yet filled
+     - 53,259 um2 of L core
+     - 367.2 x 183.6 um L, 55,620 um2
 
-With these areas the outline comes to 367.2 by 183.6 um, exactly 2:1, with a notch of 128.52 by 91.8 um (0.35 of the width and 0.5 of the height).
-The slices lie in two rows of 94.28 by 67.50 um boxes, the north row mirrored, with channels of 10.84 um between the slices and 11.56 um to the granule manager, whose box is 131.38 by 75.87 um.
-The ingress column is 20.30 um wide and the spine 44.05 um high.
+The bounding box is exactly 2:1, and the notch of 128.52 by 91.8 um takes 0.35 of the width and 0.5 of the height.
+The slices lie in two rows, the north row mirrored, with channels of 10.93 um between the slices and 11.65 um to the granule manager.
+The ingress column is 20.16 um wide and the spine 44.05 um high.
+The top's own cells fill 4.1% of its free rows.
 
 Results
 -------

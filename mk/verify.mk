@@ -26,10 +26,11 @@ bench: $(bench_file_list)
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench $$run: pass"; else echo "bench $$run: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
-# sign-off checks on the sources, one output folder per level; mutants are drawn over every module at the top
+# sign-off checks on the sources, one output folder per level; mutants are drawn over every module at the top,
+# and coverage of every module is measured there from RTL freeze on
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
-function_checks_sabarmati_ree := lock,design,bench,mutants
+function_checks_sabarmati_ree := lock,design,bench,mutants,coverage
 function_command = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:
