@@ -35,8 +35,9 @@ def lef_pins(path):
 
 def main():
     output, *lefs = sys.argv[1:]
+    # the cells' own GDS unit, which the merge keeps for the whole layout
     layout = db.Layout()
-    layout.dbu = 0.001
+    layout.dbu = 0.00025
     for path in lefs:
         for macro, shapes in lef_pins(path).items():
             if not shapes:
