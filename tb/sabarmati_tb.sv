@@ -242,6 +242,18 @@ module sabarmati_tb;
   int granule_epoch [GRANULES];
   int slice_live [4];
 
+  // grants since the last reset while no chain can have been spliced onto the free list
+  logic free_order_open;
+  logic free_order_seen [GRANULES];
+  int free_order_low;
+  int free_order_high;
+  int free_order_last [4];
+  int free_order_grants;
+  int free_order_fragments;
+  int unsigned free_order_first_cycle;
+  longint free_order_first_fast;
+  logic free_order_pressure;
+
   logic [31:0] segment_victims [$];
 
   int refusals_by_cause [1:5];
@@ -270,6 +282,7 @@ module sabarmati_tb;
   int releases_ignored;
   int releases_lost;
   int granules_reused_early;
+  int free_order_checked;
   int deferred_victims;
   int latency_max;
   int blocked_reads;
@@ -361,7 +374,17 @@ module sabarmati_tb;
     end
     for (int granule = 0; granule < GRANULES; granule++) begin
       granule_epoch[granule] = 0;
+      free_order_seen[granule] = 1'b0;
     end
+    free_order_open = 1'b1;
+    free_order_low = 0;
+    free_order_high = -1;
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      free_order_last[slice_number] = -1;
+    end
+    free_order_grants = 0;
+    free_order_fragments = 0;
+    free_order_pressure = 1'b0;
     segment_victims.delete();
     credit_count = 0;
     credit_high = 0;
@@ -646,6 +669,141 @@ module sabarmati_tb;
     claim_granule(granule, epoch);
   endtask
 
+  // free-list order after reset
+
+  function automatic int waiting_fragments(input int slice_number);
+    int count;
+    count = 0;
+    for (int position = 0; position < slice_queue[slice_number].size(); position++) begin
+      if (!slice_queue[slice_number][position].is_release) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int unused_below(input int granule);
+    int count;
+    count = 0;
+    for (int below = free_order_low; below < granule; below++) begin
+      if (!free_order_seen[below]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic close_free_order(input string reason);
+    if (free_order_open && trace_all) begin
+      $display("trace cycle %0d free list: order no longer checked after %0d grants, %s", cycle, free_order_grants, reason);
+    end
+    free_order_open = 1'b0;
+  endtask
+
+  // the free list hands out granules 0, 1, 2 and so on in grant order, and every slice's records
+  // keep that order. a lower granule not yet seen must belong to a fragment of another slice whose
+  // record is still to come
+  task automatic check_free_order(input int slice_number, input int granule);
+    int unused;
+    int others;
+    if (!free_order_open) begin
+      return;
+    end
+    free_order_checked++;
+    if (free_order_seen[granule]) begin
+      fail("granules", $sformatf("granule %0d granted twice since the reset, with no chain returned to the free list", granule));
+      close_free_order("granule granted twice");
+      return;
+    end
+    if (granule < free_order_last[slice_number]) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d after granule %0d, out of free-list order",
+                                 slice_number, granule, free_order_last[slice_number]));
+      close_free_order("slice out of order");
+      return;
+    end
+    unused = unused_below(granule);
+    others = 0;
+    for (int other = 0; other < 4; other++) begin
+      if (other != slice_number) begin
+        others += waiting_fragments(other);
+      end
+    end
+    if (unused > others) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d while %0d granules below it were never granted (from granule %0d), and %0d fragments of other slices wait for a record",
+                                 slice_number, granule, unused, free_order_low, others));
+      close_free_order("granule skipped");
+      return;
+    end
+    free_order_seen[granule] = 1'b1;
+    free_order_last[slice_number] = granule;
+    free_order_grants++;
+    if (granule > free_order_high) begin
+      free_order_high = granule;
+    end
+    while (free_order_low < GRANULES && free_order_seen[free_order_low]) begin
+      free_order_low++;
+    end
+  endtask
+
+  // a gap below the highest granule granted can only be filled by a fragment still waiting
+  task automatic check_free_gaps();
+    int unused;
+    int waiting;
+    if (!free_order_open || free_order_high < 0) begin
+      return;
+    end
+    unused = unused_below(free_order_high);
+    waiting = 0;
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      waiting += waiting_fragments(slice_number);
+    end
+    if (unused > waiting) begin
+      fail("granules", $sformatf("granule %0d was granted, but %0d granules below it were never granted (from granule %0d) and only %0d fragments wait for a record",
+                                 free_order_high, unused, free_order_low, waiting));
+      close_free_order("gap reported");
+    end
+  endtask
+
+  // the order is promised only until the first splice, so the check stops at the first release
+  // taken and as soon as the bench's bounds allow an eviction by pressure, age or crowding
+  task automatic watch_free_order();
+    int free_low;
+    int waiting;
+    int level;
+    longint ticks;
+    logic crowded;
+    if (!free_order_open) begin
+      return;
+    end
+    waiting = 0;
+    crowded = 1'b0;
+    level = config_bound(REG_CROWD, cycle, cycle, 1'b0);
+    level = level > 1 ? level : 1;
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      waiting += waiting_fragments(slice_number);
+      if (slice_live[slice_number] + waiting_fragments(slice_number) >= level) begin
+        crowded = 1'b1;
+      end
+    end
+    free_low = GRANULES - 4 - free_order_grants - waiting;
+    free_low = free_low > 0 ? free_low : 0;
+    if (free_low < config_bound(REG_LOW, cycle, cycle, 1'b1)) begin
+      free_order_pressure = 1'b1;
+    end
+    if (free_order_fragments == 0) begin
+      return;
+    end
+    ticks = (tick_fast - free_order_first_fast + TICK_UNIT - 1) / TICK_UNIT + 2
+            + longint'(config_bound(REG_OFFSET, free_order_first_cycle, cycle, 1'b1));
+    if (free_order_pressure) begin
+      close_free_order("pressure possible");
+    end else if (ticks >= longint'(config_bound(REG_TIMEOUT, cycle, cycle, 1'b0))) begin
+      close_free_order("age eviction possible");
+    end else if (crowded) begin
+      close_free_order("crowding possible");
+    end
+  endtask
+
   // releases take effect once every earlier descriptor of their slice has its record
 
   task automatic apply_release(input int slice_number, input pending_t entry);
@@ -737,10 +895,16 @@ module sabarmati_tb;
         slice_queue[slice_number].push_back(entry);
         if (entry.is_release) begin
           releases_taken++;
+          close_free_order("release taken");
           apply_head_releases(slice_number);
           resolve_victims(slice_number);
         end else begin
           fragments_taken++;
+          if (free_order_fragments == 0) begin
+            free_order_first_cycle = cycle;
+            free_order_first_fast = tick_fast;
+          end
+          free_order_fragments++;
         end
       end
       KIND_CONFIG: begin
@@ -830,6 +994,7 @@ module sabarmati_tb;
       end
       check_held(entry, record);
       grants_seen++;
+      check_free_order(slice_number, int'(record[10:0]));
       log_event(8'h01, entry.taken_cycle, slot);
       if (record[22]) begin
         outcome = OUTCOME_OPEN;
@@ -865,6 +1030,7 @@ module sabarmati_tb;
                                 entry.fragment_id, slice_number, entry.index, outcome_name(outcome), entry.mask[5:0]));
       end
     end
+    check_free_gaps();
     apply_head_releases(slice_number);
     resolve_victims(slice_number);
   endtask
@@ -1089,6 +1255,7 @@ module sabarmati_tb;
   task automatic take_victim(input logic [31:0] record);
     waiting_victim_t waiting;
     victims_seen++;
+    close_free_order("victim record");
     log_event(8'h07, cycle, record[29:20]);
     segment_victims.push_back(record);
     victims_by_cause[record[1:0]]++;
@@ -2259,8 +2426,8 @@ module sabarmati_tb;
     $display("check outcomes: %0d grants (%0d opening), %0d refusals (conflict %0d, slice full %0d, context full %0d, free list %0d)",
              grants_seen, openings_seen, refusals_seen, refusals_by_cause[1], refusals_by_cause[2],
              refusals_by_cause[3], refusals_by_cause[4]);
-    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen",
-             granules_reused_early);
+    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen, %0d in free-list order after a reset",
+             granules_reused_early, free_order_checked);
     $display("check victims: %0d records (pressure %0d, age %0d, crowding %0d), %0d ahead of earlier records of their slice, %0d releases lost to an eviction",
              victims_seen, victims_by_cause[0], victims_by_cause[1], victims_by_cause[2], deferred_victims, releases_lost);
     $display("check releases: %0d freed a live flow, %0d named no live flow", releases_applied, releases_ignored);
@@ -2422,6 +2589,7 @@ module sabarmati_tb;
     releases_ignored = 0;
     releases_lost = 0;
     granules_reused_early = 0;
+    free_order_checked = 0;
     deferred_victims = 0;
     latency_max = 0;
     blocked_reads = 0;
@@ -2465,6 +2633,7 @@ module sabarmati_tb;
       cycle++;
       watch_reset();
       advance_time();
+      watch_free_order();
       if (checking) begin
         check_outputs();
         // the count may take a return some cycles late, after records that saturation would have cut
