@@ -27,9 +27,10 @@ write_verilog $stage_dir/$level.v
 
 # stream
 # KLayout reads the DEF with the platform's layer map and the LEFs, then puts each cell's own layout in.
-# The memories ship no layout, so their cells hold the pin shapes of their LEF alone. Empty cells would
-# leave the supply vias on their pins standing alone in the top's GDS, where the deck reads each as an M4
-# shape of a forbidden width. The LEF paths are written in full, since KLayout takes relative ones from the
+# The memories ship no layout, so their cells hold the supply pin shapes of their LEF alone. Empty cells
+# would leave the supply vias on their pins standing alone in the top's GDS, where the deck reads each as an
+# M4 shape of a forbidden width. Their signal pins stand 24 nm from the supply bars, under the deck's M4
+# spacing, so they are left out. The LEF paths are written in full, since KLayout takes relative ones from the
 # DEF's folder and would lose the vias without an error.
 set technology [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $technology]

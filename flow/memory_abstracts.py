@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""GDS abstracts of the memories, holding the pin shapes of their LEF on the metal layers."""
+"""GDS abstracts of the memories, holding the supply pin shapes of their LEF on the metal layers."""
 import sys
 
 import klayout.db as db
@@ -10,9 +10,10 @@ LAYERS["M1"] = (19, 0)
 
 
 def lef_pins(path):
-    """{macro: [(layer, (x1, y1, x2, y2)), ...]} of every pin shape."""
+    """{macro: [(layer, (x1, y1, x2, y2)), ...]} of every supply pin shape."""
     macros = {}
     macro = pin = layer = None
+    supply = False
     for line in open(path):
         words = line.replace(";", " ").split()
         if not words:
@@ -24,11 +25,14 @@ def lef_pins(path):
             macros[macro] = []
         elif words[0] == "PIN":
             pin = words[1]
+            supply = False
+        elif words[0] == "USE" and pin:
+            supply = words[1] in ("POWER", "GROUND")
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = layer = None
         elif words[0] == "LAYER" and pin:
             layer = words[1]
-        elif words[0] == "RECT" and pin and layer:
+        elif words[0] == "RECT" and pin and layer and supply:
             macros[macro].append((layer, tuple(float(value) for value in words[1:5])))
     return macros
 
@@ -41,7 +45,7 @@ def main():
     for path in lefs:
         for macro, shapes in lef_pins(path).items():
             if not shapes:
-                raise SystemExit(f"{path}: {macro} has no pin shapes")
+                raise SystemExit(f"{path}: {macro} has no supply pin shapes")
             cell = layout.create_cell(macro)
             for layer, (x1, y1, x2, y2) in shapes:
                 if layer not in LAYERS:

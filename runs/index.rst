@@ -108,3 +108,43 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 53,259 um2 core, 68.5% with partitions
      - 
+   * - 175e27f
+     - sabarmati_ree
+     - routed, GDS
+     - +110
+     - 0
+     - +13.9
+     - 
+     - 148 router markers at the notch pins
+     - L 367.2 x 183.6 um
+     - 
+   * - cffe782
+     - context_slice
+     - routed, GDS, whole sign-off run: SIGNOFF PASS
+     - +31.1 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 
+     - 0 router, 0 deck
+     - core 5,687 um2
+     - `Power grid <power_grid.rst>`_
+   * - cffe782
+     - granule_manager
+     - routed, GDS, whole sign-off run: FAIL on mutants
+     - +41.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 
+     - 0 router, 0 deck
+     - core 3,499 um2 of rows
+     - `Power grid <power_grid.rst>`_
+   * - 1cd0bb3
+     - sabarmati_ree
+     - routed, GDS, whole sign-off run: FAIL on drc and levels, mutants open
+     - +119.6 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 
+     - 3,835 deck markers
+     - L 367.2 x 183.6 um
+     - `First top sign-off <top_signoff.rst>`_

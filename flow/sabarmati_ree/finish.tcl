@@ -26,7 +26,7 @@ write_verilog $stage_dir/$level.v
 
 # stream
 # KLayout reads the DEF with the LEFs of the cells and of the routed partitions, then puts in each cell's
-# own layout and each partition's GDS, which holds its memories' pin shapes.
+# own layout and each partition's GDS, which holds its memories' supply pin shapes.
 set technology [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $technology]
 close $technology

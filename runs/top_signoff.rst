@@ -1,0 +1,42 @@
+First top sign-off
+==================
+
+The first whole sign-off run of ``sabarmati_ree`` (at commit 1cd0bb3, on the partitions of commit cffe782) passed 26 checks, among them bench, coverage, gate simulation, equivalence, slack, clocks, power and IR drop, and failed two.
+
+.. code-block:: text
+
+   FAIL  drc     rule/M4.W.3: 3784 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+                 at (235.92, 14.50) in sabarmati_ree ... stock blocks have none
+                 rule/M7.W.2: 51 of 'Max. horizontal width of M7 : 640nm' at (238.37, 40.91) ...
+   FAIL  levels  granule_manager: build/signoff/granule_manager/report.json says FAIL
+   OPEN  mutants 83.333 % (at least 85), 25 of 30 caught
+
+The M4.W.3 markers lay on the granule manager's memories.
+Their cells were empty in the GDS, so each supply via on a 96 nm M4 pin bar stood alone at the top, and the deck reads a lone 96 nm shape as an even multiple of the 48 nm minimum width.
+The partitions' own runs draw a black box's LEF pins, where the vias merge into the bars, so they passed.
+The memory cells now hold the pin shapes of their LEF, written by ``flow/memory_abstracts.py``.
+Its first version wrote them in 1 nm units, which then became the unit of the merged GDS and moved every standard cell off its library's drawing; the slice's LVS check failed on 71,228 cells until the abstracts took the cells' 0.25 nm unit.
+
+The M7.W.2 markers were the 1.088 um landing stripes over the granule manager, which M7's 0.64 um limit forbids.
+They had been widened because the granule manager's own run gives it 62.9 mW, not the 50 mW of the first solves.
+With 0.544 um stripes its drop read 1.90% and 2.04% in a solve, since the solver takes a partition's current at the middle of each of its M6 supply pins.
+Doubling the width of the granule manager's M6 pins to 0.576 um brought the solve to 1.58% and 1.37% with 0.544 um stripes over every partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - M4.W.3 markers in the windows read
+     - 3,784
+     - see the run table
+   * - M7.W.2 markers
+     - 51
+     - see the run table
+   * - IR drop at the top, sign-off (VDD, VSS)
+     - 1.55%, 1.20% with 1.088 um stripes
+     - 1.58%, 1.37% in a solve with 0.544 um stripes and wider pins
+
+The levels check fails while the granule manager's own run fails, which it does on mutants alone.
+The deck ran on 141 of the top's 703 windows, drawn at random, so the DRC result covers those windows only.
