@@ -80,8 +80,8 @@ Results are those of the runs in the README's table of targets, at the commit it
      - A 25/50/25 split of 1,086 ps uses the whole period, while a crossing sees about 225 ps of clock path that the two partition trees do not share.
        OCV alone costs at least 22 ps there, so flat timing fails while every level meets its budget.
      - 50 ps is set aside for skew and OCV between the trees, leaving 259, 518 and 259 ps.
-     - flat timing run across both levels
-     - not run: no flat timing run has been made yet
+     - flat timing check across all three levels (``make flat-timing-check``)
+     - passes in both modes at SS and FF: worst setup +48.8 ps and worst hold +14.4 ps, both inside a slice
    * - DR9
      - medium
      - A macro clock pin loads 25 fF, as much as about 52 flop clock pins.
@@ -95,7 +95,7 @@ Results are those of the runs in the README's table of targets, at the commit it
        At 2% of 0.7 V, the granule manager's macros alone need about 50 stacked cut pairs from M8 down to M6 per rail.
      - M7 landing stripes over each partition, in a grid of their own on a 3.6 um pitch, meeting the M6 supply pins of both slice orientations, on tracks taken from the top's signal budget.
      - the top's grid and IR-drop checks in sign-off
-     - top grid and IR drop not yet judged by sign-off
+     - grid passes; IR drop 1.55% at the top in its first whole run, against 2.0%
    * - DR11
      - medium
      - An uncontended descriptor can wait up to two cycles for slot L, which turns the planned 10-cycle grant latency into 12 with nothing spare.

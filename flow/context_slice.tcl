@@ -61,3 +61,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# final layout
+# the memories ship no layout, so the GDS holds them as empty abstracts
+set abstract_macros {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64}

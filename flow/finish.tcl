@@ -27,11 +27,8 @@ write_verilog $stage_dir/$level.v
 
 # stream
 # KLayout reads the DEF with the platform's layer map and the LEFs, then puts each cell's own layout in.
-# The memories ship no layout, so their cells hold the supply pin shapes of their LEF alone. Empty cells
-# would leave the supply vias on their pins standing alone in the top's GDS, where the deck reads each as an
-# M4 shape of a forbidden width. Their signal pins stand 24 nm from the supply bars, under the deck's M4
-# spacing, so they are left out. The LEF paths are written in full, since KLayout takes relative ones from the
-# DEF's folder and would lose the vias without an error.
+# The memories ship no layout and stay empty abstracts. The LEF paths are written in full, since KLayout takes
+# relative ones from the DEF's folder and would lose the vias without an error.
 set technology [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $technology]
 close $technology
@@ -41,6 +38,7 @@ set technology [open $stage_dir/$level.lyt w]
 puts -nonewline $technology $lyt
 close $technology
 
+set ::env(GDS_ALLOW_EMPTY) "^([join $abstract_macros |])\$"
 set flow_home [file dirname [file dirname $::env(PLATFORM_DIR)]]
 exec -ignorestderr klayout -zz -rd design_name=$level -rd in_def=$stage_dir/$level.def \
   -rd in_files=$::env(CELL_GDS) -rd seal_file= -rd layer_map= -rd tech_file=$stage_dir/$level.lyt \

@@ -82,3 +82,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# final layout
+# the memories ship no layout, so the GDS holds them as empty abstracts
+set abstract_macros fakeram7_256x32

@@ -12,15 +12,7 @@ memory_libs = $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)
 backend_env = LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).func.sdc SETTINGS=flow/$(1).tcl LIBS= \
   SLOW_LIBS="$(call cell_libs,SS) $(call memory_libs,$(1))" FAST_LIBS="$(call cell_libs,FF) $(call memory_libs,$(1))" \
   MEMORY_LEFS="$(foreach m,$(memories_$(1)),$(lef_dir)/$(m).lef)" DONT_USE="$(layout_dont_use)" \
-  CELL_GDS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(memory_gds)"
-
-# the memories ship no layout: their GDS cells hold the pin shapes of their LEF
-memory_gds := $(BUILD)/memories/memories.gds
-all_memories := $(sort $(foreach level,$(PARTITIONS),$(memories_$(level))))
-
-$(memory_gds): flow/memory_abstracts.py $(foreach m,$(all_memories),$(lef_dir)/$(m).lef)
-	@mkdir -p $(@D)
-	$(PYTHON) flow/memory_abstracts.py $@ $(foreach m,$(all_memories),$(lef_dir)/$(m).lef)
+  CELL_GDS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
 
 backend_stages := cts route final
 
@@ -40,7 +32,7 @@ backend_outputs = $(if $(filter final,$(2)),$(foreach suffix,odb def v gds,$(BUI
 
 define backend_rules
 $(BUILD)/$(1)/$(2)/digest: $(BUILD)/$(1)/$(backend_previous_$(2))/$(1).odb $(backend_script_$(2)) flow/common.tcl \
-  flow/$(1).tcl constraints/$(1).func.sdc $(if $(filter final,$(2)),$(memory_gds)) FORCE
+  flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(call digest,$$(call backend_command,$(1),$(2)))
 
 $(call backend_outputs,$(1),$(2)) &: $(BUILD)/$(1)/$(2)/digest

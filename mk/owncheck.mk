@@ -16,7 +16,8 @@ clock_slew_ps := 60
 # up to one point under the planned utilization.
 utilization_below_pct := 1
 
-own_checks := scan-shift-check reset-x-check slvt-check floorplan-check figures-check clock-slew-check flat-timing-check
+own_checks := scan-shift-check reset-x-check slvt-check floorplan-check figures-check clock-slew-check flat-timing-check \
+  nested-pins-check
 
 .PHONY: own-checks own-checks-faults $(own_checks)
 
@@ -149,6 +150,14 @@ flat_timing_inputs := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level)
   $(foreach corner,$(flat_corners),$(foreach entry,$(flat_instances),\
   $(BUILD)/$(word 2,$(subst :, ,$(entry)))/views/$(word 2,$(subst :, ,$(entry)))_$(corner).lib))
 
+# deck markers at the memories inside the partitions
+# The top's DRC reads the memories inside a partition as empty cells, so the supply vias on their M4 pin bars
+# stand alone there. Every M4.W.3 marker of the top's sign-off run must lie on such a bar.
+nested_pins_markers ?= $(BUILD)/signoff/$(top)/drc/violations.txt
+nested_pins_run = $(PYTHON) checks/nested_pins.py --markers $(or $(1),$(nested_pins_markers)) --rule M4.W.3 --layer M4 \
+  --top-def $(top_dir)/final/$(top).def $(foreach p,$(PARTITIONS),--partition $(p):$(BUILD)/$(p)/final/$(p).def) \
+  $(foreach m,$(sort $(foreach p,$(PARTITIONS),$(memories_$(p)))),--lef $(lef_dir)/$(m).lef)
+
 # targets
 
 scan-shift-check: $(own_netlists) $(own_models_file)
@@ -171,6 +180,9 @@ flat-timing-check: $(flat_timing_inputs)
 	@mkdir -p $(own_dir)/flat
 	@failed=0; $(flat_timing_all) exit $$failed
 
+nested-pins-check: $(top_dir)/final/$(top).odb
+	@$(nested_pins_run)
+
 clock-slew-check: $(own_clock_inputs)
 	@mkdir -p $(own_dir)/clock-slew
 	@failed=0; $(clock_slew_all) exit $$failed
@@ -187,6 +199,7 @@ own-checks: $(own_netlists) $(own_models_file) $(reset_files) $(layout_check_inp
 	$(figures_run) || failed=1; \
 	$(clock_slew_all) \
 	$(flat_timing_all) \
+	$(nested_pins_run) || failed=1; \
 	exit $$failed
 
 # faults
@@ -237,4 +250,8 @@ own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_ch
 	sed 's/^set period 1120$$/set period 560/' constraints/$(top).func.sdc > $(own_fault_dir)/$(top).func.sdc; \
 	$(call own_fault,$(call flat_timing_command,SS,func,$(own_fault_dir)/$(top).func.sdc),\
 	  $(own_fault_dir)/flat_timing.log,^$(top) flat SS func setup: .* FAIL$$) || failed=1; \
+	echo "nested pins: an M4.W.3 marker planted at the die's origin, away from every memory"; \
+	{ cat $(nested_pins_markers) 2>/dev/null; echo "M4.W.3 0.5 0.5 0.5 0.548"; } > $(own_fault_dir)/violations.txt; \
+	$(call own_fault,$(call nested_pins_run,$(own_fault_dir)/violations.txt),\
+	  $(own_fault_dir)/nested_pins.log,^M4.W.3 at the top: .* FAIL$$) || failed=1; \
 	exit $$failed

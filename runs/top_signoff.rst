@@ -14,8 +14,14 @@ The first whole sign-off run of ``sabarmati_ree`` (at commit 1cd0bb3, on the par
 The M4.W.3 markers lay on the granule manager's memories.
 Their cells were empty in the GDS, so each supply via on a 96 nm M4 pin bar stood alone at the top, and the deck reads a lone 96 nm shape as an even multiple of the 48 nm minimum width.
 The partitions' own runs draw a black box's LEF pins, where the vias merge into the bars, so they passed.
-The memory cells now hold the pin shapes of their LEF, written by ``flow/memory_abstracts.py``.
-Its first version wrote them in 1 nm units, which then became the unit of the merged GDS and moved every standard cell off its library's drawing; the slice's LVS check failed on 71,228 cells until the abstracts took the cells' 0.25 nm unit.
+The memory cells were then given the pin shapes of their LEF in the GDS, which failed twice.
+With every pin drawn, the granule manager's DRC found the LEF's own geometry (signal pins 24 nm wide, 24 nm from the supply bars: M4.W.5 and M4.S.2).
+With the supply pins alone, both partitions' LVS found 320 opens, since a memory cell with any layout is no longer a black box and its signal pins had no shape.
+(A first version also wrote the shapes in 1 nm units, which became the unit of the merged GDS and failed LVS on every standard cell.)
+The memories are empty abstracts again, as the partitions' runs need.
+The top's markers are a fault of the command, which draws LEF pins only for its own level's black boxes, so they stand in ``signoff/pending`` with a reason starting ``tool:``.
+``checks/nested_pins.py`` stands in: it places every memory's supply bars through the partition and top placements and requires every M4.W.3 marker of the top to lie on one.
+On this run all 3,784 markers lay on the 1,996 bars, and a marker planted away from them fails it.
 
 The M7.W.2 markers were the 1.088 um landing stripes over the granule manager, which M7's 0.64 um limit forbids.
 They had been widened because the granule manager's own run gives it 62.9 mW, not the 50 mW of the first solves.

@@ -26,7 +26,7 @@ write_verilog $stage_dir/$level.v
 
 # stream
 # KLayout reads the DEF with the LEFs of the cells and of the routed partitions, then puts in each cell's
-# own layout and each partition's GDS, which holds its memories' supply pin shapes.
+# own layout and each partition's GDS. The memories inside the partitions stay empty abstracts.
 set technology [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $technology]
 close $technology
@@ -36,6 +36,7 @@ set technology [open $stage_dir/$level.lyt w]
 puts -nonewline $technology $lyt
 close $technology
 
+set ::env(GDS_ALLOW_EMPTY) "^([join $abstract_macros |])\$"
 set flow_home [file dirname [file dirname $::env(PLATFORM_DIR)]]
 exec -ignorestderr klayout -zz -rd design_name=$level -rd in_def=$stage_dir/$level.def \
   -rd in_files=[join [concat $::env(CELL_GDS) $::env(PARTITION_GDS)]] -rd seal_file= -rd layer_map= \
