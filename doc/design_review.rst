@@ -95,7 +95,7 @@ Results are those of the runs in the README's table of targets, at the commit it
        At 2% of 0.7 V, the granule manager's macros alone need about 50 stacked cut pairs from M8 down to M6 per rail.
      - M7 landing stripes over each partition, in a grid of their own on a 3.6 um pitch, meeting the M6 supply pins of both slice orientations, on tracks taken from the top's signal budget.
      - the top's grid and IR-drop checks in sign-off
-     - grid passes; IR drop 1.55% at the top in its first whole run, against 2.0%
+     - grid passes; IR drop at the top 1.57% (VDD) and 1.36% (VSS) against 2.0%, in the whole top run at 74c573c
    * - DR11
      - medium
      - An uncontended descriptor can wait up to two cycles for slot L, which turns the planned 10-cycle grant latency into 12 with nothing spare.

@@ -148,3 +148,33 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 3,835 deck markers
      - L 367.2 x 183.6 um
      - `First top sign-off <top_signoff.rst>`_
+   * - 74c573c
+     - context_slice
+     - routed, GDS, whole sign-off run: SIGNOFF PASS
+     - +31.1 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 
+     - 0 router, 0 deck
+     - core 5,687 um2
+     - `Power grid <power_grid.rst>`_, ``signoff/context_slice.txt``
+   * - 74c573c
+     - granule_manager
+     - routed, GDS, whole sign-off run: SIGNOFF OPEN on mutants
+     - +47.9 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 
+     - 0 router, 0 deck
+     - core 3,499 um2 of rows
+     - `Surviving mutants <mutants.rst>`_, ``signoff/granule_manager.txt``
+   * - 74c573c
+     - sabarmati_ree
+     - routed, GDS, whole sign-off run: SIGNOFF OPEN on drc (tool row) and levels
+     - +105.1 (sign-off)
+     - 0
+     - +15.6 (sign-off)
+     - 
+     - 3,778 deck markers, all on nested memory pins
+     - L 367.2 x 183.6 um
+     - `First top sign-off <top_signoff.rst>`_, ``signoff/sabarmati_ree.txt``

@@ -27,15 +27,35 @@ granule_manager,bench_single_slice_victim_interval,14.66
 granule_manager,bench_victim_interval,3.7
 granule_manager,bench_workload_end_ns,11798
 granule_manager,bench_workload_start_ns,348
-granule_manager,cell_area_um2,1731.64
+granule_manager,cell_area_um2,1722.73
 granule_manager,core_area_um2,3499.29
 granule_manager,die_area_um2,9967.95
 granule_manager,excepted_endpoints,0
 granule_manager,exceptions,2
-granule_manager,hold_slack_ns,0.010124
+granule_manager,hold_slack_ns,0.004975
 granule_manager,period_ns,1.12
-granule_manager,power_mw,62.8608
-granule_manager,setup_slack_ns,0.041774
+granule_manager,power_mw,62.8752
+granule_manager,setup_slack_ns,0.047929
 granule_manager,synth_cells,7152
 granule_manager,timed_endpoints,11218
-granule_manager,wire_length_um,92576.1
+granule_manager,wire_length_um,93556.6
+sabarmati_ree,bench_cycles,10985
+sabarmati_ree,bench_descriptor_interval,1.55
+sabarmati_ree,bench_grant_latency,11
+sabarmati_ree,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree,bench_single_slice_victim_interval,14.66
+sabarmati_ree,bench_victim_interval,3.7
+sabarmati_ree,bench_workload_end_ns,11798
+sabarmati_ree,bench_workload_start_ns,348
+sabarmati_ree,cell_area_um2,1121.73
+sabarmati_ree,core_area_um2,65057.1
+sabarmati_ree,die_area_um2,67417.9
+sabarmati_ree,excepted_endpoints,0
+sabarmati_ree,exceptions,2
+sabarmati_ree,hold_slack_ns,0.015577
+sabarmati_ree,period_ns,1.12
+sabarmati_ree,power_mw,165.932
+sabarmati_ree,setup_slack_ns,0.105134
+sabarmati_ree,synth_cells,3305
+sabarmati_ree,timed_endpoints,7178
+sabarmati_ree,wire_length_um,133466

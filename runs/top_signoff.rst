@@ -46,3 +46,29 @@ Doubling the width of the granule manager's M6 pins to 0.576 um brought the solv
 
 The levels check fails while the granule manager's own run fails, which it does on mutants alone.
 The deck ran on 141 of the top's 703 windows, drawn at random, so the DRC result covers those windows only.
+
+The whole run at 74c573c, after these fixes and with both partitions' runs on the same GDS, ended SIGNOFF OPEN.
+Its DRC found 3,778 M4.W.3 markers, all on the 1,996 supply bars of the nested memories by ``make nested-pins-check``, and no other rule.
+Its levels check is open because the granule manager's run is open on mutants, and its own mutant check caught 27 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (1cd0bb3)
+     - Run at 74c573c
+   * - setup slack, SS
+     - +119.6 ps
+     - +105.1 ps
+   * - hold slack, FF
+     - +13.3 ps
+     - +15.6 ps
+   * - IR drop, VDD and VSS
+     - 1.55%, 1.20%
+     - 1.57%, 1.36%
+   * - deck markers judged
+     - 3,835
+     - 3,778, all on nested memory pins
+   * - mutants
+     - 25 of 30
+     - 27 of 30
