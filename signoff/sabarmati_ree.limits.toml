@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 7000
 
 [limits]
 ir_drop_pct = 2.0
@@ -50,3 +50,7 @@ max = 12.0
 [[goal]]
 figure = "bench_grant_latency"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 67418.0
