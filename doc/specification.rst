@@ -18,25 +18,37 @@ The design is implemented in ASAP7 as a top level with two kinds of hardened par
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Estimated cells
+     - Synthesized cells at RTL freeze
+     - Size setting of sign-off
      - SRAM macros
    * - top
      - ``sabarmati_ree``
      - 1
      - 12,000
+     - 3,188
+     - 7,000
      - none
    * - partition
      - ``context_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 20,000 each
+     - 13,351 each
+     - 27,000
      - 3 each
    * - partition
      - ``granule_manager``
      - 1 (``u_granule``)
      - 19,000
+     - 7,152
+     - 15,000
      - 12
 
-That is about 51,000 unique cells, 111,000 placed cells and 24 macros.
+The requirements estimated about 51,000 unique cells and 111,000 placed cells, with 24 macros.
+The frozen RTL, with the descriptor queue depth at its largest accepted value of 15 and every unit and memory at full size, synthesizes to 13,351, 7,152 and 3,188 cells (synthesis at commit 15a1c7b), which is 63,744 placed cells with the four slices.
+The estimates were missed, and the planned sizes are now these synthesized counts.
+The size setting of sign-off is twice each count, and bounds its size check only.
+The design is neither padded nor cut to meet an estimate.
 The four slices are one netlist and one layout.
 No slice has a parameter override or an index of its own, and the top adds the slice number to whatever a slice returns.
 
@@ -612,12 +624,14 @@ Outline at RTL freeze
 ---------------------
 
 The outline is derived from the synthesized areas of the frozen RTL with each partition at 54% utilization.
+From RTL freeze on, the cores and the top's height are fixed numbers in the floorplan settings (``core_size`` of each partition, ``die_height`` of the top), so that a later netlist moves neither an outline nor a pin.
+The die areas are goals of sign-off: 6,368 um2 for ``context_slice``, 9,968 um2 for ``granule_manager`` and 67,418 um2 for the bounding box of ``sabarmati_ree``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned cells
+     - Estimated cells
      - Synthesized cells
      - Standard-cell area
      - Macro area

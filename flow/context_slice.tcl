@@ -1,4 +1,6 @@
 # floorplan
+# the core as the RTL freeze gave it at 54%, held from then on
+set core_size {90.018 63.180}
 set utilization 0.54
 set aspect_ratio 0.70
 set core_margin 2.16

@@ -66,6 +66,12 @@ def main():
     width = snap(width, SITE_WIDTH)
     height = snap(core / width, ROW_HEIGHT)
 
+    # the outline is fixed at RTL freeze, so that a later netlist can move neither the outline nor a pin
+    fixed = settings.getvar("core_size") if settings.eval("info exists core_size") == "1" else ""
+    if fixed:
+        print(f"core from this netlist would be {width:.3f} x {height:.3f} um")
+        width, height = (float(v) for v in settings.splitlist(fixed))
+
     print(f"standard cells {standard:.1f} um2 at {utilization:.0%} need {standard / utilization:.1f} um2")
     print(f"{len(instances)} macros {macros:.1f} um2, {footprint:.1f} um2 with {halo} um halos")
     print(f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2, macro row {row:.2f} um and {channels} channels")

@@ -1,4 +1,6 @@
 # floorplan
+# the core as the RTL freeze gave it at 54%, held from then on
+set core_size {127.062 71.550}
 set utilization 0.54
 set aspect_ratio 0.70
 set core_margin 2.16

@@ -66,6 +66,14 @@ def main():
 
     # with the height on a 0.54 um step, the width and both sides of the notch fall on sites and rows
     height = snap(needs[binding], 2 * ROW_HEIGHT, math.ceil)
+
+    # the outline is fixed at RTL freeze, and the partitions must still fit in it
+    faults = []
+    if settings.eval("info exists die_height") == "1":
+        fixed = number("die_height")
+        if needs[binding] > fixed + 1e-6:
+            faults.append(f"the {binding} needs {needs[binding]:.3f} um, over the fixed height of {fixed:.3f} um")
+        height = fixed
     width = 2 * height
     notch_x = arm * width
     notch_y = (1.0 - notch_height) * height
@@ -94,7 +102,6 @@ def main():
         boxes[instance] = (x, y, x + w, y + h, orientation)
 
     # checks: inside the core, plain channels, clearance at the notch
-    faults = []
     for instance, (x0, y0, x1, y1, _) in boxes.items():
         inside_x = x0 >= margin - 1e-6 and x1 <= width - margin + 1e-6
         inside_y = y0 >= margin - 1e-6 and y1 <= height - margin + 1e-6

@@ -1,7 +1,9 @@
 # floorplan
 # The outline is an L on a 2:1 box, and the notch takes 35% of the width and half of the height.
-# Each figure below is a least value, and the height is raised until all of them fit.
+# Each figure below is a least value, and the fixed height must leave room for all of them.
 set core_margin 2.16
+# the height of the 2:1 box as the RTL freeze gave it, held from then on
+set die_height 183.6
 set notch_width 0.35
 set notch_height 0.50
 set ingress_width 20.0
