@@ -46,7 +46,6 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # more inside a partition, so the hold margin is 20 ps
 set setup_margin 20
 set hold_margin 20
-set port_hold_buffer BUFx2_ASAP7_75t_R
 set slew_margin 20
 set cap_margin 10
 

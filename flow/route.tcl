@@ -24,24 +24,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
-# hold from the input ports
-# the repair leaves some paths from an input port short of its hold margin, and these lose about 12 ps more
-# from the global routes to the extracted wires, so each such register input gets buffers of its own
-for {set round 0} {$round < 3} {incr round} {
-  set port_ends {}
-  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    if {[get_property [get_property $end startpoint] is_port]} {
-      lappend port_ends [get_full_name [get_property $end endpoint]]
-    }
-  }
-  puts "hold from input ports, round $round: [llength $port_ends] register inputs under $hold_margin ps"
-  foreach pin $port_ends {
-    insert_buffer -buffer_cell $port_hold_buffer -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
-  }
-  if {![llength $port_ends]} break
-  estimate_parasitics -global_routing
-}
-
 # scan_en is freed from its case analysis here too, since its buffer tree is held to the slew limit in both
 # modes and the timer takes a held net for ideal
 unset_case_analysis [get_ports scan_en]
