@@ -69,7 +69,7 @@ package sabarmati_pkg;
   localparam int GRANT_W = 1 + 1 + GRANULE_W;
 
   // slice to granule manager, one ordered stream:
-  // link   {0, 18'b0, index, to, from}
+  // link   {0, 19'b0, to, from}
   // splice {1, released, source, count, tail, head}
   localparam int LINK_W = 1 + 1 + SOURCE_W + COUNT_W + GRANULE_W + GRANULE_W;
 

@@ -22,19 +22,16 @@ module granule_link_banks
   localparam int BANKS = 8;
 
   typedef struct packed {
-    logic                 splice;
-    logic [10:0]          spare;
-    logic [INDEX_W-1:0]   index;
-    logic [GRANULE_W-1:0] to;
-    logic [GRANULE_W-1:0] from;
+    logic                          splice;
+    logic [LINK_W-2*GRANULE_W-2:0] spare;
+    logic [GRANULE_W-1:0]          to;
+    logic [GRANULE_W-1:0]          from;
   } link_t;
 
+  // only the next pointer is kept, and the bits above it are written as zero
   typedef struct packed {
-    logic [9:0]           spare;
-    logic                 owned;
-    logic [INDEX_W-1:0]   index;
-    logic [1:0]           slice;
-    logic [GRANULE_W-1:0] next;
+    logic [31-GRANULE_W:0] spare;
+    logic [GRANULE_W-1:0]  next;
   } granule_word_t;
 
   link_t [SLICES-1:0]         head;
@@ -49,7 +46,6 @@ module granule_link_banks
     logic [SLICES-1:0]   request;
     logic [SLICES-1:0]   grant;
     link_t               winner;
-    logic [1:0]          winner_lane;
     logic                enable;
     logic                write;
     logic [7:0]          address;
@@ -72,11 +68,9 @@ module granule_link_banks
 
     always_comb begin
       winner = '0;
-      winner_lane = '0;
       for (int lane = 0; lane < SLICES; lane++) begin
         if (grant[lane]) begin
           winner = winner | head[lane];
-          winner_lane = winner_lane | 2'(lane);
         end
       end
     end
@@ -95,9 +89,6 @@ module granule_link_banks
         word.next = list_next;
       end else begin
         word.next = winner.to;
-        word.slice = winner_lane;
-        word.index = winner.index;
-        word.owned = 1'b1;
       end
     end
 

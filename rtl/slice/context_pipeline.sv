@@ -215,7 +215,6 @@ module context_pipeline
   assign opening_refused = grant_update && grant_opening && !grant_granted;
 
   assign link_push = grant_update && !grant_opening && grant_granted;
-  assign link_entry.index = grant_index;
   assign link_entry.to = grant_granule;
   assign link_entry.from = grant_tail;
 

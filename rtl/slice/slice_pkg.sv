@@ -11,7 +11,7 @@ package slice_pkg;
   localparam int NODE_W = 8;
   localparam int FLOP_NODES = 63;
   localparam int PAIR_W = 46;
-  localparam int LINK_ENTRY_W = INDEX_W + 2 * GRANULE_W;
+  localparam int LINK_ENTRY_W = 2 * GRANULE_W;
 
   // context table word, bit 63 down to bit 0
   typedef struct packed {
@@ -61,7 +61,6 @@ package slice_pkg;
   } grant_t;
 
   typedef struct packed {
-    logic [INDEX_W-1:0]   index;
     logic [GRANULE_W-1:0] to;
     logic [GRANULE_W-1:0] from;
   } link_entry_t;
