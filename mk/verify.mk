@@ -18,13 +18,25 @@ $(bench_file_list): design.json
 	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 	@for m in rtl/models/*.v; do echo $$m; done >> $@
 
-bench: $(bench_file_list)
-	@failed=0; for run in $(bench_runs); do \
-	  args=$$(echo "+test=$$run" | sed 's/,/ +/g'); \
-	  log=$(BUILD)/bench/$$run.log; \
-	  $(run_simulation) -f $(bench_file_list) --top sabarmati_tb $$args +period_ns=1.12 > $$log 2>&1; \
-	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench $$run: pass"; else echo "bench $$run: FAIL ($$log)"; failed=1; fi; \
-	done; exit $$failed
+# the granule manager's own bench, which sign-off counts for its mutants as an extra bench
+granule_bench_runs := link_banks
+granule_bench_file_list := $(BUILD)/bench/granule_manager.f
+
+$(granule_bench_file_list): designs/granule_manager.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import json; d = json.load(open('designs/granule_manager.json')); print('\n'.join(d['files']))" > $@
+	@for m in rtl/models/*.v; do echo $$m; done >> $@
+	@echo tb/granule_manager_tb.sv >> $@
+
+bench_run = log=$(BUILD)/bench/$(2).log; \
+	  $(run_simulation) -f $(1) --top $(3) $$(echo "+test=$(2)" | sed 's/,/ +/g') +period_ns=1.12 > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench $(2): pass"; else echo "bench $(2): FAIL ($$log)"; failed=1; fi
+
+bench: $(bench_file_list) $(granule_bench_file_list)
+	@failed=0; \
+	for run in $(bench_runs); do $(call bench_run,$(bench_file_list),$$run,sabarmati_tb); done; \
+	for run in $(granule_bench_runs); do $(call bench_run,$(granule_bench_file_list),$$run,granule_manager_tb); done; \
+	exit $$failed
 
 # sign-off checks on the sources, one output folder per level; mutants are drawn over every module at the top,
 # and coverage of every module is measured there from RTL freeze on

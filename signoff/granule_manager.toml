@@ -61,3 +61,9 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# the link banks at the granule manager's own ports, where every slice's link service is seen in its credits
+[[extra_bench]]
+top = "granule_manager_tb"
+files = ["tb/granule_manager_tb.sv"]
+plusargs = ["+test=link_banks"]
