@@ -405,8 +405,65 @@ Where two requests meet on one resource, the outcome is as follows.
    * - one table word
      - every write carries the latest value of every field, and the order of lookups, updates and heap-position writes is free
    * - one link bank
-     - requests of the four slices are served round robin, and the order between slices is free
+     - a link that waits at its bank (see Granule manager streams) is written before the bank writes a second link of any other slice, so it is among the next four links that the bank writes.
+       While a link waits and the free-list controller, which goes first, leaves the bank free, the bank writes one link a cycle.
+       The order between slices is otherwise free.
    * - one quota word
      - grants and splices of one source are applied in the order they reach the granule manager
    * - free list head and tail
      - one controller orders pops and splices, and the order of a pop and a splice that meet is free
+
+Granule manager streams
+-----------------------
+
+The granule manager is a hardened partition, and each slice reaches it through one lane of the streams below.
+They are specified here for the granule manager's own testbench, which drives them directly.
+Lane ``n`` uses bit ``n`` of each valid and credit bus and bits ``[n*W+W-1:n*W]`` of each data bus, where ``W`` is the width in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Direction
+     - W
+     - Flow control
+   * - ``alloc_valid``, ``alloc_data``
+     - in
+     - 42
+     - a pulse on ``alloc_credit`` for each request taken
+   * - ``grant_valid``, ``grant_data``
+     - out
+     - 13
+     - none, a lane's requests are answered in order
+   * - ``link_valid``, ``link_data``
+     - in
+     - 42
+     - a pulse on ``link_credit`` for each link or splice taken
+
+Once the sweep after reset has ended, ``cfg_ready`` rises and each lane receives four credits of each kind, one a cycle.
+A lane holds up to four entries of each input stream in order.
+An entry can be taken from the cycle after it is sampled, and its credit pulse comes in the cycle after it is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Fields
+   * - request
+     - notice ``[41]``, cause ``[40:38]``, opening ``[37]``, fragment identifier ``[36:21]``, class ``[20:18]``, source ``[17:8]``, table index ``[7:0]``
+   * - grant
+     - over quota ``[12]``, granted ``[11]``, granule ``[10:0]``
+   * - link
+     - 0 ``[41]``, zero ``[40:22]``, to ``[21:11]``, from ``[10:0]``
+   * - splice
+     - 1 ``[41]``, released ``[40]``, source ``[39:30]``, granule count ``[29:22]``, tail ``[21:11]``, head ``[10:0]``
+
+A request is answered by one buffer-manager record, and also by one grant on its lane unless it carries the notice flag of a refusal found in the slice.
+The granted flag of a grant is 0 when the free list was empty, and the over-quota flag is 1 when the source already held at least its class limit.
+``grant_data`` is defined only in a cycle in which the lane's ``grant_valid`` is high.
+In other cycles it can change, whether or not another lane has a grant, and the slice ignores it.
+
+A link makes ``to`` the successor of granule ``from``, and the successor is all that the granule manager keeps of a link.
+The link at the head of a lane waits for the link bank of its ``from`` granule, ``from[2:0]``, with the bound that the Ordering table gives for one link bank.
+A splice appends the chain from ``head`` to ``tail`` to the free list and takes its granule count off the source's held count.
+Links and splices of one lane are applied in the order they were sent.
