@@ -205,7 +205,7 @@ Every stream between levels is flow-controlled by credits, so that no ready sign
    * - ``link_``
      - slice, granule manager
      - 42
-     - a link (from, to, index) or a splice (head, tail, count, source, release flag)
+     - a link (from, to) or a splice (head, tail, count, source, release flag)
      - 4
    * - ``oldest_``
      - slice, top
@@ -395,7 +395,12 @@ Granule manager
 
 The buffer is divided into 2,048 granules with 11-bit numbers.
 Granule ``g`` is described in link bank ``g[2:0]`` at word ``g[10:3]``, so consecutive granules lie in different banks.
-Each of the eight 256x32 link banks holds, per granule, the next pointer (11 bits), the owning slice (2 bits) and the context index (8 bits).
+The descriptor is the granule's next pointer, in the low 11 bits of its word in one of the eight 256x32 link banks, and the other 21 bits are written as zero.
+
+The plan also kept the owning slice and the context index in each descriptor.
+Nothing reads either field, because a chain is found from its head in the context table and a pop reads only the next pointer.
+Both were therefore dropped after RTL freeze, together with the context index in the slice's link entry, which takes 64 flops out of each slice.
+The link word keeps its width of 42 bits, and no port changed.
 
 The free list has a head, a tail and a count.
 After reset it holds every granule in ascending order, from head 0 to tail 2,047.
