@@ -149,3 +149,29 @@ Their fixes are part of *Sabarmati-REE* and of *Sabarmati-REE interface*.
        A mismatch is refused as an index conflict, or ignored for a release.
      - run refusals
      - refusals passes
+
+After RTL freeze
+----------------
+
+One further fault was found in the frozen RTL, and its fix is a change after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 14 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - low
+     - Every link write stores the owning slice, the context index and an owned flag beside the next pointer in the link bank, and each slice carries the index through its eight-entry link FIFO.
+       No logic reads these fields, because a pop reads only the next pointer and a chain is found from its head in the context table.
+       So 64 flops in each slice and the field logic of all eight banks serve no function, and a fault in them can never be seen at a port.
+     - The bank word holds the next pointer alone, with the upper 21 bits written as zero, and the slice's link entry drops the index.
+       The link word keeps its 42 bits and the 256x32 banks stay, so no port or pin moves.
+     - every testbench run, and sign-off's design, bench and mutant checks of the granule manager, at 82413a7
+     - all runs pass, and 29 of 30 and 20 of 20 mutants are caught.
+       The structure check waits for the rebuilt layouts.
