@@ -178,3 +178,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 3,778 deck markers, all on nested memory pins
      - L 367.2 x 183.6 um
      - `First top sign-off <top_signoff.rst>`_, ``signoff/sabarmati_ree.txt``
+   * - 82413a7
+     - granule_manager
+     - sign-off's lock, design, bench and mutant checks: all pass, 29 of 30 and 20 of 20 mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Surviving mutants <mutants.rst>`_
