@@ -325,9 +325,8 @@ module granule_manager_tb;
     end
   endtask
 
-  // link arbitration, rebuilt for the cycle that ended at the last edge: a lane's oldest link in
-  // flight requests its bank once it has passed the pin register, and the credit that the granule
-  // manager registers when it takes the link is seen one edge later
+  // link arbitration, rebuilt for the cycle that ended at the last edge: a lane's oldest link in flight
+  // waits at its bank from the cycle after it was sampled, and its credit comes in the cycle after the take
   task automatic judge_banks();
     int requesting [BANKS];
     int taken [BANKS];
