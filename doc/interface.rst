@@ -301,9 +301,11 @@ Configuration registers
      - class limit
      - 12
      - 256
-     - granules that a source of class 0 to 7 may hold before it is over quota
+     - a fragment of class 0 to 7 is over quota when its source already holds this many granules or more
 
 The free count that the thresholds are compared with includes the granules popped ahead into the granule manager's prefetch queue.
+A class limit is compared with the count that the source held before the fragment's own granule, which is the count that the grant record carries in bits 21 to 11.
+A source that holds exactly its limit is therefore over quota for its next fragment, and one that holds one granule less is not.
 The age timeout plus the quota offset must stay below 8,192 ticks (2^13), so that the span of live keys never passes half the key range.
 A write sets as many low bits of the register as the Bits column gives, and the higher data bits are ignored.
 Writes to other addresses are ignored.
@@ -347,7 +349,7 @@ Eviction
 
 Each slice reports the key of its oldest context.
 Keys are 14-bit ticks compared modulo 2^14: key ``a`` is older than ``b`` when bit 13 of ``a - b`` is set.
-A context's key is the tick at which its opening fragment was granted, less the quota offset when its source was over its class limit at that grant.
+A context's key is the tick at which its opening fragment was granted, less the quota offset when its source already held at least its class limit before that grant.
 
 An eviction is due when any of these holds.
 

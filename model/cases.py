@@ -65,7 +65,7 @@ def outcome_bit(outcome):
 
 
 VARIANTS = [Variant(*choice) for choice in itertools.product(
-    (False, True), (False, True), (False, True), (True, False), (0, 4), (False, True))]
+    (False, True), (False, True), (True, False), (0, 4), (False, True))]
 
 
 class KeySource:
@@ -595,6 +595,35 @@ def limit_order(case):
     case.tally()
 
 
+def quota_boundary(case):
+    keys = case.keys
+    case.label("quota boundary")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_CLASS_LIMIT + 4, 6)
+    case.config(engine.CFG_QUOTA_OFFSET, 500)
+    case.config(engine.CFG_AGE_TIMEOUT, 3000)
+
+    # source 320 holds exactly its limit of 6 when it opens its second context, which is keyed 500
+    # ticks back and goes first; source 322 holds one less and its second context goes last
+    at_limit = keys.at(1, 0x18)
+    for _ in range(6):
+        case.frag(at_limit, 320, 4)
+    case.ticks(2)
+    below_limit = keys.at(1, 0x59)
+    for _ in range(5):
+        case.frag(below_limit, 322, 4)
+    case.ticks(2)
+    case.frag(keys.at(1, 0x9A), 321, 0)
+    case.ticks(2)
+    case.frag(keys.at(1, 0xDB), 320, 4)
+    case.ticks(2)
+    case.frag(keys.at(1, 0x3C), 322, 4)
+    case.ticks(1)
+    case.evict_all()
+    case.tally()
+
+
 # eviction run
 
 def case_eviction():
@@ -730,6 +759,7 @@ def case_eviction():
     for pressure_slice in range(4):
         settle_window(case, pressure_slice)
     limit_order(case)
+    quota_boundary(case)
     return case
 
 

@@ -74,6 +74,11 @@ def older(a, b):
     return ((a - b) & KEY_MASK) >> 13 == 1
 
 
+def limit_reached(held, limit):
+    """The granules a source held before this grant reach the limit."""
+    return held >= limit
+
+
 def fragment_descriptor(key, source, traffic_class, fragment_id):
     return (KIND_FRAGMENT << 126) | ((fragment_id & 0xFFFF) << 109) | ((traffic_class & 7) << 106) \
         | ((source & 0x3FF) << 96) | (key & ((1 << 96) - 1))
@@ -103,7 +108,6 @@ def counter_record(address, value):
 @dataclass(frozen=True)
 class Variant:
     free_count_excludes_prefetch: bool = False
-    over_quota_counts_this_grant: bool = False
     ties_prefer_high_index: bool = False
     eager_eviction: bool = True
     tick_slack: int = 0
@@ -278,10 +282,7 @@ class Engine:
         self.counters[address] = (self.counters[address] + 1) & COUNTER_MASK
 
     def _over_quota(self, source, traffic_class):
-        held = self.held[source]
-        if self.variant.over_quota_counts_this_grant:
-            held += 1
-        return held > self.config.class_limits[traffic_class]
+        return limit_reached(self.held[source], self.config.class_limits[traffic_class])
 
     # descriptors
 

@@ -97,6 +97,26 @@ def check_eviction_order():
     model.check()
 
 
+def check_quota_boundary():
+    generator = random.Random(5)
+    model = Engine()
+    model.config_write(engine.CFG_CLASS_LIMIT + 2, 3)
+    model.config_write(engine.CFG_QUOTA_OFFSET, 100)
+    model.advance(200)
+    holders = [key_at(0, index, generator) for index in (1, 2)]
+    for _ in range(3):
+        model.fragment(holders[0], 30, 2)
+    for _ in range(2):
+        model.fragment(holders[1], 31, 2)
+    at_limit = key_at(1, 1, generator)
+    below_limit = key_at(1, 2, generator)
+    model.fragment(at_limit, 30, 2)
+    model.fragment(below_limit, 31, 2)
+    table = model.slices[1].table
+    assert table[1].key == 100 and table[2].key == 200, (table[1].key, table[2].key)
+    model.check()
+
+
 def check_pressure_extra():
     generator = random.Random(4)
     keys = [key_at(0, 1, generator), key_at(0, 2, generator), key_at(1, 1, generator)]
@@ -116,7 +136,7 @@ def check_pressure_extra():
 
 def check_random_traffic():
     generator = random.Random(3)
-    for variant in (Variant(), Variant(True, True, True, False, 4)):
+    for variant in (Variant(), Variant(True, True, False, 4)):
         model = Engine(variant)
         model.config_write(engine.CFG_CROWD_LEVEL, 40)
         model.config_write(engine.CFG_TICK_PERIOD, 1)
@@ -142,8 +162,8 @@ def check_random_traffic():
 
 
 def main():
-    checks = [check_hash, check_key_order, check_refusals, check_eviction_order, check_pressure_extra,
-              check_random_traffic]
+    checks = [check_hash, check_key_order, check_refusals, check_eviction_order, check_quota_boundary,
+              check_pressure_extra, check_random_traffic]
     for check in checks:
         check()
         print(f"{check.__name__}: pass")

@@ -69,4 +69,4 @@ Weaknesses found
 * Two slices rarely meet on one link bank: a probe counted 0 to 2 such cycles a run at banks 6 and 0.
 * The link words' owning-slice and index fields cost area and can never be tested through the ports.
 * The order check of granted granules stops at the first possible splice, so some runs check only four grants.
-* The interface's wording of a class limit leaves open whether the count is compared before or after the new granule. The RTL compares the count held before it, so a source holding exactly its limit opens an over-quota context, and the reference model keeps both readings.
+* The interface's wording of a class limit left open whether the count is compared before or after the new granule. Closed: the interface and the reference model now compare the count held before it, so a source holding exactly its limit opens an over-quota context, and ``quota boundary`` in the eviction run fails when the compare is moved by one granule either way.

@@ -630,16 +630,17 @@ module sabarmati_tb;
     epoch_record_flow[epoch] = flow_clock;
     epoch_release_event[epoch] = -1;
 
-    // the key is offset when the held count before this grant is over the class limit, give or take this grant
+    // the key is offset when the count held before this grant reaches the class limit. the record
+    // saturates at 2,047, which may stand for 2,048
     held = int'(record[21:11]);
     limit_low = config_bound(REG_CLASS_LIMIT + int'(entry.traffic_class), entry.taken_cycle, cycle, 1'b0);
     limit_high = config_bound(REG_CLASS_LIMIT + int'(entry.traffic_class), entry.taken_cycle, cycle, 1'b1);
     epoch_offset_low[epoch] = 0;
     epoch_offset_high[epoch] = 0;
-    if (held > limit_high) begin
+    if (limit_reached(held, limit_high)) begin
       epoch_offset_low[epoch] = config_bound(REG_OFFSET, entry.taken_cycle, cycle, 1'b0);
     end
-    if (held >= limit_low) begin
+    if (limit_reached(held == 2047 ? GRANULES : held, limit_low)) begin
       epoch_offset_high[epoch] = config_bound(REG_OFFSET, entry.taken_cycle, cycle, 1'b1);
     end
 

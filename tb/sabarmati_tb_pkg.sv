@@ -59,6 +59,11 @@ package sabarmati_tb_pkg;
   localparam int CREDIT_LIMIT = 511;
   localparam int MAX_GRANULES_PER_CONTEXT = 255;
 
+  // the granules a source held before a grant reach a limit
+  function automatic logic limit_reached(input int held, input int limit);
+    return held >= limit;
+  endfunction
+
   function automatic logic [31:0] rotate_left(input logic [31:0] value, input int amount);
     return (value << amount) | (value >> (32 - amount));
   endfunction
