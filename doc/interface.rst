@@ -412,3 +412,8 @@ Where two requests meet on one resource, the outcome is as follows.
      - grants and splices of one source are applied in the order they reach the granule manager
    * - free list head and tail
      - one controller orders pops and splices, and the order of a pop and a splice that meet is free
+
+Granules are granted in the order of the free list.
+A returned chain is appended whole to its tail, in the order in which its granules were granted, so after the reset order each returned chain is granted as one run in that order.
+The chains of one slice's evictions reach the free list in the order of its victim records, and a pressure victim's chain is there by the time that section Eviction gives.
+The order in which other chains reach the free list, such as the releases of two slices, is free.

@@ -68,5 +68,5 @@ Weaknesses found
 * Victim order across slices is checked only through the oldest-in-slice bound.
 * Two slices rarely meet on one link bank: a probe counted 0 to 2 such cycles a run at banks 6 and 0.
 * The link words' owning-slice and index fields cost area and can never be tested through the ports.
-* The order check of granted granules stops at the first possible splice, so some runs check only four grants.
+* The order check of granted granules stopped at the first possible splice, so some runs checked only four grants. Closed: every grant of every run is now checked against the free list, the reset order followed by each returned chain whole and in its grant order. A free list that splices a chain at its head fails all eleven runs. Two chains that the ports do not order (releases of different slices, or crowding victims) are still accepted in either order, and under a saturated input the other slices' late records leave tens of granules of slack, so a fault that swaps such chains shows only where it breaks the reset order or a chain.
 * The interface's wording of a class limit left open whether the count is compared before or after the new granule. Closed: the interface and the reference model now compare the count held before it, so a source holding exactly its limit opens an over-quota context, and ``quota boundary`` in the eviction run fails when the compare is moved by one granule either way.

@@ -242,17 +242,34 @@ module sabarmati_tb;
   int granule_epoch [GRANULES];
   int slice_live [4];
 
-  // grants since the last reset while no chain can have been spliced onto the free list
+  // free list as segments: the reset order (segment 0), then each returned chain under its epoch,
+  // whole and in grant order
+  localparam int FREE_SLOTS = 8192;
+  localparam int RESET_SEGMENT = 0;
+  localparam int VICTIM_RETURN = 8;
+  localparam int unsigned NEVER = 32'hFFFFFFFF;
   logic free_order_open;
-  logic free_order_seen [GRANULES];
-  int free_order_low;
-  int free_order_high;
-  int free_order_last [4];
-  int free_order_grants;
-  int free_order_fragments;
-  int unsigned free_order_first_cycle;
-  longint free_order_first_fast;
-  logic free_order_pressure;
+  logic free_slot_taken [FREE_SLOTS];
+  int free_slot_next;
+  int granule_slot [GRANULES];
+  int granule_segment [GRANULES];
+  int granule_chain_next [GRANULES];
+  int epoch_head [EPOCHS];
+  int epoch_tail [EPOCHS];
+  int unsigned epoch_last_grant [EPOCHS];
+  int segment_start [EPOCHS];
+  int segment_length [EPOCHS];
+  int segment_taken [EPOCHS];
+  int segment_low [EPOCHS];
+  int segment_high [EPOCHS];
+  int unsigned segment_early [EPOCHS];
+  int unsigned segment_late [EPOCHS];
+  logic segment_overtaken [EPOCHS];
+  int open_segments [$];
+  logic segment_order [longint];
+  int free_order_segment [4];
+  int free_order_rank [4];
+  int last_evicted [4];
 
   logic [31:0] segment_victims [$];
 
@@ -283,6 +300,8 @@ module sabarmati_tb;
   int releases_lost;
   int granules_reused_early;
   int free_order_checked;
+  int free_order_chained;
+  int free_order_unknown;
   int deferred_victims;
   int latency_max;
   int blocked_reads;
@@ -374,17 +393,8 @@ module sabarmati_tb;
     end
     for (int granule = 0; granule < GRANULES; granule++) begin
       granule_epoch[granule] = 0;
-      free_order_seen[granule] = 1'b0;
     end
-    free_order_open = 1'b1;
-    free_order_low = 0;
-    free_order_high = -1;
-    for (int slice_number = 0; slice_number < 4; slice_number++) begin
-      free_order_last[slice_number] = -1;
-    end
-    free_order_grants = 0;
-    free_order_fragments = 0;
-    free_order_pressure = 1'b0;
+    reset_free_order();
     segment_victims.delete();
     credit_count = 0;
     credit_high = 0;
@@ -554,6 +564,7 @@ module sabarmati_tb;
   task automatic free_epoch(input int epoch);
     note_close(epoch);
     if (!epoch_freed[epoch]) begin
+      return_chain(epoch);
       epoch_freed[epoch] = 1'b1;
       slice_live[epoch_slot[epoch][9:8]]--;
       held_total -= epoch_count[epoch];
@@ -575,9 +586,26 @@ module sabarmati_tb;
     end
   endtask
 
-  task automatic finish_victim(input int epoch);
+  // a victim's chain returns after its eviction was decided, in the order of its slice's victim records,
+  // and for a pressure victim within 8 cycles of the record. crowding victims can come faster than the
+  // granule manager takes chains back, so theirs get no upper bound
+  task automatic finish_victim(input int epoch, input logic [31:0] record, input int unsigned record_cycle);
+    longint start;
+    int slice_number;
     epoch_victim[epoch] = 1'b1;
     close_epoch(epoch);
+    slice_number = int'(epoch_slot[epoch][9:8]);
+    if (last_evicted[slice_number] != 0 && last_evicted[slice_number] != epoch) begin
+      segment_order[{32'(last_evicted[slice_number]), 32'(epoch)}] = 1'b1;
+    end
+    last_evicted[slice_number] = epoch;
+    if (record[1:0] == 2'd0 && segment_late[epoch] > record_cycle + VICTIM_RETURN) begin
+      segment_late[epoch] = record_cycle + VICTIM_RETURN;
+    end
+    start = cycle - record_cycle < HISTORY / 2 ? decision_start(record_cycle) : -1;
+    if (start > longint'(segment_early[epoch])) begin
+      segment_early[epoch] = int'(start);
+    end
   endtask
 
   task automatic claim_granule(input int granule, input int epoch);
@@ -593,6 +621,13 @@ module sabarmati_tb;
       end
     end
     granule_epoch[granule] = epoch;
+    if (epoch_count[epoch] <= 1) begin
+      epoch_head[epoch] = granule;
+    end else begin
+      granule_chain_next[epoch_tail[epoch]] = granule;
+    end
+    epoch_tail[epoch] = granule;
+    epoch_last_grant[epoch] = cycle;
   endtask
 
   task automatic open_epoch(input logic [9:0] slot, input pending_t entry, input logic [63:0] record);
@@ -670,7 +705,7 @@ module sabarmati_tb;
     claim_granule(granule, epoch);
   endtask
 
-  // free-list order after reset
+  // free-list order
 
   function automatic int waiting_fragments(input int slice_number);
     int count;
@@ -683,126 +718,218 @@ module sabarmati_tb;
     return count;
   endfunction
 
-  function automatic int unused_below(input int granule);
+  function automatic int waiting_elsewhere(input int slice_number);
     int count;
     count = 0;
-    for (int below = free_order_low; below < granule; below++) begin
-      if (!free_order_seen[below]) begin
-        count++;
+    for (int other = 0; other < 4; other++) begin
+      if (other != slice_number) begin
+        count += waiting_fragments(other);
       end
     end
     return count;
   endfunction
 
+  task automatic reset_free_order();
+    for (int position = 0; position < FREE_SLOTS; position++) begin
+      free_slot_taken[position] = 1'b0;
+    end
+    for (int granule = 0; granule < GRANULES; granule++) begin
+      granule_slot[granule] = granule;
+      granule_segment[granule] = RESET_SEGMENT;
+    end
+    free_slot_next = GRANULES;
+    segment_start[RESET_SEGMENT] = 0;
+    segment_length[RESET_SEGMENT] = GRANULES;
+    segment_taken[RESET_SEGMENT] = 0;
+    segment_low[RESET_SEGMENT] = 0;
+    segment_high[RESET_SEGMENT] = -1;
+    segment_early[RESET_SEGMENT] = 0;
+    segment_late[RESET_SEGMENT] = 0;
+    segment_overtaken[RESET_SEGMENT] = 1'b0;
+    open_segments.delete();
+    open_segments.push_back(RESET_SEGMENT);
+    segment_order.delete();
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      free_order_segment[slice_number] = -1;
+      free_order_rank[slice_number] = -1;
+      last_evicted[slice_number] = 0;
+    end
+    free_order_open = 1'b1;
+  endtask
+
+  function automatic string segment_name(input int segment);
+    if (segment == RESET_SEGMENT) begin
+      return "the reset order";
+    end
+    return $sformatf("the chain of slice %0d index %0d", epoch_slot[segment][9:8], epoch_slot[segment][7:0]);
+  endfunction
+
   task automatic close_free_order(input string reason);
     if (free_order_open && trace_all) begin
-      $display("trace cycle %0d free list: order no longer checked after %0d grants, %s", cycle, free_order_grants, reason);
+      $display("trace cycle %0d free list: order no longer checked after %0d grants, %s", cycle, free_order_checked, reason);
     end
     free_order_open = 1'b0;
   endtask
 
-  // the free list hands out granules 0, 1, 2 and so on in grant order, and every slice's records
-  // keep that order. a lower granule not yet seen must belong to a fragment of another slice whose
-  // record is still to come
-  task automatic check_free_order(input int slice_number, input int granule);
-    int unused;
-    int others;
+  // a freed context's chain joins the tail of the free list whole, in the order of its grants
+  task automatic return_chain(input int epoch);
+    int granule;
+    if (free_order_open && open_segments.size() > 0
+        && free_slot_next + epoch_count[epoch] - segment_start[open_segments[0]] > FREE_SLOTS) begin
+      fail("bench", "free-list order table overrun");
+      close_free_order("table overrun");
+    end
+    segment_start[epoch] = free_slot_next;
+    segment_length[epoch] = epoch_count[epoch];
+    segment_taken[epoch] = 0;
+    segment_low[epoch] = 0;
+    segment_high[epoch] = -1;
+    segment_early[epoch] = epoch_last_grant[epoch];
+    segment_late[epoch] = NEVER;
+    segment_overtaken[epoch] = 1'b0;
+    granule = epoch_head[epoch];
+    for (int rank = 0; rank < epoch_count[epoch]; rank++) begin
+      free_slot_taken[free_slot_next % FREE_SLOTS] = 1'b0;
+      granule_slot[granule] = free_slot_next;
+      granule_segment[granule] = epoch;
+      free_slot_next++;
+      granule = granule_chain_next[granule];
+    end
+    open_segments.push_back(epoch);
+  endtask
+
+  // the reset order is first, a chain that was back before the other left its context is ahead, and so is
+  // one that a slice or a slice's victim records have shown to come first
+  function automatic logic surely_ahead(input int first, input int second);
+    if (second == RESET_SEGMENT) begin
+      return 1'b0;
+    end
+    return first == RESET_SEGMENT || segment_late[first] < segment_early[second]
+           || segment_order.exists({32'(first), 32'(second)});
+  endfunction
+
+  // granules are granted in free-list order, and every slice's records keep it. a granule still missing
+  // ahead of the one granted must belong to a fragment of another slice whose record is still to come.
+  // two chains whose order neither surely_ahead nor any slice's records fix, such as two releases in
+  // different slices, may come in either order, and each is then held whole and in its own order only
+  task automatic check_free_order(input int slice_number, input int granule, input logic [9:0] slot, input logic opening);
+    int owner;
+    int segment;
+    int rank;
+    int last;
+    int missing;
+    int other;
     if (!free_order_open) begin
       return;
     end
-    free_order_checked++;
-    if (free_order_seen[granule]) begin
-      fail("granules", $sformatf("granule %0d granted twice since the reset, with no chain returned to the free list", granule));
+    owner = granule_epoch[granule];
+    if (owner != 0 && !epoch_freed[owner]) begin
+      if (owner != current_epoch[slot]) begin
+        granules_reused_early++;
+        infer_eviction(owner);
+      end else if (opening) begin
+        infer_eviction(owner);
+      end
+    end
+    if (owner != 0 && (!epoch_freed[owner] || granule_segment[granule] != owner)) begin
+      free_order_unknown++;
+      return;
+    end
+    segment = owner;
+    rank = granule_slot[granule] - segment_start[segment];
+    if (free_slot_taken[granule_slot[granule] % FREE_SLOTS]) begin
+      fail("granules", $sformatf("granule %0d granted twice from %s", granule, segment_name(segment)));
       close_free_order("granule granted twice");
       return;
     end
-    if (granule < free_order_last[slice_number]) begin
-      fail("granules", $sformatf("slice %0d granted granule %0d after granule %0d, out of free-list order",
-                                 slice_number, granule, free_order_last[slice_number]));
+    free_order_checked++;
+    if (segment != RESET_SEGMENT) begin
+      free_order_chained++;
+    end
+
+    last = free_order_segment[slice_number];
+    if (last == segment && rank <= free_order_rank[slice_number]) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d, place %0d of %s, after place %0d",
+                                 slice_number, granule, rank, segment_name(segment), free_order_rank[slice_number]));
       close_free_order("slice out of order");
       return;
     end
-    unused = unused_below(granule);
-    others = 0;
-    for (int other = 0; other < 4; other++) begin
-      if (other != slice_number) begin
-        others += waiting_fragments(other);
+    if (last >= 0 && last != segment && surely_ahead(segment, last)) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d of %s after a granule of %s, which the free list held behind it",
+                                 slice_number, granule, segment_name(segment), segment_name(last)));
+      close_free_order("segment out of order");
+      return;
+    end
+
+    missing = 0;
+    for (int ahead = segment_low[segment]; ahead < rank; ahead++) begin
+      if (!free_slot_taken[(segment_start[segment] + ahead) % FREE_SLOTS]) begin
+        missing++;
       end
     end
-    if (unused > others) begin
-      fail("granules", $sformatf("slice %0d granted granule %0d while %0d granules below it were never granted (from granule %0d), and %0d fragments of other slices wait for a record",
-                                 slice_number, granule, unused, free_order_low, others));
+    foreach (open_segments[position]) begin
+      other = open_segments[position];
+      if (other != segment && segment_taken[other] < segment_length[other] && (other == last || surely_ahead(other, segment))) begin
+        missing += segment_length[other] - segment_taken[other];
+        segment_overtaken[other] = 1'b1;
+      end
+    end
+    if (missing > waiting_elsewhere(slice_number)) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d, place %0d of %s, while %0d granules ahead of it in the free list were never granted and %0d fragments of other slices wait for a record",
+                                 slice_number, granule, rank, segment_name(segment), missing, waiting_elsewhere(slice_number)));
       close_free_order("granule skipped");
       return;
     end
-    free_order_seen[granule] = 1'b1;
-    free_order_last[slice_number] = granule;
-    free_order_grants++;
-    if (granule > free_order_high) begin
-      free_order_high = granule;
+
+    free_slot_taken[granule_slot[granule] % FREE_SLOTS] = 1'b1;
+    segment_taken[segment]++;
+    if (rank > segment_high[segment]) begin
+      segment_high[segment] = rank;
     end
-    while (free_order_low < GRANULES && free_order_seen[free_order_low]) begin
-      free_order_low++;
+    while (segment_low[segment] < segment_length[segment]
+           && free_slot_taken[(segment_start[segment] + segment_low[segment]) % FREE_SLOTS]) begin
+      segment_low[segment]++;
     end
+    if (last >= 0 && last != segment) begin
+      segment_order[{32'(last), 32'(segment)}] = 1'b1;
+    end
+    free_order_segment[slice_number] = segment;
+    free_order_rank[slice_number] = rank;
   endtask
 
-  // a gap below the highest granule granted can only be filled by a fragment still waiting
+  // a granule missing below the highest granted of a segment, or anywhere in a segment that a later one
+  // has overtaken, can only be held by a fragment still waiting for its record
   task automatic check_free_gaps();
-    int unused;
     int waiting;
-    if (!free_order_open || free_order_high < 0) begin
-      return;
-    end
-    unused = unused_below(free_order_high);
-    waiting = 0;
-    for (int slice_number = 0; slice_number < 4; slice_number++) begin
-      waiting += waiting_fragments(slice_number);
-    end
-    if (unused > waiting) begin
-      fail("granules", $sformatf("granule %0d was granted, but %0d granules below it were never granted (from granule %0d) and only %0d fragments wait for a record",
-                                 free_order_high, unused, free_order_low, waiting));
-      close_free_order("gap reported");
-    end
-  endtask
-
-  // the order is promised only until the first splice, so the check stops at the first release
-  // taken and as soon as the bench's bounds allow an eviction by pressure, age or crowding
-  task automatic watch_free_order();
-    int free_low;
-    int waiting;
-    int level;
-    longint ticks;
-    logic crowded;
+    int missing;
+    int segment;
+    int kept [$];
     if (!free_order_open) begin
       return;
     end
     waiting = 0;
-    crowded = 1'b0;
-    level = config_bound(REG_CROWD, cycle, cycle, 1'b0);
-    level = level > 1 ? level : 1;
     for (int slice_number = 0; slice_number < 4; slice_number++) begin
       waiting += waiting_fragments(slice_number);
-      if (slice_live[slice_number] + waiting_fragments(slice_number) >= level) begin
-        crowded = 1'b1;
+    end
+    foreach (open_segments[position]) begin
+      segment = open_segments[position];
+      if (segment_taken[segment] >= segment_length[segment]) begin
+        continue;
+      end
+      kept.push_back(segment);
+      if (segment_overtaken[segment]) begin
+        missing = segment_length[segment] - segment_taken[segment];
+      end else begin
+        missing = segment_high[segment] + 1 - segment_taken[segment];
+      end
+      if (missing > waiting) begin
+        fail("granules", $sformatf("%0d granules of %s were passed over in the free list, and only %0d fragments wait for a record",
+                                   missing, segment_name(segment), waiting));
+        close_free_order("gap reported");
+        return;
       end
     end
-    free_low = GRANULES - 4 - free_order_grants - waiting;
-    free_low = free_low > 0 ? free_low : 0;
-    if (free_low < config_bound(REG_LOW, cycle, cycle, 1'b1)) begin
-      free_order_pressure = 1'b1;
-    end
-    if (free_order_fragments == 0) begin
-      return;
-    end
-    ticks = (tick_fast - free_order_first_fast + TICK_UNIT - 1) / TICK_UNIT + 2
-            + longint'(config_bound(REG_OFFSET, free_order_first_cycle, cycle, 1'b1));
-    if (free_order_pressure) begin
-      close_free_order("pressure possible");
-    end else if (ticks >= longint'(config_bound(REG_TIMEOUT, cycle, cycle, 1'b0))) begin
-      close_free_order("age eviction possible");
-    end else if (crowded) begin
-      close_free_order("crowding possible");
-    end
+    open_segments = kept;
   endtask
 
   // releases take effect once every earlier descriptor of their slice has its record
@@ -896,16 +1023,10 @@ module sabarmati_tb;
         slice_queue[slice_number].push_back(entry);
         if (entry.is_release) begin
           releases_taken++;
-          close_free_order("release taken");
           apply_head_releases(slice_number);
           resolve_victims(slice_number);
         end else begin
           fragments_taken++;
-          if (free_order_fragments == 0) begin
-            free_order_first_cycle = cycle;
-            free_order_first_fast = tick_fast;
-          end
-          free_order_fragments++;
         end
       end
       KIND_CONFIG: begin
@@ -995,7 +1116,7 @@ module sabarmati_tb;
       end
       check_held(entry, record);
       grants_seen++;
-      check_free_order(slice_number, int'(record[10:0]));
+      check_free_order(slice_number, int'(record[10:0]), slot, record[22]);
       log_event(8'h01, entry.taken_cycle, slot);
       if (record[22]) begin
         outcome = OUTCOME_OPEN;
@@ -1256,7 +1377,6 @@ module sabarmati_tb;
   task automatic take_victim(input logic [31:0] record);
     waiting_victim_t waiting;
     victims_seen++;
-    close_free_order("victim record");
     log_event(8'h07, cycle, record[29:20]);
     segment_victims.push_back(record);
     victims_by_cause[record[1:0]]++;
@@ -1349,7 +1469,7 @@ module sabarmati_tb;
     if (chosen >= 0) begin
       epoch = await_list[slot][chosen] / 2;
       check_victim(epoch, record, record_cycle);
-      finish_victim(epoch);
+      finish_victim(epoch, record, record_cycle);
       drop_released(slot, chosen, mark);
       return;
     end
@@ -1374,7 +1494,7 @@ module sabarmati_tb;
     end else begin
       check_victim(epoch, record, record_cycle);
     end
-    finish_victim(epoch);
+    finish_victim(epoch, record, record_cycle);
     drop_released(slot, await_list[slot].size(), mark);
   endtask
 
@@ -2427,8 +2547,8 @@ module sabarmati_tb;
     $display("check outcomes: %0d grants (%0d opening), %0d refusals (conflict %0d, slice full %0d, context full %0d, free list %0d)",
              grants_seen, openings_seen, refusals_seen, refusals_by_cause[1], refusals_by_cause[2],
              refusals_by_cause[3], refusals_by_cause[4]);
-    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen, %0d in free-list order after a reset",
-             granules_reused_early, free_order_checked);
+    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen, %0d in free-list order (%0d from returned chains), %0d of unknown place",
+             granules_reused_early, free_order_checked, free_order_chained, free_order_unknown);
     $display("check victims: %0d records (pressure %0d, age %0d, crowding %0d), %0d ahead of earlier records of their slice, %0d releases lost to an eviction",
              victims_seen, victims_by_cause[0], victims_by_cause[1], victims_by_cause[2], deferred_victims, releases_lost);
     $display("check releases: %0d freed a live flow, %0d named no live flow", releases_applied, releases_ignored);
@@ -2591,6 +2711,8 @@ module sabarmati_tb;
     releases_lost = 0;
     granules_reused_early = 0;
     free_order_checked = 0;
+    free_order_chained = 0;
+    free_order_unknown = 0;
     deferred_victims = 0;
     latency_max = 0;
     blocked_reads = 0;
@@ -2634,7 +2756,6 @@ module sabarmati_tb;
       cycle++;
       watch_reset();
       advance_time();
-      watch_free_order();
       if (checking) begin
         check_outputs();
         // the count may take a return some cycles late, after records that saturation would have cut
