@@ -364,7 +364,7 @@ Pressure and age take precedence over crowding, and age over pressure in the cau
 The oldest context is chosen among the slices that have no eviction in flight, and ties go to the lower slice.
 An eviction is started only when the status FIFO has room for its record.
 Up to one eviction per slice can be in flight.
-Under pressure at most two slices have an eviction in flight, and for this limit an eviction counts as in flight until 8 cycles after its victim record (or its empty answer), by which time the free count includes the returned chain.
+Under pressure at most two slices have an eviction in flight, and for this limit and for the choice of the oldest an eviction counts as in flight until 8 cycles after its victim record (or its empty answer), by which time the free count includes the returned chain.
 Crowding evictions wait while pressure is on.
 So pressure can evict one context more than the high threshold needs.
 Victim records of one slice leave in the order of their evictions, and records of different slices in any order.

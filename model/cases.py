@@ -624,6 +624,60 @@ def quota_boundary(case):
     case.tally()
 
 
+def pressure_rounds(case, flows):
+    """Each round sets the thresholds so that one 20-granule chain lifts the free count above the high
+    threshold, with or without the prefetch queue. A second context may go with it, since pressure can
+    evict one more than it needs, and the model then releases it."""
+    models = case.engines
+    for _ in range(len(flows) - 1):
+        if not models[0].contexts():
+            return
+        free = models[0].free_count
+        case.config(engine.CFG_HIGH_THRESHOLD, free + 16)
+        case.config(engine.CFG_LOW_THRESHOLD, free + 8)
+        case.drain(ordered=True)
+        case.config(engine.CFG_LOW_THRESHOLD, 64)
+        case.config(engine.CFG_HIGH_THRESHOLD, 128)
+        case.drain()
+
+
+def slice_order(case):
+    keys = case.keys
+    case.label("slice order")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+
+    # the oldest contexts lie in the higher slices, so a victim select that keeps the lower slice or the
+    # younger key evicts the wrong one in the first round
+    flows = [(keys.at(slice_number, 0x47 + slice_number), 660 + slice_number) for slice_number in (3, 1, 2, 0)]
+    for flow in flows:
+        for _ in range(20):
+            case.frag(*flow)
+        case.ticks(2)
+    pressure_rounds(case, flows)
+    case.evict_all()
+    case.tally()
+
+
+def slice_ties(case):
+    keys = case.keys
+    case.label("slice ties")
+    case.reset()
+
+    # one tick lasts 65,535 cycles, so all four contexts share a key and the lower slice goes first
+    case.config(engine.CFG_TICK_PERIOD, 0xFFFF)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    flows = [(keys.at(slice_number, 0x2B), 670 + slice_number) for slice_number in (3, 2, 1, 0)]
+    for flow in flows:
+        for _ in range(20):
+            case.frag(*flow)
+    case.drain()
+    pressure_rounds(case, flows)
+    case.evict_all()
+    case.tally()
+
+
 # eviction run
 
 def case_eviction():
@@ -760,6 +814,8 @@ def case_eviction():
         settle_window(case, pressure_slice)
     limit_order(case)
     quota_boundary(case)
+    slice_order(case)
+    slice_ties(case)
     return case
 
 

@@ -384,8 +384,6 @@ class Engine:
                 continue
             if older(key, best[1]):
                 best = (slice_number, key)
-            elif key == best[1] and self.variant.ties_prefer_high_index:
-                best = (slice_number, key)
         return best
 
     def due(self):

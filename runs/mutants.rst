@@ -65,7 +65,7 @@ Weaknesses found
 ----------------
 
 * The four-state simulator ends with exit code 0 when the testbench prints ``BENCH FAIL``, so every check reads the last line of the log.
-* Victim order across slices is checked only through the oldest-in-slice bound.
+* Victim order across slices was checked only through the oldest-in-slice bound. Closed: a pressure or age victim is now also held against every other slice that had no victim record, release or possibly older opening from 8 cycles before its decision window until every eviction decided in that window has sent its record, and such a slice must hold no context certainly older (or as old, for a lower slice). ``slice order`` and ``slice ties`` in the eviction run evict one context at a time across four slices. A victim select with its compare reversed fails this check in the pressure and slice order cases, and one that sends ties to the higher slice fails the model's expectations in ``slice ties``, since the ports bound keys only to a few ticks.
 * Two slices rarely meet on one link bank: a probe counted 0 to 2 such cycles a run at banks 6 and 0.
 * The link words' owning-slice and index fields cost area and can never be tested through the ports.
 * The order check of granted granules stopped at the first possible splice, so some runs checked only four grants. Closed: every grant of every run is now checked against the free list, the reset order followed by each returned chain whole and in its grant order. A free list that splices a chain at its head fails all eleven runs. Two chains that the ports do not order (releases of different slices, or crowding victims) are still accepted in either order, and under a saturated input the other slices' late records leave tens of granules of slack, so a fault that swaps such chains shows only where it breaks the reset order or a chain.

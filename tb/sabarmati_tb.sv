@@ -17,6 +17,7 @@ module sabarmati_tb;
   localparam int DECISION_FLOW = 256;
   localparam longint TICK_UNIT = 65536;
   localparam int CREDIT_LAG = 4;
+  localparam int HEAP_REACH = 128;
 
   logic         clk;
   logic         rst_n;
@@ -273,6 +274,19 @@ module sabarmati_tb;
 
   logic [31:0] segment_victims [$];
 
+  // pressure and age victims held against an older context of a slice that may have had no eviction
+  // in flight, judged once every eviction decided with them has had time to send its record
+  typedef struct packed {
+    logic [31:0] record;
+    logic [31:0] start;
+    logic [31:0] deadline;
+    logic [31:0] other;
+    logic [31:0] gap;
+  } cross_check_t;
+
+  cross_check_t cross_checks [$];
+  int unsigned slice_active [4];
+
   int refusals_by_cause [1:5];
 
   // report figures
@@ -291,6 +305,8 @@ module sabarmati_tb;
   int counters_seen;
   int counters_checked;
   int victim_order_checks;
+  int cross_slice_compared;
+  int cross_slice_older;
   int age_checks;
   int load_checks;
   int held_bounds;
@@ -396,6 +412,10 @@ module sabarmati_tb;
     end
     reset_free_order();
     segment_victims.delete();
+    cross_checks.delete();
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      slice_active[slice_number] = cycle;
+    end
     credit_count = 0;
     credit_high = 0;
     for (int stage = 0; stage < CREDIT_LAG; stage++) begin
@@ -679,6 +699,9 @@ module sabarmati_tb;
       epoch_offset_high[epoch] = config_bound(REG_OFFSET, entry.taken_cycle, cycle, 1'b1);
     end
 
+    if (epoch_offset_high[epoch] > 0) begin
+      note_active(int'(slot[9:8]), cycle + HEAP_REACH);
+    end
     current_epoch[slot] = epoch;
     slice_live[slot[9:8]]++;
     held_total++;
@@ -943,6 +966,7 @@ module sabarmati_tb;
         && epoch_tag[epoch] == entry.tag && epoch_source[epoch] == entry.source) begin
       trace(slot, $sformatf("release of epoch %0d with %0d granules", epoch, epoch_count[epoch]));
       close_epoch(epoch);
+      note_active(slice_number, cycle + HEAP_REACH);
       epoch_release_event[epoch] = event_log.size();
       log_event(8'h06, entry.taken_cycle, slot);
       releases_applied++;
@@ -1023,6 +1047,7 @@ module sabarmati_tb;
         slice_queue[slice_number].push_back(entry);
         if (entry.is_release) begin
           releases_taken++;
+          note_active(slice_number, cycle);
           apply_head_releases(slice_number);
           resolve_victims(slice_number);
         end else begin
@@ -1377,6 +1402,7 @@ module sabarmati_tb;
   task automatic take_victim(input logic [31:0] record);
     waiting_victim_t waiting;
     victims_seen++;
+    note_active(int'(record[29:28]), cycle);
     log_event(8'h07, cycle, record[29:20]);
     segment_victims.push_back(record);
     victims_by_cause[record[1:0]]++;
@@ -1515,6 +1541,9 @@ module sabarmati_tb;
     end
     start = decision_start(record_cycle);
     check_slice_oldest(epoch, record, record_cycle);
+    if (start >= 0 && record[1:0] != 2'd2) begin
+      check_other_slices(epoch, record, record_cycle, start);
+    end
     case (record[1:0])
       2'd1: begin
         age_high = (history_fast[record_cycle % HISTORY] - epoch_taken_fast[epoch] + TICK_UNIT - 1) / TICK_UNIT + 2
@@ -1630,6 +1659,73 @@ module sabarmati_tb;
         fail("victims", $sformatf("victim %h is younger by at least %0d ticks than the context at slice %0d index %0d (source %0d, opened at cycle %0d)",
                                   record, gap, slot[9:8], slot[7:0], epoch_source[other], epoch_record_cycle[other]));
       end
+    end
+  endtask
+
+  // latest cycle at which a slice's root report may have been missing or moving: a victim record, a
+  // release, or an opening that may have been keyed older than the root, with time for its heap step
+  task automatic note_active(input int slice_number, input int unsigned active_cycle);
+    if (active_cycle > slice_active[slice_number]) begin
+      slice_active[slice_number] = active_cycle;
+    end
+  endtask
+
+  // a pressure or age victim is the oldest root among the slices with no eviction in flight, ties to the
+  // lower slice. a slice counts as in flight until 8 cycles after its victim record, so a slice is held
+  // against the victim only if it had no activity from 8 cycles before the decision window on
+  task automatic check_other_slices(input int victim, input logic [31:0] record, input int unsigned record_cycle,
+                                    input longint start);
+    logic [9:0] slot;
+    int other;
+    int best;
+    longint gap;
+    longint best_gap;
+    cross_check_t check;
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      if (slice_number == int'(record[29:28]) || longint'(slice_active[slice_number]) + VICTIM_RETURN >= start) begin
+        continue;
+      end
+      cross_slice_compared++;
+      best = 0;
+      best_gap = 0;
+      for (int index = 0; index < 256; index++) begin
+        slot = {slice_number[1:0], 8'(index)};
+        other = current_epoch[slot];
+        if (other == 0 || !epoch_live[other] || epoch_freed[other]
+            || epoch_record_flow[other] + DECISION_FLOW + 32 > history_flow[record_cycle % HISTORY]) begin
+          continue;
+        end
+        gap = key_gap_low(victim, other);
+        if (gap >= (slice_number < int'(record[29:28]) ? 0 : 1) && (best == 0 || gap > best_gap)) begin
+          best = other;
+          best_gap = gap;
+        end
+      end
+      if (best != 0) begin
+        check.record = record;
+        check.start = 32'(start);
+        check.deadline = history_flow[record_cycle % HISTORY] + DECISION_FLOW;
+        check.other = best;
+        check.gap = 32'(best_gap);
+        cross_checks.push_back(check);
+        cross_slice_older++;
+      end
+    end
+  endtask
+
+  // by the deadline every eviction that was in flight in the decision window has sent its record
+  task automatic judge_other_slices(input logic all);
+    cross_check_t check;
+    int slice_number;
+    while (cross_checks.size() > 0 && (all || cross_checks[0].deadline <= flow_clock)) begin
+      check = cross_checks.pop_front();
+      slice_number = int'(epoch_slot[check.other][9:8]);
+      if (longint'(slice_active[slice_number]) + VICTIM_RETURN >= longint'(check.start)) begin
+        continue;
+      end
+      fail("victims", $sformatf("victim %h chosen while slice %0d, with no eviction, release or older opening from cycle %0d on, held the context at index %0d (source %0d), at least %0d ticks older%s",
+                                check.record, slice_number, check.start - VICTIM_RETURN, epoch_slot[check.other][7:0],
+                                epoch_source[check.other], check.gap, slice_number < int'(check.record[29:28]) ? " and in a lower slice" : ""));
     end
   endtask
 
@@ -2440,6 +2536,7 @@ module sabarmati_tb;
       fail("counters", $sformatf("%0d counter reads never answered", counter_queue.size()));
     end
     settle_counters(1'b0);
+    judge_other_slices(1'b1);
     missing_victims = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int position = 0; position < await_list[slot].size(); position++) begin
@@ -2554,8 +2651,8 @@ module sabarmati_tb;
     $display("check releases: %0d freed a live flow, %0d named no live flow", releases_applied, releases_ignored);
     $display("check model: %0d fragment outcomes, %0d held counts and %0d victim records compared with the reference model",
              model_checked, held_checked, victims_expected);
-    $display("check victims: %0d compared with their slice, %0d ages, %0d crowd or pressure windows",
-             victim_order_checks, age_checks, load_checks);
+    $display("check victims: %0d compared with their slice, %0d pressure or age victims with a quiet other slice (%0d of these held an older context there, judged after the slice's later records), %0d ages, %0d crowd or pressure windows",
+             victim_order_checks, cross_slice_compared, cross_slice_older, age_checks, load_checks);
     $display("check quota: %0d held counts within the bench bound", held_bounds);
     $display("check settled: %0d quiet points with no eviction left due", settled_drains);
     $display("check counters: %0d counter records, %0d within their bounds", counters_seen, counters_checked);
@@ -2702,6 +2799,8 @@ module sabarmati_tb;
     counters_seen = 0;
     counters_checked = 0;
     victim_order_checks = 0;
+    cross_slice_compared = 0;
+    cross_slice_older = 0;
     age_checks = 0;
     load_checks = 0;
     held_bounds = 0;
@@ -2756,6 +2855,7 @@ module sabarmati_tb;
       cycle++;
       watch_reset();
       advance_time();
+      judge_other_slices(1'b0);
       if (checking) begin
         check_outputs();
         // the count may take a return some cycles late, after records that saturation would have cut
