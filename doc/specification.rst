@@ -658,7 +658,8 @@ The top-level testbench prints a ``FIGURE`` line for each measured figure.
 ``victim_interval`` is the number of cycles per retired victim under a flood.
 ``grant_latency`` is the largest uncontended grant latency.
 The single-slice run measures the first two with every key in one slice, and its figures are recorded here and are not bound by a target.
-None of these runs has been done yet.
+Each result names the testbench run and the sign-off run whose bench check printed it, and *Runs* lists those sign-off runs.
+The bench check at commit 1bee942, after the testbench review in *Sabarmati-REE design review*, printed the same five figures.
 
 .. list-table::
    :header-rows: 1
@@ -668,23 +669,23 @@ None of these runs has been done yet.
      - Target
      - Result
    * - ``descriptor_interval``
-     - workload
+     - workload, sign-off bench at 74c573c
      - at most 3.0
      - 1.55
    * - ``victim_interval``
-     - workload
+     - workload, sign-off bench at 74c573c
      - at most 12.0
      - 3.70
    * - ``grant_latency``
-     - latency
+     - latency, sign-off bench at 74c573c
      - at most 12
      - 11
    * - ``descriptor_interval``, one slice
-     - single_slice
+     - single_slice, sign-off bench at 74c573c
      - recorded only
      - 3.10
    * - ``victim_interval``, one slice
-     - single_slice
+     - single_slice, sign-off bench at 74c573c
      - recorded only
      - 14.66
 
