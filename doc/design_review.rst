@@ -149,3 +149,48 @@ Their fixes are part of *Sabarmati-REE* and of *Sabarmati-REE interface*.
        A mismatch is refused as an index conflict, or ignored for a release.
      - run refusals
      - refusals passes
+
+Testbench review
+----------------
+
+A review of the testbench and the documents against the specification found the faults below.
+Runs named are those of the top-level testbench, and results are those of the sign-off bench check at commit 1bee942, with the hand-made faults of *Testbench checks on hand-made faults*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 14 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R2
+     - medium
+     - A class limit was the number of granules a source "may hold before it is over quota", which leaves open whether a source holding exactly its limit is over quota for its next fragment.
+       The granule manager compares the count held before the new granule, while the reference model kept both readings, so no case told them apart, and a quota read that compares ``held > limit`` passed every run.
+     - The interface, the reference model and the testbench compare the count held before the fragment's own granule, each in one function that the planned per-source ceiling can reuse.
+     - run eviction, case ``quota boundary``
+     - passes; the compare moved by one granule either way fails
+   * - R3
+     - medium
+     - Victim order across slices was held only through the oldest-in-slice bound, so a victim select that sends ties to the higher slice passed every run.
+     - Each pressure or age victim is held against every other slice that had no victim record, release or possibly older opening from 8 cycles before its decision window until every eviction decided in that window has sent its record.
+       Such a slice must hold no context certainly older, or as old in a lower slice.
+       Two cases evict one context at a time across four slices, with distinct keys and with one shared key.
+     - run eviction, cases ``slice order`` and ``slice ties``
+     - passes; a reversed compare fails the check, and ties sent to the higher slice fail the model's expectations
+   * - R4
+     - medium
+     - The order of granted granules was checked only until the first possible splice, so the latency run and one random run checked four grants, and a free list that splices a returned chain at its head failed only 3 of 11 runs, none of them on an order check.
+     - Every grant is checked against the free list: the reset order, then each returned chain whole and in its grant order, in the order that the reset, a slice's records, its victim records or a pressure victim's return fix.
+       The order between chains that the ports do not fix is free, and the interface now says so.
+     - every run
+     - passes, with every grant checked; the head splice fails all eleven runs
+   * - R5
+     - low
+     - The section "Results" of *Sabarmati-REE* said that none of the runs had been done, above a table of measured figures.
+     - Each figure names the testbench run and the sign-off run that printed it.
+     - *Sabarmati-REE*, section "Results"
+     - the same five figures at 74c573c and 1bee942

@@ -178,3 +178,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 3,778 deck markers, all on nested memory pins
      - L 367.2 x 183.6 um
      - `First top sign-off <top_signoff.rst>`_, ``signoff/sabarmati_ree.txt``
+   * - 1bee942
+     - all three
+     - sign-off lock, design and bench checks: PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Testbench checks on hand-made faults <testbench_faults.rst>`_
