@@ -301,9 +301,11 @@ Configuration registers
      - class limit
      - 12
      - 256
-     - granules that a source of class 0 to 7 may hold before it is over quota
+     - a fragment of class 0 to 7 is over quota when its source already holds this many granules or more
 
 The free count that the thresholds are compared with includes the granules popped ahead into the granule manager's prefetch queue.
+A class limit is compared with the count that the source held before the fragment's own granule, which is the count that the grant record carries in bits 21 to 11.
+A source that holds exactly its limit is therefore over quota for its next fragment, and one that holds one granule less is not.
 The age timeout plus the quota offset must stay below 8,192 ticks (2^13), so that the span of live keys never passes half the key range.
 A write sets as many low bits of the register as the Bits column gives, and the higher data bits are ignored.
 Writes to other addresses are ignored.
@@ -347,7 +349,7 @@ Eviction
 
 Each slice reports the key of its oldest context.
 Keys are 14-bit ticks compared modulo 2^14: key ``a`` is older than ``b`` when bit 13 of ``a - b`` is set.
-A context's key is the tick at which its opening fragment was granted, less the quota offset when its source was over its class limit at that grant.
+A context's key is the tick at which its opening fragment was granted, less the quota offset when its source already held at least its class limit before that grant.
 
 An eviction is due when any of these holds.
 
@@ -362,7 +364,7 @@ Pressure and age take precedence over crowding, and age over pressure in the cau
 The oldest context is chosen among the slices that have no eviction in flight, and ties go to the lower slice.
 An eviction is started only when the status FIFO has room for its record.
 Up to one eviction per slice can be in flight.
-Under pressure at most two slices have an eviction in flight, and for this limit an eviction counts as in flight until 8 cycles after its victim record (or its empty answer), by which time the free count includes the returned chain.
+Under pressure at most two slices have an eviction in flight, and for this limit and for the choice of the oldest an eviction counts as in flight until 8 cycles after its victim record (or its empty answer), by which time the free count includes the returned chain.
 Crowding evictions wait while pressure is on.
 So pressure can evict one context more than the high threshold needs.
 Victim records of one slice leave in the order of their evictions, and records of different slices in any order.
@@ -412,6 +414,11 @@ Where two requests meet on one resource, the outcome is as follows.
      - grants and splices of one source are applied in the order they reach the granule manager
    * - free list head and tail
      - one controller orders pops and splices, and the order of a pop and a splice that meet is free
+
+Granules are granted in the order of the free list.
+A returned chain is appended whole to its tail, in the order in which its granules were granted, so after the reset order each returned chain is granted as one run in that order.
+The chains of one slice's evictions reach the free list in the order of its victim records, and a pressure victim's chain is there by the time that section Eviction gives.
+The order in which other chains reach the free list, such as the releases of two slices, is free.
 
 Granule manager streams
 -----------------------

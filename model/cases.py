@@ -65,7 +65,7 @@ def outcome_bit(outcome):
 
 
 VARIANTS = [Variant(*choice) for choice in itertools.product(
-    (False, True), (False, True), (False, True), (True, False), (0, 4), (False, True))]
+    (False, True), (False, True), (True, False), (0, 4), (False, True))]
 
 
 class KeySource:
@@ -595,6 +595,89 @@ def limit_order(case):
     case.tally()
 
 
+def quota_boundary(case):
+    keys = case.keys
+    case.label("quota boundary")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_CLASS_LIMIT + 4, 6)
+    case.config(engine.CFG_QUOTA_OFFSET, 500)
+    case.config(engine.CFG_AGE_TIMEOUT, 3000)
+
+    # source 320 holds exactly its limit of 6 when it opens its second context, which is keyed 500
+    # ticks back and goes first; source 322 holds one less and its second context goes last
+    at_limit = keys.at(1, 0x18)
+    for _ in range(6):
+        case.frag(at_limit, 320, 4)
+    case.ticks(2)
+    below_limit = keys.at(1, 0x59)
+    for _ in range(5):
+        case.frag(below_limit, 322, 4)
+    case.ticks(2)
+    case.frag(keys.at(1, 0x9A), 321, 0)
+    case.ticks(2)
+    case.frag(keys.at(1, 0xDB), 320, 4)
+    case.ticks(2)
+    case.frag(keys.at(1, 0x3C), 322, 4)
+    case.ticks(1)
+    case.evict_all()
+    case.tally()
+
+
+def pressure_rounds(case, flows):
+    """Each round sets the thresholds so that one 20-granule chain lifts the free count above the high
+    threshold, with or without the prefetch queue. A second context may go with it, since pressure can
+    evict one more than it needs, and the model then releases it."""
+    models = case.engines
+    for _ in range(len(flows) - 1):
+        if not models[0].contexts():
+            return
+        free = models[0].free_count
+        case.config(engine.CFG_HIGH_THRESHOLD, free + 16)
+        case.config(engine.CFG_LOW_THRESHOLD, free + 8)
+        case.drain(ordered=True)
+        case.config(engine.CFG_LOW_THRESHOLD, 64)
+        case.config(engine.CFG_HIGH_THRESHOLD, 128)
+        case.drain()
+
+
+def slice_order(case):
+    keys = case.keys
+    case.label("slice order")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 16)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+
+    # the oldest contexts lie in the higher slices, so a victim select that keeps the lower slice or the
+    # younger key evicts the wrong one in the first round
+    flows = [(keys.at(slice_number, 0x47 + slice_number), 660 + slice_number) for slice_number in (3, 1, 2, 0)]
+    for flow in flows:
+        for _ in range(20):
+            case.frag(*flow)
+        case.ticks(2)
+    pressure_rounds(case, flows)
+    case.evict_all()
+    case.tally()
+
+
+def slice_ties(case):
+    keys = case.keys
+    case.label("slice ties")
+    case.reset()
+
+    # one tick lasts 65,535 cycles, so all four contexts share a key and the lower slice goes first
+    case.config(engine.CFG_TICK_PERIOD, 0xFFFF)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    flows = [(keys.at(slice_number, 0x2B), 670 + slice_number) for slice_number in (3, 2, 1, 0)]
+    for flow in flows:
+        for _ in range(20):
+            case.frag(*flow)
+    case.drain()
+    pressure_rounds(case, flows)
+    case.evict_all()
+    case.tally()
+
+
 # eviction run
 
 def case_eviction():
@@ -730,6 +813,9 @@ def case_eviction():
     for pressure_slice in range(4):
         settle_window(case, pressure_slice)
     limit_order(case)
+    quota_boundary(case)
+    slice_order(case)
+    slice_ties(case)
     return case
 
 

@@ -188,3 +188,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 
      - `Surviving mutants <mutants.rst>`_
+   * - 1bee942
+     - all three
+     - sign-off lock, design and bench checks: PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Testbench checks on hand-made faults <testbench_faults.rst>`_

@@ -157,7 +157,8 @@ Weaknesses found
 ----------------
 
 * The four-state simulator ends with exit code 0 when the testbench prints ``BENCH FAIL``, so every check reads the last line of the log.
-* Victim order across slices is checked only through the oldest-in-slice bound.
+* Victim order across slices was checked only through the oldest-in-slice bound. Closed: a pressure or age victim is now also held against every other slice that had no victim record, release or possibly older opening from 8 cycles before its decision window until every eviction decided in that window has sent its record, and such a slice must hold no context certainly older (or as old, for a lower slice). ``slice order`` and ``slice ties`` in the eviction run evict one context at a time across four slices. A victim select with its compare reversed fails this check in the pressure and slice order cases, and one that sends ties to the higher slice fails the model's expectations in ``slice ties``, since the ports bound keys only to a few ticks.
 * Two slices rarely meet on one link bank in the top-level runs (0 to 2 cycles a run at banks 6 and 0), so the banks' arbitration is checked only by the granule manager's own bench.
-* The order check of granted granules stops at the first possible splice, so some runs check only four grants.
-* The interface's wording of a class limit leaves open whether the count is compared before or after the new granule. The RTL compares the count held before it, so a source holding exactly its limit opens an over-quota context, and the reference model keeps both readings.
+* The link words' owning-slice and index fields cost area and could never be tested through the ports. Closed: the fields and their write logic were removed after RTL freeze (review finding R1).
+* The order check of granted granules stopped at the first possible splice, so some runs checked only four grants. Closed: every grant of every run is now checked against the free list, the reset order followed by each returned chain whole and in its grant order. A free list that splices a chain at its head fails all eleven runs. Two chains that the ports do not order (releases of different slices, or crowding victims) are still accepted in either order, and under a saturated input the other slices' late records leave tens of granules of slack, so a fault that swaps such chains shows only where it breaks the reset order or a chain.
+* The interface's wording of a class limit left open whether the count is compared before or after the new granule. Closed: the interface and the reference model now compare the count held before it, so a source holding exactly its limit opens an over-quota context, and ``quota boundary`` in the eviction run fails when the compare is moved by one granule either way.

@@ -17,6 +17,7 @@ module sabarmati_tb;
   localparam int DECISION_FLOW = 256;
   localparam longint TICK_UNIT = 65536;
   localparam int CREDIT_LAG = 4;
+  localparam int HEAP_REACH = 128;
 
   logic         clk;
   logic         rst_n;
@@ -242,19 +243,49 @@ module sabarmati_tb;
   int granule_epoch [GRANULES];
   int slice_live [4];
 
-  // grants since the last reset while no chain can have been spliced onto the free list
+  // free list as segments: the reset order (segment 0), then each returned chain under its epoch,
+  // whole and in grant order
+  localparam int FREE_SLOTS = 8192;
+  localparam int RESET_SEGMENT = 0;
+  localparam int VICTIM_RETURN = 8;
+  localparam int unsigned NEVER = 32'hFFFFFFFF;
   logic free_order_open;
-  logic free_order_seen [GRANULES];
-  int free_order_low;
-  int free_order_high;
-  int free_order_last [4];
-  int free_order_grants;
-  int free_order_fragments;
-  int unsigned free_order_first_cycle;
-  longint free_order_first_fast;
-  logic free_order_pressure;
+  logic free_slot_taken [FREE_SLOTS];
+  int free_slot_next;
+  int granule_slot [GRANULES];
+  int granule_segment [GRANULES];
+  int granule_chain_next [GRANULES];
+  int epoch_head [EPOCHS];
+  int epoch_tail [EPOCHS];
+  int unsigned epoch_last_grant [EPOCHS];
+  int segment_start [EPOCHS];
+  int segment_length [EPOCHS];
+  int segment_taken [EPOCHS];
+  int segment_low [EPOCHS];
+  int segment_high [EPOCHS];
+  int unsigned segment_early [EPOCHS];
+  int unsigned segment_late [EPOCHS];
+  logic segment_overtaken [EPOCHS];
+  int open_segments [$];
+  logic segment_order [longint];
+  int free_order_segment [4];
+  int free_order_rank [4];
+  int last_evicted [4];
 
   logic [31:0] segment_victims [$];
+
+  // pressure and age victims held against an older context of a slice that may have had no eviction
+  // in flight, judged once every eviction decided with them has had time to send its record
+  typedef struct packed {
+    logic [31:0] record;
+    logic [31:0] start;
+    logic [31:0] deadline;
+    logic [31:0] other;
+    logic [31:0] gap;
+  } cross_check_t;
+
+  cross_check_t cross_checks [$];
+  int unsigned slice_active [4];
 
   int refusals_by_cause [1:5];
 
@@ -274,6 +305,8 @@ module sabarmati_tb;
   int counters_seen;
   int counters_checked;
   int victim_order_checks;
+  int cross_slice_compared;
+  int cross_slice_older;
   int age_checks;
   int load_checks;
   int held_bounds;
@@ -283,6 +316,8 @@ module sabarmati_tb;
   int releases_lost;
   int granules_reused_early;
   int free_order_checked;
+  int free_order_chained;
+  int free_order_unknown;
   int deferred_victims;
   int latency_max;
   int blocked_reads;
@@ -374,18 +409,13 @@ module sabarmati_tb;
     end
     for (int granule = 0; granule < GRANULES; granule++) begin
       granule_epoch[granule] = 0;
-      free_order_seen[granule] = 1'b0;
     end
-    free_order_open = 1'b1;
-    free_order_low = 0;
-    free_order_high = -1;
-    for (int slice_number = 0; slice_number < 4; slice_number++) begin
-      free_order_last[slice_number] = -1;
-    end
-    free_order_grants = 0;
-    free_order_fragments = 0;
-    free_order_pressure = 1'b0;
+    reset_free_order();
     segment_victims.delete();
+    cross_checks.delete();
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      slice_active[slice_number] = cycle;
+    end
     credit_count = 0;
     credit_high = 0;
     for (int stage = 0; stage < CREDIT_LAG; stage++) begin
@@ -554,6 +584,7 @@ module sabarmati_tb;
   task automatic free_epoch(input int epoch);
     note_close(epoch);
     if (!epoch_freed[epoch]) begin
+      return_chain(epoch);
       epoch_freed[epoch] = 1'b1;
       slice_live[epoch_slot[epoch][9:8]]--;
       held_total -= epoch_count[epoch];
@@ -575,9 +606,26 @@ module sabarmati_tb;
     end
   endtask
 
-  task automatic finish_victim(input int epoch);
+  // a victim's chain returns after its eviction was decided, in the order of its slice's victim records,
+  // and for a pressure victim within 8 cycles of the record. crowding victims can come faster than the
+  // granule manager takes chains back, so theirs get no upper bound
+  task automatic finish_victim(input int epoch, input logic [31:0] record, input int unsigned record_cycle);
+    longint start;
+    int slice_number;
     epoch_victim[epoch] = 1'b1;
     close_epoch(epoch);
+    slice_number = int'(epoch_slot[epoch][9:8]);
+    if (last_evicted[slice_number] != 0 && last_evicted[slice_number] != epoch) begin
+      segment_order[{32'(last_evicted[slice_number]), 32'(epoch)}] = 1'b1;
+    end
+    last_evicted[slice_number] = epoch;
+    if (record[1:0] == 2'd0 && segment_late[epoch] > record_cycle + VICTIM_RETURN) begin
+      segment_late[epoch] = record_cycle + VICTIM_RETURN;
+    end
+    start = cycle - record_cycle < HISTORY / 2 ? decision_start(record_cycle) : -1;
+    if (start > longint'(segment_early[epoch])) begin
+      segment_early[epoch] = int'(start);
+    end
   endtask
 
   task automatic claim_granule(input int granule, input int epoch);
@@ -593,6 +641,13 @@ module sabarmati_tb;
       end
     end
     granule_epoch[granule] = epoch;
+    if (epoch_count[epoch] <= 1) begin
+      epoch_head[epoch] = granule;
+    end else begin
+      granule_chain_next[epoch_tail[epoch]] = granule;
+    end
+    epoch_tail[epoch] = granule;
+    epoch_last_grant[epoch] = cycle;
   endtask
 
   task automatic open_epoch(input logic [9:0] slot, input pending_t entry, input logic [63:0] record);
@@ -630,19 +685,23 @@ module sabarmati_tb;
     epoch_record_flow[epoch] = flow_clock;
     epoch_release_event[epoch] = -1;
 
-    // the key is offset when the held count before this grant is over the class limit, give or take this grant
+    // the key is offset when the count held before this grant reaches the class limit. the record
+    // saturates at 2,047, which may stand for 2,048
     held = int'(record[21:11]);
     limit_low = config_bound(REG_CLASS_LIMIT + int'(entry.traffic_class), entry.taken_cycle, cycle, 1'b0);
     limit_high = config_bound(REG_CLASS_LIMIT + int'(entry.traffic_class), entry.taken_cycle, cycle, 1'b1);
     epoch_offset_low[epoch] = 0;
     epoch_offset_high[epoch] = 0;
-    if (held > limit_high) begin
+    if (limit_reached(held, limit_high)) begin
       epoch_offset_low[epoch] = config_bound(REG_OFFSET, entry.taken_cycle, cycle, 1'b0);
     end
-    if (held >= limit_low) begin
+    if (limit_reached(held == 2047 ? GRANULES : held, limit_low)) begin
       epoch_offset_high[epoch] = config_bound(REG_OFFSET, entry.taken_cycle, cycle, 1'b1);
     end
 
+    if (epoch_offset_high[epoch] > 0) begin
+      note_active(int'(slot[9:8]), cycle + HEAP_REACH);
+    end
     current_epoch[slot] = epoch;
     slice_live[slot[9:8]]++;
     held_total++;
@@ -669,7 +728,7 @@ module sabarmati_tb;
     claim_granule(granule, epoch);
   endtask
 
-  // free-list order after reset
+  // free-list order
 
   function automatic int waiting_fragments(input int slice_number);
     int count;
@@ -682,126 +741,218 @@ module sabarmati_tb;
     return count;
   endfunction
 
-  function automatic int unused_below(input int granule);
+  function automatic int waiting_elsewhere(input int slice_number);
     int count;
     count = 0;
-    for (int below = free_order_low; below < granule; below++) begin
-      if (!free_order_seen[below]) begin
-        count++;
+    for (int other = 0; other < 4; other++) begin
+      if (other != slice_number) begin
+        count += waiting_fragments(other);
       end
     end
     return count;
   endfunction
 
+  task automatic reset_free_order();
+    for (int position = 0; position < FREE_SLOTS; position++) begin
+      free_slot_taken[position] = 1'b0;
+    end
+    for (int granule = 0; granule < GRANULES; granule++) begin
+      granule_slot[granule] = granule;
+      granule_segment[granule] = RESET_SEGMENT;
+    end
+    free_slot_next = GRANULES;
+    segment_start[RESET_SEGMENT] = 0;
+    segment_length[RESET_SEGMENT] = GRANULES;
+    segment_taken[RESET_SEGMENT] = 0;
+    segment_low[RESET_SEGMENT] = 0;
+    segment_high[RESET_SEGMENT] = -1;
+    segment_early[RESET_SEGMENT] = 0;
+    segment_late[RESET_SEGMENT] = 0;
+    segment_overtaken[RESET_SEGMENT] = 1'b0;
+    open_segments.delete();
+    open_segments.push_back(RESET_SEGMENT);
+    segment_order.delete();
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      free_order_segment[slice_number] = -1;
+      free_order_rank[slice_number] = -1;
+      last_evicted[slice_number] = 0;
+    end
+    free_order_open = 1'b1;
+  endtask
+
+  function automatic string segment_name(input int segment);
+    if (segment == RESET_SEGMENT) begin
+      return "the reset order";
+    end
+    return $sformatf("the chain of slice %0d index %0d", epoch_slot[segment][9:8], epoch_slot[segment][7:0]);
+  endfunction
+
   task automatic close_free_order(input string reason);
     if (free_order_open && trace_all) begin
-      $display("trace cycle %0d free list: order no longer checked after %0d grants, %s", cycle, free_order_grants, reason);
+      $display("trace cycle %0d free list: order no longer checked after %0d grants, %s", cycle, free_order_checked, reason);
     end
     free_order_open = 1'b0;
   endtask
 
-  // the free list hands out granules 0, 1, 2 and so on in grant order, and every slice's records
-  // keep that order. a lower granule not yet seen must belong to a fragment of another slice whose
-  // record is still to come
-  task automatic check_free_order(input int slice_number, input int granule);
-    int unused;
-    int others;
+  // a freed context's chain joins the tail of the free list whole, in the order of its grants
+  task automatic return_chain(input int epoch);
+    int granule;
+    if (free_order_open && open_segments.size() > 0
+        && free_slot_next + epoch_count[epoch] - segment_start[open_segments[0]] > FREE_SLOTS) begin
+      fail("bench", "free-list order table overrun");
+      close_free_order("table overrun");
+    end
+    segment_start[epoch] = free_slot_next;
+    segment_length[epoch] = epoch_count[epoch];
+    segment_taken[epoch] = 0;
+    segment_low[epoch] = 0;
+    segment_high[epoch] = -1;
+    segment_early[epoch] = epoch_last_grant[epoch];
+    segment_late[epoch] = NEVER;
+    segment_overtaken[epoch] = 1'b0;
+    granule = epoch_head[epoch];
+    for (int rank = 0; rank < epoch_count[epoch]; rank++) begin
+      free_slot_taken[free_slot_next % FREE_SLOTS] = 1'b0;
+      granule_slot[granule] = free_slot_next;
+      granule_segment[granule] = epoch;
+      free_slot_next++;
+      granule = granule_chain_next[granule];
+    end
+    open_segments.push_back(epoch);
+  endtask
+
+  // the reset order is first, a chain that was back before the other left its context is ahead, and so is
+  // one that a slice or a slice's victim records have shown to come first
+  function automatic logic surely_ahead(input int first, input int second);
+    if (second == RESET_SEGMENT) begin
+      return 1'b0;
+    end
+    return first == RESET_SEGMENT || segment_late[first] < segment_early[second]
+           || segment_order.exists({32'(first), 32'(second)});
+  endfunction
+
+  // granules are granted in free-list order, and every slice's records keep it. a granule still missing
+  // ahead of the one granted must belong to a fragment of another slice whose record is still to come.
+  // two chains whose order neither surely_ahead nor any slice's records fix, such as two releases in
+  // different slices, may come in either order, and each is then held whole and in its own order only
+  task automatic check_free_order(input int slice_number, input int granule, input logic [9:0] slot, input logic opening);
+    int owner;
+    int segment;
+    int rank;
+    int last;
+    int missing;
+    int other;
     if (!free_order_open) begin
       return;
     end
-    free_order_checked++;
-    if (free_order_seen[granule]) begin
-      fail("granules", $sformatf("granule %0d granted twice since the reset, with no chain returned to the free list", granule));
+    owner = granule_epoch[granule];
+    if (owner != 0 && !epoch_freed[owner]) begin
+      if (owner != current_epoch[slot]) begin
+        granules_reused_early++;
+        infer_eviction(owner);
+      end else if (opening) begin
+        infer_eviction(owner);
+      end
+    end
+    if (owner != 0 && (!epoch_freed[owner] || granule_segment[granule] != owner)) begin
+      free_order_unknown++;
+      return;
+    end
+    segment = owner;
+    rank = granule_slot[granule] - segment_start[segment];
+    if (free_slot_taken[granule_slot[granule] % FREE_SLOTS]) begin
+      fail("granules", $sformatf("granule %0d granted twice from %s", granule, segment_name(segment)));
       close_free_order("granule granted twice");
       return;
     end
-    if (granule < free_order_last[slice_number]) begin
-      fail("granules", $sformatf("slice %0d granted granule %0d after granule %0d, out of free-list order",
-                                 slice_number, granule, free_order_last[slice_number]));
+    free_order_checked++;
+    if (segment != RESET_SEGMENT) begin
+      free_order_chained++;
+    end
+
+    last = free_order_segment[slice_number];
+    if (last == segment && rank <= free_order_rank[slice_number]) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d, place %0d of %s, after place %0d",
+                                 slice_number, granule, rank, segment_name(segment), free_order_rank[slice_number]));
       close_free_order("slice out of order");
       return;
     end
-    unused = unused_below(granule);
-    others = 0;
-    for (int other = 0; other < 4; other++) begin
-      if (other != slice_number) begin
-        others += waiting_fragments(other);
+    if (last >= 0 && last != segment && surely_ahead(segment, last)) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d of %s after a granule of %s, which the free list held behind it",
+                                 slice_number, granule, segment_name(segment), segment_name(last)));
+      close_free_order("segment out of order");
+      return;
+    end
+
+    missing = 0;
+    for (int ahead = segment_low[segment]; ahead < rank; ahead++) begin
+      if (!free_slot_taken[(segment_start[segment] + ahead) % FREE_SLOTS]) begin
+        missing++;
       end
     end
-    if (unused > others) begin
-      fail("granules", $sformatf("slice %0d granted granule %0d while %0d granules below it were never granted (from granule %0d), and %0d fragments of other slices wait for a record",
-                                 slice_number, granule, unused, free_order_low, others));
+    foreach (open_segments[position]) begin
+      other = open_segments[position];
+      if (other != segment && segment_taken[other] < segment_length[other] && (other == last || surely_ahead(other, segment))) begin
+        missing += segment_length[other] - segment_taken[other];
+        segment_overtaken[other] = 1'b1;
+      end
+    end
+    if (missing > waiting_elsewhere(slice_number)) begin
+      fail("granules", $sformatf("slice %0d granted granule %0d, place %0d of %s, while %0d granules ahead of it in the free list were never granted and %0d fragments of other slices wait for a record",
+                                 slice_number, granule, rank, segment_name(segment), missing, waiting_elsewhere(slice_number)));
       close_free_order("granule skipped");
       return;
     end
-    free_order_seen[granule] = 1'b1;
-    free_order_last[slice_number] = granule;
-    free_order_grants++;
-    if (granule > free_order_high) begin
-      free_order_high = granule;
+
+    free_slot_taken[granule_slot[granule] % FREE_SLOTS] = 1'b1;
+    segment_taken[segment]++;
+    if (rank > segment_high[segment]) begin
+      segment_high[segment] = rank;
     end
-    while (free_order_low < GRANULES && free_order_seen[free_order_low]) begin
-      free_order_low++;
+    while (segment_low[segment] < segment_length[segment]
+           && free_slot_taken[(segment_start[segment] + segment_low[segment]) % FREE_SLOTS]) begin
+      segment_low[segment]++;
     end
+    if (last >= 0 && last != segment) begin
+      segment_order[{32'(last), 32'(segment)}] = 1'b1;
+    end
+    free_order_segment[slice_number] = segment;
+    free_order_rank[slice_number] = rank;
   endtask
 
-  // a gap below the highest granule granted can only be filled by a fragment still waiting
+  // a granule missing below the highest granted of a segment, or anywhere in a segment that a later one
+  // has overtaken, can only be held by a fragment still waiting for its record
   task automatic check_free_gaps();
-    int unused;
     int waiting;
-    if (!free_order_open || free_order_high < 0) begin
-      return;
-    end
-    unused = unused_below(free_order_high);
-    waiting = 0;
-    for (int slice_number = 0; slice_number < 4; slice_number++) begin
-      waiting += waiting_fragments(slice_number);
-    end
-    if (unused > waiting) begin
-      fail("granules", $sformatf("granule %0d was granted, but %0d granules below it were never granted (from granule %0d) and only %0d fragments wait for a record",
-                                 free_order_high, unused, free_order_low, waiting));
-      close_free_order("gap reported");
-    end
-  endtask
-
-  // the order is promised only until the first splice, so the check stops at the first release
-  // taken and as soon as the bench's bounds allow an eviction by pressure, age or crowding
-  task automatic watch_free_order();
-    int free_low;
-    int waiting;
-    int level;
-    longint ticks;
-    logic crowded;
+    int missing;
+    int segment;
+    int kept [$];
     if (!free_order_open) begin
       return;
     end
     waiting = 0;
-    crowded = 1'b0;
-    level = config_bound(REG_CROWD, cycle, cycle, 1'b0);
-    level = level > 1 ? level : 1;
     for (int slice_number = 0; slice_number < 4; slice_number++) begin
       waiting += waiting_fragments(slice_number);
-      if (slice_live[slice_number] + waiting_fragments(slice_number) >= level) begin
-        crowded = 1'b1;
+    end
+    foreach (open_segments[position]) begin
+      segment = open_segments[position];
+      if (segment_taken[segment] >= segment_length[segment]) begin
+        continue;
+      end
+      kept.push_back(segment);
+      if (segment_overtaken[segment]) begin
+        missing = segment_length[segment] - segment_taken[segment];
+      end else begin
+        missing = segment_high[segment] + 1 - segment_taken[segment];
+      end
+      if (missing > waiting) begin
+        fail("granules", $sformatf("%0d granules of %s were passed over in the free list, and only %0d fragments wait for a record",
+                                   missing, segment_name(segment), waiting));
+        close_free_order("gap reported");
+        return;
       end
     end
-    free_low = GRANULES - 4 - free_order_grants - waiting;
-    free_low = free_low > 0 ? free_low : 0;
-    if (free_low < config_bound(REG_LOW, cycle, cycle, 1'b1)) begin
-      free_order_pressure = 1'b1;
-    end
-    if (free_order_fragments == 0) begin
-      return;
-    end
-    ticks = (tick_fast - free_order_first_fast + TICK_UNIT - 1) / TICK_UNIT + 2
-            + longint'(config_bound(REG_OFFSET, free_order_first_cycle, cycle, 1'b1));
-    if (free_order_pressure) begin
-      close_free_order("pressure possible");
-    end else if (ticks >= longint'(config_bound(REG_TIMEOUT, cycle, cycle, 1'b0))) begin
-      close_free_order("age eviction possible");
-    end else if (crowded) begin
-      close_free_order("crowding possible");
-    end
+    open_segments = kept;
   endtask
 
   // releases take effect once every earlier descriptor of their slice has its record
@@ -815,6 +966,7 @@ module sabarmati_tb;
         && epoch_tag[epoch] == entry.tag && epoch_source[epoch] == entry.source) begin
       trace(slot, $sformatf("release of epoch %0d with %0d granules", epoch, epoch_count[epoch]));
       close_epoch(epoch);
+      note_active(slice_number, cycle + HEAP_REACH);
       epoch_release_event[epoch] = event_log.size();
       log_event(8'h06, entry.taken_cycle, slot);
       releases_applied++;
@@ -895,16 +1047,11 @@ module sabarmati_tb;
         slice_queue[slice_number].push_back(entry);
         if (entry.is_release) begin
           releases_taken++;
-          close_free_order("release taken");
+          note_active(slice_number, cycle);
           apply_head_releases(slice_number);
           resolve_victims(slice_number);
         end else begin
           fragments_taken++;
-          if (free_order_fragments == 0) begin
-            free_order_first_cycle = cycle;
-            free_order_first_fast = tick_fast;
-          end
-          free_order_fragments++;
         end
       end
       KIND_CONFIG: begin
@@ -994,7 +1141,7 @@ module sabarmati_tb;
       end
       check_held(entry, record);
       grants_seen++;
-      check_free_order(slice_number, int'(record[10:0]));
+      check_free_order(slice_number, int'(record[10:0]), slot, record[22]);
       log_event(8'h01, entry.taken_cycle, slot);
       if (record[22]) begin
         outcome = OUTCOME_OPEN;
@@ -1255,7 +1402,7 @@ module sabarmati_tb;
   task automatic take_victim(input logic [31:0] record);
     waiting_victim_t waiting;
     victims_seen++;
-    close_free_order("victim record");
+    note_active(int'(record[29:28]), cycle);
     log_event(8'h07, cycle, record[29:20]);
     segment_victims.push_back(record);
     victims_by_cause[record[1:0]]++;
@@ -1348,7 +1495,7 @@ module sabarmati_tb;
     if (chosen >= 0) begin
       epoch = await_list[slot][chosen] / 2;
       check_victim(epoch, record, record_cycle);
-      finish_victim(epoch);
+      finish_victim(epoch, record, record_cycle);
       drop_released(slot, chosen, mark);
       return;
     end
@@ -1373,7 +1520,7 @@ module sabarmati_tb;
     end else begin
       check_victim(epoch, record, record_cycle);
     end
-    finish_victim(epoch);
+    finish_victim(epoch, record, record_cycle);
     drop_released(slot, await_list[slot].size(), mark);
   endtask
 
@@ -1394,6 +1541,9 @@ module sabarmati_tb;
     end
     start = decision_start(record_cycle);
     check_slice_oldest(epoch, record, record_cycle);
+    if (start >= 0 && record[1:0] != 2'd2) begin
+      check_other_slices(epoch, record, record_cycle, start);
+    end
     case (record[1:0])
       2'd1: begin
         age_high = (history_fast[record_cycle % HISTORY] - epoch_taken_fast[epoch] + TICK_UNIT - 1) / TICK_UNIT + 2
@@ -1509,6 +1659,73 @@ module sabarmati_tb;
         fail("victims", $sformatf("victim %h is younger by at least %0d ticks than the context at slice %0d index %0d (source %0d, opened at cycle %0d)",
                                   record, gap, slot[9:8], slot[7:0], epoch_source[other], epoch_record_cycle[other]));
       end
+    end
+  endtask
+
+  // latest cycle at which a slice's root report may have been missing or moving: a victim record, a
+  // release, or an opening that may have been keyed older than the root, with time for its heap step
+  task automatic note_active(input int slice_number, input int unsigned active_cycle);
+    if (active_cycle > slice_active[slice_number]) begin
+      slice_active[slice_number] = active_cycle;
+    end
+  endtask
+
+  // a pressure or age victim is the oldest root among the slices with no eviction in flight, ties to the
+  // lower slice. a slice counts as in flight until 8 cycles after its victim record, so a slice is held
+  // against the victim only if it had no activity from 8 cycles before the decision window on
+  task automatic check_other_slices(input int victim, input logic [31:0] record, input int unsigned record_cycle,
+                                    input longint start);
+    logic [9:0] slot;
+    int other;
+    int best;
+    longint gap;
+    longint best_gap;
+    cross_check_t check;
+    for (int slice_number = 0; slice_number < 4; slice_number++) begin
+      if (slice_number == int'(record[29:28]) || longint'(slice_active[slice_number]) + VICTIM_RETURN >= start) begin
+        continue;
+      end
+      cross_slice_compared++;
+      best = 0;
+      best_gap = 0;
+      for (int index = 0; index < 256; index++) begin
+        slot = {slice_number[1:0], 8'(index)};
+        other = current_epoch[slot];
+        if (other == 0 || !epoch_live[other] || epoch_freed[other]
+            || epoch_record_flow[other] + DECISION_FLOW + 32 > history_flow[record_cycle % HISTORY]) begin
+          continue;
+        end
+        gap = key_gap_low(victim, other);
+        if (gap >= (slice_number < int'(record[29:28]) ? 0 : 1) && (best == 0 || gap > best_gap)) begin
+          best = other;
+          best_gap = gap;
+        end
+      end
+      if (best != 0) begin
+        check.record = record;
+        check.start = 32'(start);
+        check.deadline = history_flow[record_cycle % HISTORY] + DECISION_FLOW;
+        check.other = best;
+        check.gap = 32'(best_gap);
+        cross_checks.push_back(check);
+        cross_slice_older++;
+      end
+    end
+  endtask
+
+  // by the deadline every eviction that was in flight in the decision window has sent its record
+  task automatic judge_other_slices(input logic all);
+    cross_check_t check;
+    int slice_number;
+    while (cross_checks.size() > 0 && (all || cross_checks[0].deadline <= flow_clock)) begin
+      check = cross_checks.pop_front();
+      slice_number = int'(epoch_slot[check.other][9:8]);
+      if (longint'(slice_active[slice_number]) + VICTIM_RETURN >= longint'(check.start)) begin
+        continue;
+      end
+      fail("victims", $sformatf("victim %h chosen while slice %0d, with no eviction, release or older opening from cycle %0d on, held the context at index %0d (source %0d), at least %0d ticks older%s",
+                                check.record, slice_number, check.start - VICTIM_RETURN, epoch_slot[check.other][7:0],
+                                epoch_source[check.other], check.gap, slice_number < int'(check.record[29:28]) ? " and in a lower slice" : ""));
     end
   endtask
 
@@ -2319,6 +2536,7 @@ module sabarmati_tb;
       fail("counters", $sformatf("%0d counter reads never answered", counter_queue.size()));
     end
     settle_counters(1'b0);
+    judge_other_slices(1'b1);
     missing_victims = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int position = 0; position < await_list[slot].size(); position++) begin
@@ -2426,15 +2644,15 @@ module sabarmati_tb;
     $display("check outcomes: %0d grants (%0d opening), %0d refusals (conflict %0d, slice full %0d, context full %0d, free list %0d)",
              grants_seen, openings_seen, refusals_seen, refusals_by_cause[1], refusals_by_cause[2],
              refusals_by_cause[3], refusals_by_cause[4]);
-    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen, %0d in free-list order after a reset",
-             granules_reused_early, free_order_checked);
+    $display("check granules: owners tracked for every grant, %0d granted again before their victim record was seen, %0d in free-list order (%0d from returned chains), %0d of unknown place",
+             granules_reused_early, free_order_checked, free_order_chained, free_order_unknown);
     $display("check victims: %0d records (pressure %0d, age %0d, crowding %0d), %0d ahead of earlier records of their slice, %0d releases lost to an eviction",
              victims_seen, victims_by_cause[0], victims_by_cause[1], victims_by_cause[2], deferred_victims, releases_lost);
     $display("check releases: %0d freed a live flow, %0d named no live flow", releases_applied, releases_ignored);
     $display("check model: %0d fragment outcomes, %0d held counts and %0d victim records compared with the reference model",
              model_checked, held_checked, victims_expected);
-    $display("check victims: %0d compared with their slice, %0d ages, %0d crowd or pressure windows",
-             victim_order_checks, age_checks, load_checks);
+    $display("check victims: %0d compared with their slice, %0d pressure or age victims with a quiet other slice (%0d of these held an older context there, judged after the slice's later records), %0d ages, %0d crowd or pressure windows",
+             victim_order_checks, cross_slice_compared, cross_slice_older, age_checks, load_checks);
     $display("check quota: %0d held counts within the bench bound", held_bounds);
     $display("check settled: %0d quiet points with no eviction left due", settled_drains);
     $display("check counters: %0d counter records, %0d within their bounds", counters_seen, counters_checked);
@@ -2581,6 +2799,8 @@ module sabarmati_tb;
     counters_seen = 0;
     counters_checked = 0;
     victim_order_checks = 0;
+    cross_slice_compared = 0;
+    cross_slice_older = 0;
     age_checks = 0;
     load_checks = 0;
     held_bounds = 0;
@@ -2590,6 +2810,8 @@ module sabarmati_tb;
     releases_lost = 0;
     granules_reused_early = 0;
     free_order_checked = 0;
+    free_order_chained = 0;
+    free_order_unknown = 0;
     deferred_victims = 0;
     latency_max = 0;
     blocked_reads = 0;
@@ -2633,7 +2855,7 @@ module sabarmati_tb;
       cycle++;
       watch_reset();
       advance_time();
-      watch_free_order();
+      judge_other_slices(1'b0);
       if (checking) begin
         check_outputs();
         // the count may take a return some cycles late, after records that saturation would have cut
