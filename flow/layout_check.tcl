@@ -210,7 +210,9 @@ item keep-outs {
 }
 
 # pin sides
-# an edge is named by the side it faces, and an edge inside the bounding box by the side of the notch
+# an edge is named by the side it faces, and an edge inside the bounding box by the side of the notch.
+# A notch pin stands back from its edge by its layer's spacing to wide metal, since the router counts the
+# notch as an obstruction.
 item "pin sides" {
   set outline [concat {*}[die_outline]]
   if {[lrange $outline 0 1] ne [lrange $outline end-1 end]} {
@@ -242,10 +244,12 @@ item "pin sides" {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     set name [$term getName]
     lassign [bounds $term] x0 y0 x1 y1
+    set layer [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer]
     set side "no edge"
     foreach edge $edges {
       lassign $edge edge_name e0 f0 e1 f1
-      if {$x0 <= $e1 + 1e-3 && $x1 >= $e0 - 1e-3 && $y0 <= $f1 + 1e-3 && $y1 >= $f0 - 1e-3} {
+      set gap [expr {[string match notch* $edge_name] ? [microns [$layer getSpacing 1000000]] + 1e-3 : 1e-3}]
+      if {$x0 <= $e1 + $gap && $x1 >= $e0 - $gap && $y0 <= $f1 + $gap && $y1 >= $f0 - $gap} {
         set side $edge_name
         break
       }

@@ -20,6 +20,27 @@ def on_track(value, layer):
     return offset + round((value - offset) / pitch) * pitch
 
 
+def wide_spacing(path, layer):
+    """Spacing to the widest metal in a layer's spacing table of the technology LEF."""
+    inside = False
+    table = False
+    spacing = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if words[:2] == ["LAYER", layer]:
+                inside = True
+            elif inside and words[:2] == ["END", layer]:
+                break
+            elif inside and words[:1] == ["SPACINGTABLE"]:
+                table = True
+            elif inside and table and words[:1] == ["WIDTH"]:
+                spacing = float(words[-1])
+    if spacing is None:
+        raise SystemExit(f"no spacing table for {layer} in {path}")
+    return spacing
+
+
 def lef_pin_x(path, names):
     """Centre x of each named pin in a block's LEF, in the block's own coordinates."""
     found = {}
@@ -108,6 +129,9 @@ def main():
         if words and not words[0].startswith("#"):
             side, spec = words
             order[side].extend(expand(spec, ports))
+    # The router counts the notch as an obstruction on every layer, wider than any wire, so each notch pin
+    # ends the wide-metal spacing short of the notch edge. A pin that reaches the edge is a short to it.
+    notch_spacing = {layer: wide_spacing(os.environ["TECH_LEF"], layer) for layer in ("M4", "M5")}
     granule = [i for i, c in partitions.items() if c == "granule_manager"][0]
     granule_pins = lef_pin_x(lefs["granule_manager"], set(order["south"]))
     if len(granule_pins) == len(order["south"]):
@@ -118,11 +142,11 @@ def main():
         x = on_track(x, "M5")
         if not notch_x < x < width:
             raise SystemExit(f"{pin} falls outside the south side of the notch")
-        place(pin, "M5", x, notch_y - NOTCH_PIN_LENGTH / 2, False)
+        place(pin, "M5", x, notch_y - notch_spacing["M5"] - NOTCH_PIN_LENGTH / 2, False)
     corner_offset = number("notch_corner_offset")
     for index, pin in enumerate(order["west"]):
         y = on_track(notch_y + corner_offset + index * pitch, "M4")
-        place(pin, "M4", notch_x - NOTCH_PIN_LENGTH / 2, y, False)
+        place(pin, "M4", notch_x - notch_spacing["M4"] - NOTCH_PIN_LENGTH / 2, y, False)
 
     missing = [pin for port in ports for pin in expand(port, ports) if pin not in placed]
     if missing:
