@@ -25,7 +25,7 @@ top_backend_input_final = INPUT_DB=$(top_dir)/route/$(top).odb
 
 top_backend_inputs_cts = $(top_dir)/place/$(top).odb $(routed_lefs)
 top_backend_inputs_route = $(top_dir)/cts/$(top).odb
-top_backend_inputs_final = $(top_dir)/route/$(top).odb $(routed_gds) $(routed_lefs)
+top_backend_inputs_final = $(top_dir)/route/$(top).odb $(routed_gds) $(routed_lefs) flow/merge_gds.py
 
 top_backend_command = $(call pin_cpus,$(top)) env $(top_backend_env) STAGE_DIR=$(top_dir)/$(1) \
   $(top_backend_input_$(1)) $(run_layout) $(top_backend_script_$(1))

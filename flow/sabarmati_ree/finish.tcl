@@ -26,7 +26,8 @@ write_verilog $stage_dir/$level.v
 
 # stream
 # KLayout reads the DEF with the LEFs of the cells and of the routed partitions, then puts in each cell's
-# own layout and each partition's GDS. The memories inside the partitions stay empty abstracts.
+# own layout and each partition's GDS, whose copies of the cells are left out. The memories inside the
+# partitions stay empty abstracts.
 set technology [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $technology]
 close $technology
@@ -37,10 +38,9 @@ puts -nonewline $technology $lyt
 close $technology
 
 set ::env(GDS_ALLOW_EMPTY) "^([join $abstract_macros |])\$"
-set flow_home [file dirname [file dirname $::env(PLATFORM_DIR)]]
 exec -ignorestderr klayout -zz -rd design_name=$level -rd in_def=$stage_dir/$level.def \
-  -rd in_files=[join [concat $::env(CELL_GDS) $::env(PARTITION_GDS)]] -rd seal_file= -rd layer_map= \
-  -rd tech_file=$stage_dir/$level.lyt -rd out_file=$stage_dir/$level.gds -r $flow_home/util/def2stream.py >@ stdout
+  -rd cell_files=[join $::env(CELL_GDS)] -rd block_files=[join $::env(PARTITION_GDS)] \
+  -rd tech_file=$stage_dir/$level.lyt -rd out_file=$stage_dir/$level.gds -r flow/merge_gds.py >@ stdout
 
 # timing on extracted wires
 # the one set of rules serves both corners, but each corner reads the SPEF for itself
