@@ -11,6 +11,7 @@ include mk/flow.mk
 include mk/top.mk
 include mk/backend.mk
 include mk/topbackend.mk
+include mk/handoff.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/verify.mk

@@ -52,7 +52,8 @@ views_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=cons
   SETTINGS=flow/$(1).tcl CORNER=$(2) LIBS="$(call cell_libs,$(2)) $(call memory_libs,$(1))" \
   STAGE_DIR=$(call view_dir,$(1)) INPUT_DB=$(BUILD)/$(1)/final/$(1).odb $(run_layout) flow/views.tcl
 
-views_outputs = $(call view_dir,$(1))/$(1)_$(2).lib $(if $(filter SS,$(2)),$(call view_dir,$(1))/$(1).lef)
+views_outputs = $(foreach suffix,lib spef,$(call view_dir,$(1))/$(1)_$(2).$(suffix)) $(call view_dir,$(1))/clock_$(2).txt \
+  $(if $(filter SS,$(2)),$(call view_dir,$(1))/$(1).lef)
 
 define view_rules
 $(call view_dir,$(1))/$(2).digest: $(BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl flow/$(1).tcl \
@@ -72,16 +73,3 @@ $(foreach level,$(PARTITIONS),$(eval $(call views_target,$(level))))
 
 final: $(foreach level,$(PARTITIONS),$(level)-final)
 views: $(foreach level,$(PARTITIONS),$(level)-views)
-
-# hand-off: every level's GDS, netlist, extraction and constraints, and each partition's LEF and timing views
-handoff_dir := $(BUILD)/handoff
-handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  $(if $(filter $(PARTITIONS),$(1)),$(BUILD)/$(1)/views/$(1).lef \
-  $(foreach corner,$(view_corners),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef))
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	@$(foreach level,$(LEVELS),mkdir -p $(handoff_dir)/$(level) && cp $(call handoff_files,$(level)) $(handoff_dir)/$(level)/ &&) true
-	@cd $(handoff_dir) && find . -type f | sort | xargs sha256sum > manifest.sha256
-	@echo "hand-off views in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"

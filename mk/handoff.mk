@@ -1,0 +1,121 @@
+# hand-off of every level: GDS, netlist, LEF abstract, Liberty and SPEF at each corner, clock figures and the
+# SDC of each mode, with a manifest of their digests, in build/handoff/VARIANT. The frozen design's variant
+# takes every level from this build. Another variant, an ECO's, takes the granule manager from the folders
+# named here and is timed and streamed again at the top:
+#   make handoff handoff_variant=eco handoff_granule_final=DIR handoff_granule_views=DIR [handoff_granule_gds=FILE]
+
+handoff_variant ?= frozen
+handoff_granule_final ?= $(BUILD)/granule_manager/final
+handoff_granule_views ?= $(BUILD)/granule_manager/views
+handoff_granule_gds ?= $(handoff_granule_final)/granule_manager.gds
+
+handoff_frozen := $(filter frozen,$(handoff_variant))
+ifneq ($(handoff_frozen),)
+ifneq ($(handoff_granule_final) $(handoff_granule_views) $(handoff_granule_gds),$(BUILD)/granule_manager/final \
+  $(BUILD)/granule_manager/views $(BUILD)/granule_manager/final/granule_manager.gds)
+$(error the frozen hand-off takes the granule manager of this build; give another variant a handoff_variant)
+endif
+endif
+
+handoff_dir := $(BUILD)/handoff/$(handoff_variant)
+
+# each partition's final layout, views and GDS
+handoff_final_context_slice := $(BUILD)/context_slice/final
+handoff_views_context_slice := $(BUILD)/context_slice/views
+handoff_gds_context_slice := $(BUILD)/context_slice/final/context_slice.gds
+handoff_final_granule_manager = $(handoff_granule_final)
+handoff_views_granule_manager = $(handoff_granule_views)
+handoff_gds_granule_manager = $(handoff_granule_gds)
+
+# the top's views and, for a variant, its GDS streamed again over that variant's partitions
+top_views_dir := $(if $(handoff_frozen),$(top_dir)/views,$(BUILD)/handoff/$(handoff_variant)-top)
+handoff_top_gds := $(if $(handoff_frozen),$(top_dir)/final/$(top).gds,$(top_views_dir)/$(top).gds)
+
+.PHONY: handoff handoff-check-fault $(top)-views
+
+# top views, one corner a session
+# The LEF comes from the slow corner's session, with its obstructions cut to the L afterwards.
+top_view_libs = $(call cell_libs,$(1)) $(foreach p,$(PARTITIONS),$(handoff_views_$(p))/$(p)_$(1).lib)
+top_view_inputs = $(foreach p,$(PARTITIONS),$(handoff_views_$(p))/$(p)_$(1).lib $(handoff_views_$(p))/clock_$(1).txt)
+
+top_views_command = $(call pin_cpus,$(top)) env LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) \
+  SETTINGS=$(top_flow)/settings.tcl CORNER=$(1) LIBS="$(call top_view_libs,$(1))" \
+  PARTITION_VIEWS="$(foreach p,$(PARTITIONS),$(handoff_views_$(p)))" STAGE_DIR=$(top_views_dir) \
+  INPUT_DB=$(top_dir)/final/$(top).odb $(run_layout) $(top_flow)/views.tcl \
+  $(if $(filter SS,$(1)),&& env SETTINGS=$(top_flow)/settings.tcl $(PYTHON) $(top_flow)/abstract.py \
+  $(top_views_dir)/$(top)_box.lef $(top_dir)/floorplan/outline.tcl $(top_views_dir)/$(top).lef)
+
+top_views_outputs = $(foreach suffix,lib spef,$(top_views_dir)/$(top)_$(1).$(suffix)) $(top_views_dir)/clock_$(1).txt \
+  $(if $(filter SS,$(1)),$(top_views_dir)/$(top).lef)
+
+define top_view_rules
+$(top_views_dir)/$(1).digest: $(top_dir)/final/$(top).odb $(top_dir)/floorplan/outline.tcl $(call top_view_inputs,$(1)) \
+  $(top_flow)/views.tcl $(top_flow)/abstract.py $(top_flow)/pin_places.py flow/common.tcl $(top_flow)/settings.tcl \
+  $(top_sdc) FORCE
+	$$(call digest,$$(call top_views_command,$(1)))
+
+$(call top_views_outputs,$(1)) &: $(top_views_dir)/$(1).digest
+	$$(call logged,$$(call top_views_command,$(1)),$(top_views_dir)/views_$(1).log,$(top))
+endef
+$(foreach corner,$(view_corners),$(eval $(call top_view_rules,$(corner))))
+
+$(top)-views: $(foreach corner,$(view_corners),$(call top_views_outputs,$(corner)))
+
+# the top of a variant streamed again
+# The frozen top's DEF and technology file serve, since a variant keeps every partition's outline and pins.
+handoff_cell_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+handoff_memories := $(sort $(foreach p,$(PARTITIONS),$(memories_$(p))))
+handoff_empty :=
+handoff_space := $(handoff_empty) $(handoff_empty)
+handoff_no_layout := $(subst $(handoff_space),|,$(handoff_memories))
+
+handoff_merge_command = env GDS_ALLOW_EMPTY='^($(handoff_no_layout))$$' klayout -zz -rd design_name=$(top) \
+  -rd in_def=$(top_dir)/final/$(top).def -rd tech_file=$(top_dir)/final/$(top).lyt \
+  -rd cell_files="$(handoff_cell_gds)" -rd block_files="$(foreach p,$(PARTITIONS),$(handoff_gds_$(p)))" \
+  -rd out_file=$(top_views_dir)/$(top).gds -r flow/merge_gds.py
+
+ifeq ($(handoff_frozen),)
+$(top_views_dir)/gds.digest: $(top_dir)/final/$(top).def $(foreach p,$(PARTITIONS),$(handoff_gds_$(p))) \
+  flow/merge_gds.py FORCE
+	$(call digest,$(handoff_merge_command))
+
+$(top_views_dir)/$(top).gds: $(top_views_dir)/gds.digest
+	$(call logged,$(handoff_merge_command),$(top_views_dir)/gds.log,$(top))
+endif
+
+# files of each level
+handoff_view_files = $(2)/$(1).lef $(foreach corner,$(view_corners),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef \
+  $(2)/clock_$(corner).txt)
+handoff_sdc_files = $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
+
+handoff_files_context_slice = $(handoff_gds_context_slice) $(handoff_final_context_slice)/context_slice.v \
+  $(call handoff_view_files,context_slice,$(handoff_views_context_slice)) $(call handoff_sdc_files,context_slice)
+handoff_files_granule_manager = $(handoff_gds_granule_manager) $(handoff_final_granule_manager)/granule_manager.v \
+  $(call handoff_view_files,granule_manager,$(handoff_views_granule_manager)) $(call handoff_sdc_files,granule_manager)
+handoff_files_$(top) = $(handoff_top_gds) $(top_dir)/final/$(top).v $(call handoff_view_files,$(top),$(top_views_dir)) \
+  $(call handoff_sdc_files,$(top)) $(top_flow)/notch_pin_order.txt
+
+# every GDS is checked for cells defined more than once, and for cells without a layout other than the memories
+handoff_check = $(PYTHON) checks/gds_cells.py --no-layout '$(handoff_no_layout)' $(1)
+
+handoff: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
+	@rm -rf $(handoff_dir)
+	@$(foreach level,$(LEVELS),mkdir -p $(handoff_dir)/$(level) && cp $(handoff_files_$(level)) $(handoff_dir)/$(level)/ &&) true
+	@{ echo "commit $$(git describe --always --dirty)"; \
+	  $(foreach level,$(LEVELS),$(foreach file,$(handoff_files_$(level)),echo "$(level)/$(notdir $(file)) $(file)";)) } \
+	  > $(handoff_dir)/sources.txt
+	@$(call handoff_check,$(foreach level,$(LEVELS),$(handoff_dir)/$(level)/$(notdir $(word 1,$(handoff_files_$(level))))))
+	@cd $(handoff_dir) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
+	@echo "hand-off in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"
+
+# the check on a copy of the top's GDS into which the cell library was read a second time
+handoff_fault_dir = $(check_dir)/handoff-fault
+
+handoff-check-fault: $(handoff_top_gds)
+	@mkdir -p $(handoff_fault_dir)
+	@$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); [layout.read(path) for path in sys.argv[2:]]; \
+	  layout.write(sys.argv[1])' $(handoff_fault_dir)/$(top).gds $(handoff_top_gds) $(word 1,$(handoff_cell_gds))
+	@$(call handoff_check,$(handoff_fault_dir)/$(top).gds) > $(handoff_fault_dir)/check.log 2>&1 \
+	  && { echo "the check passed $(handoff_fault_dir)/$(top).gds"; exit 1; }; \
+	  grep -E ' cells defined once: .* holds every shape 2 times or more.* FAIL$$' $(handoff_fault_dir)/check.log \
+	  || { echo "no line of $(handoff_fault_dir)/check.log names a cell held twice"; exit 1; }
