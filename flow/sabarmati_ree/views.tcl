@@ -80,4 +80,25 @@ foreach pin $partition_pins {
   set total [expr {$at_pin + [inner_latency [get_property [get_cells -of_objects $pin] ref_name]]}]
   puts $figures [format "partition_clock_ps %s %.1f %.1f %.1f" [get_full_name $pin] $at_pin $total [expr {$total - $mean}]]
 }
+
+# earliest data at each partition's inputs
+# A partition's SDC takes its inputs' minimum delay as 0 from the mean clock arrival at its registers. The
+# figure is how much later than that the earliest value reaches one of its input pins here.
+foreach clock_pin $partition_pins {
+  set cell [get_cells -of_objects $clock_pin]
+  set registers [expr {[clock_arrival $clock_pin] + [inner_latency [get_property $cell ref_name]]}]
+  set earliest {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+    with_output_to_variable text {report_arrival -digits 2 $pin}
+    if {![regexp {\(clk \^\) r (\S+) f (\S+)} $text -> rise fall]} continue
+    foreach value [list [lindex [split $rise :] 0] [lindex [split $fall :] 0]] {
+      if {[string is double -strict $value] && ($earliest eq "" || $value < [lindex $earliest 0])} {
+        set earliest [list $value [get_full_name $pin]]
+      }
+    }
+  }
+  lassign $earliest value name
+  puts $figures [format "partition_input_min_ps %s %.1f %s" [get_full_name $cell] [expr {$value - $registers}] $name]
+}
 close $figures
