@@ -178,3 +178,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 3,778 deck markers, all on nested memory pins
      - L 367.2 x 183.6 um
      - `First top sign-off <top_signoff.rst>`_, ``signoff/sabarmati_ree.txt``
+   * - 33f3e0f
+     - sabarmati_ree
+     - routed, GDS
+     - +142.7
+     - 0
+     - +14.8
+     - 
+     - 0 router markers, 148 before
+     - L 367.2 x 183.6 um
+     - `Notch pins <notch_pins.rst>`_
