@@ -1,8 +1,5 @@
-# hand-off of every level: GDS, netlist, LEF abstract, Liberty and SPEF at each corner, clock figures and the
-# SDC of each mode, with a manifest of their digests, in build/handoff/VARIANT. The frozen design's variant
-# takes every level from this build. Another variant, an ECO's, takes the granule manager from the folders
-# named here and is timed and streamed again at the top:
-#   make handoff handoff_variant=eco handoff_granule_final=DIR handoff_granule_views=DIR [handoff_granule_gds=FILE]
+# hand-off views of every level in build/handoff/VARIANT. A variant other than the frozen design, an ECO's,
+# takes the granule manager from the folders named here, and the top is timed and streamed again over it.
 
 handoff_variant ?= frozen
 handoff_granule_final ?= $(BUILD)/granule_manager/final
