@@ -188,3 +188,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router markers, 148 before
      - L 367.2 x 183.6 um
      - `Notch pins <notch_pins.rst>`_
+   * - 2d1a94d
+     - sabarmati_ree
+     - routed, GDS, hand-off views, partial sign-off runs: placement, routing, lvs, slack, clocks and electrical pass, drc open on the tool row
+     - +149.0 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 
+     - 0 router, 3,784 deck markers, all on nested memory pins
+     - L 367.2 x 183.6 um
+     - `Hand-off views <handoff_views.rst>`_
