@@ -17,8 +17,8 @@ Ports and edges
 ---------------
 
 Input and output delays are taken from the rising edge of ``clk`` as it reaches the block's registers, at their mean arrival.
-The SDC expresses this with a reference pin, a register whose clock arrives nearest that mean, which it finds with the sign-off command's helper script (``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``).
-A chip flow without that script must replace the reference by the clock latency given under `Clock latency`_.
+The project's SDC expresses this with a reference pin, a register whose clock arrives nearest that mean, which it finds with the sign-off command's helper script (``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``).
+The hand-off SDC of each mode is written by the timer from the final layout (``flow/write_sdc.tcl``), with that register's clock pin written out as ``-reference_pin``, so it needs no helper script.
 The time left inside the block is 1,120 ps less the 34 ps setup uncertainty and the outside delay.
 
 .. list-table::
@@ -463,7 +463,7 @@ Hand-off views
      - extraction of each level for each corner
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of the two modes
+     - constraints of the two modes as the timer reads them on the final layout, with propagated clocks
    * - clock figures
      - ``clock_SS.txt``, ``clock_TT.txt``, ``clock_FF.txt``
      - the latency figures of these notes

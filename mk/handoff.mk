@@ -83,7 +83,23 @@ endif
 # files of each level
 handoff_view_files = $(2)/$(1).lef $(foreach corner,$(view_corners),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef \
   $(2)/clock_$(corner).txt)
-handoff_sdc_files = $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
+handoff_sdc_files = $(foreach mode,func shift,$(handoff_dir)-sdc/$(1).$(mode).sdc)
+
+# constraints of each final layout as the timer reads them, with the reference pins of the port budgets written
+# out, so that they stand without the sign-off command's helper script
+handoff_sdc_settings = $(if $(filter $(top),$(1)),$(top_flow)/settings.tcl,flow/$(1).tcl)
+handoff_sdc_libs = $(if $(filter $(top),$(1)),$(call top_view_libs,SS),$(call cell_libs,SS) $(call memory_libs,$(1)))
+handoff_sdc_db = $(if $(filter $(top),$(1)),$(top_dir)/final,$(handoff_final_$(1)))/$(1).odb
+handoff_sdc_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).$(2).sdc \
+  SETTINGS=$(call handoff_sdc_settings,$(1)) LIBS="$(call handoff_sdc_libs,$(1))" STAGE_DIR=$(handoff_dir)-sdc \
+  INPUT_DB=$(call handoff_sdc_db,$(1)) OUTPUT=$(handoff_dir)-sdc/$(1).$(2).sdc $(run_layout) flow/write_sdc.tcl
+
+define handoff_sdc_rule
+$(handoff_dir)-sdc/$(1).$(2).sdc: $(call handoff_sdc_db,$(1)) constraints/$(1).$(2).sdc flow/write_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call logged,$$(call handoff_sdc_command,$(1),$(2)),$(handoff_dir)-sdc/$(1).$(2).log,$(1))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 handoff_files_context_slice = $(handoff_gds_context_slice) $(handoff_final_context_slice)/context_slice.v \
   $(call handoff_view_files,context_slice,$(handoff_views_context_slice)) $(call handoff_sdc_files,context_slice)
