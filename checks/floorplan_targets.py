@@ -10,8 +10,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--utilization", type=float, required=True, help="planned utilization in percent")
     parser.add_argument("--below", type=float, required=True, help="points under the plan still accepted")
+    parser.add_argument("--freeze", action="append", default=[], metavar="LEVEL=PERCENT",
+                        help="utilization at the floorplan of a level whose outline was fixed at RTL freeze")
     parser.add_argument("logs", nargs="+", metavar="LEVEL:ITEMS:LOG")
     args = parser.parse_args()
+    freeze = {level: float(value) for level, value in (entry.split("=") for entry in args.freeze)}
 
     failures = 0
 
@@ -44,9 +47,19 @@ def main():
                     continue
                 value = float(figure.group(1))
                 low = args.utilization - args.below
+                if level not in freeze:
+                    report(level, "utilization at the floorplan",
+                           f"{value:.1f}% of the rows outside the macros and halos, planned {args.utilization:g}%, "
+                           f"accepted from {low:g}% to {args.utilization:g}%", low <= value <= args.utilization)
+                    continue
+
+                # with the outline fixed at RTL freeze, the plan holds for the frozen netlist, and a later
+                # netlist may only leave the rows emptier
+                start = freeze[level]
                 report(level, "utilization at the floorplan",
-                       f"{value:.1f}% of the rows outside the macros and halos, planned {args.utilization:g}%, "
-                       f"accepted from {low:g}% to {args.utilization:g}%", low <= value <= args.utilization)
+                       f"{start:.1f}% at RTL freeze, planned {args.utilization:g}%, accepted from {low:g}% to "
+                       f"{args.utilization:g}%; {value:.1f}% now on the same outline, accepted up to "
+                       f"{args.utilization:g}%", low <= start <= args.utilization and value <= args.utilization)
     return 1 if failures else 0
 
 

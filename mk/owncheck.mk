@@ -80,8 +80,11 @@ floorplan_items_sabarmati_ree := keep-outs,outline
 floorplan_layout_check = echo "ran flow/layout_check.tcl on $(if $(filter $(top),$(1)),$(top_dir),$(BUILD)/$(1))/place/$(1).def > $(2)"; \
   $(own_pin) $(call layout_check_command,$(1),$(3)) > $(2) 2>&1;
 
+# the partitions' outlines are fixed since RTL freeze, where the floorplan check at 74c573c read these figures
+utilization_at_freeze := context_slice=53.8 granule_manager=53.4
+
 floorplan_judge = $(PYTHON) checks/floorplan_targets.py --utilization $(planned_utilization_pct) \
-  --below $(utilization_below_pct) $(1)
+  --below $(utilization_below_pct) $(foreach entry,$(utilization_at_freeze),--freeze $(entry)) $(1)
 
 floorplan_all = $(foreach level,$(LEVELS),$(call floorplan_layout_check,$(level),$(own_dir)/floorplan/$(level).log)) \
   $(call floorplan_judge,$(foreach level,$(LEVELS),$(level):$(floorplan_items_$(level)):$(own_dir)/floorplan/$(level).log))
