@@ -7,18 +7,18 @@ context_slice,bench_single_slice_victim_interval,14.66
 context_slice,bench_victim_interval,3.7
 context_slice,bench_workload_end_ns,11798
 context_slice,bench_workload_start_ns,348
-context_slice,cell_area_um2,2923.19
+context_slice,cell_area_um2,2902.83
 context_slice,core_area_um2,5687.34
 context_slice,die_area_um2,6367.81
 context_slice,excepted_endpoints,0
 context_slice,exceptions,2
-context_slice,hold_slack_ns,0.014402
+context_slice,hold_slack_ns,0.014881
 context_slice,period_ns,1.12
-context_slice,power_mw,25.3245
-context_slice,setup_slack_ns,0.031122
-context_slice,synth_cells,13329
-context_slice,timed_endpoints,17786
-context_slice,wire_length_um,114376
+context_slice,power_mw,25.3921
+context_slice,setup_slack_ns,0.05108
+context_slice,synth_cells,13309
+context_slice,timed_endpoints,17530
+context_slice,wire_length_um,109617
 granule_manager,bench_cycles,10985
 granule_manager,bench_descriptor_interval,1.55
 granule_manager,bench_grant_latency,11
@@ -27,18 +27,18 @@ granule_manager,bench_single_slice_victim_interval,14.66
 granule_manager,bench_victim_interval,3.7
 granule_manager,bench_workload_end_ns,11798
 granule_manager,bench_workload_start_ns,348
-granule_manager,cell_area_um2,1722.73
+granule_manager,cell_area_um2,1711.68
 granule_manager,core_area_um2,3499.29
 granule_manager,die_area_um2,9967.95
 granule_manager,excepted_endpoints,0
 granule_manager,exceptions,2
-granule_manager,hold_slack_ns,0.004975
+granule_manager,hold_slack_ns,0.008069
 granule_manager,period_ns,1.12
-granule_manager,power_mw,62.8752
-granule_manager,setup_slack_ns,0.047929
-granule_manager,synth_cells,7152
-granule_manager,timed_endpoints,11218
-granule_manager,wire_length_um,93556.6
+granule_manager,power_mw,62.8686
+granule_manager,setup_slack_ns,0.028374
+granule_manager,synth_cells,7007
+granule_manager,timed_endpoints,11042
+granule_manager,wire_length_um,89324.3
 sabarmati_ree,bench_cycles,10985
 sabarmati_ree,bench_descriptor_interval,1.55
 sabarmati_ree,bench_grant_latency,11
@@ -47,15 +47,15 @@ sabarmati_ree,bench_single_slice_victim_interval,14.66
 sabarmati_ree,bench_victim_interval,3.7
 sabarmati_ree,bench_workload_end_ns,11798
 sabarmati_ree,bench_workload_start_ns,348
-sabarmati_ree,cell_area_um2,1121.73
+sabarmati_ree,cell_area_um2,1110.84
 sabarmati_ree,core_area_um2,65057.1
 sabarmati_ree,die_area_um2,67417.9
 sabarmati_ree,excepted_endpoints,0
 sabarmati_ree,exceptions,2
-sabarmati_ree,hold_slack_ns,0.015577
+sabarmati_ree,hold_slack_ns,0.016618
 sabarmati_ree,period_ns,1.12
-sabarmati_ree,power_mw,165.932
-sabarmati_ree,setup_slack_ns,0.105134
+sabarmati_ree,power_mw,166.141
+sabarmati_ree,setup_slack_ns,0.116272
 sabarmati_ree,synth_cells,3305
 sabarmati_ree,timed_endpoints,7178
-sabarmati_ree,wire_length_um,133466
+sabarmati_ree,wire_length_um,136199
