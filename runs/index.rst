@@ -218,3 +218,33 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router, 3,784 deck markers, all on nested memory pins
      - L 367.2 x 183.6 um
      - `Hand-off views <handoff_views.rst>`_
+   * - 826aef5
+     - context_slice
+     - routed, GDS, whole sign-off run: SIGNOFF PASS
+     - +51.1 (sign-off)
+     - 0
+     - +14.9 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 94.34 x 67.50 um
+     - `Closure of the frozen design <closure.rst>`_, ``signoff/context_slice.txt``
+   * - 826aef5
+     - granule_manager
+     - routed, GDS, whole sign-off run: SIGNOFF PASS, 29 of 30 and 20 of 20 mutants
+     - +28.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um
+     - `Closure of the frozen design <closure.rst>`_, ``signoff/granule_manager.txt``
+   * - 826aef5
+     - sabarmati_ree
+     - routed, GDS, whole sign-off run: SIGNOFF OPEN on the drc tool row alone, levels passing; drc with two further draws
+     - +116.3 (sign-off)
+     - 0
+     - +16.6 (sign-off)
+     - 
+     - 0 router; 3,892, 4,017 and 3,556 deck markers in three draws, all M4.W.3 on nested memory pins
+     - L 367.2 x 183.6 um
+     - `Closure of the frozen design <closure.rst>`_, ``signoff/sabarmati_ree.txt``
