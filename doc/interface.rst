@@ -410,3 +410,104 @@ Where two requests meet on one resource, the outcome is as follows.
      - grants and splices of one source are applied in the order they reach the granule manager
    * - free list head and tail
      - one controller orders pops and splices, and the order of a pop and a splice that meet is free
+
+Per-source ceiling
+------------------
+
+The late change adds a hard ceiling on the granules that one source may hold.
+It is built as an ECO of the frozen design, and this section describes the ECO design.
+The frozen design sends no refusal with cause 5 and reads counter 0x08 as zero, as the sections above state.
+Everything else above holds for the ECO design unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen design
+     - ECO design
+   * - refusal cause 5
+     - never sent
+     - the fragment's source is at its ceiling
+   * - counter 0x08 (``STAT_CEILING``)
+     - reads zero
+     - refusals at the ceiling
+   * - free count
+     - list and prefetch queue
+     - list, prefetch queue and a granule given back by a ceiling refusal
+
+Ceiling comparison
+~~~~~~~~~~~~~~~~~~
+
+A fragment request that reaches the quota read in the granule manager is refused with cause 5 when
+
+.. code-block:: text
+
+   held >= 2 x limit[class]
+
+``held`` is the source's quota counter before the new granule, which is the count that the class-limit comparison uses and that the record's held field reports.
+A source holding exactly its class limit is over quota, and a source holding exactly twice its limit is at its ceiling.
+With limit ``L`` the fragment that finds ``2L - 1`` granules held is granted, and the one that finds ``2L`` is refused.
+``2 x limit`` is formed on 13 bits, so it reaches 8,190 at the largest limit of 4,095 and never wraps.
+A held count cannot exceed 2,048, so limits from 1,024 to 4,095 never refuse.
+A limit of 0 refuses every fragment request of its class.
+
+The ceiling is decided at the quota read, beside the class-limit comparison, and adds no cycle to the grant path.
+A fragment that the slice refuses for causes 1 to 3 keeps that cause and is not compared.
+The ceiling comes ahead of the free list, so a fragment at its ceiling is refused with cause 5 also when no granule is free.
+A configuration write of a class limit acts on fragments as described in section "Descriptors".
+
+Refusal at the ceiling
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ceiling refusal changes no table, heap, chain or quota state, and it takes no granule.
+The granule that the refused fragment would have been given goes to the next grant, so until the first splice after a reset the granules are still granted in ascending order.
+It is counted in counter 0x08.
+
+The buffer manager receives a refusal record with cause 5.
+Its held field (``[21:11]``) carries the count that the comparison read, saturated at 2,047, as for cause 4.
+
+The slice receives the same no-grant answer that it receives for an empty free list, and handles it in the same way.
+An opening fragment that is refused at the ceiling leaves its index unreserved, so the next fragment of the flow that is granted opens the context.
+A refused fragment of a live context leaves the context's chain and count as they were.
+
+Counter 0x08
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Width
+     - Reset value
+     - Counts
+   * - 0x08
+     - refusals at the per-source ceiling
+     - 24
+     - 0
+     - one for every refusal record with cause 5
+
+The counter wraps and is cleared by reset, as every counter is.
+A counter read of address 0x08 sends one counter record with that address and the count, within the bounds given in section "Counters".
+Configuration address 0x08 is not a register, and writes to it are ignored.
+
+Order with splices of the same source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grants, refusals and splices of one source meet on its quota word, and are applied in the order in which they reach the granule manager.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - a splice and a fragment of the source wait for the quota read in the same cycle
+     - the splice is taken first, and the fragment is compared with the count after the splice
+   * - a fragment is read in the cycle after a grant or splice of the same source
+     - it is compared with the count that the grant or splice writes back, taken from the bypass
+   * - a splice or fragment follows a ceiling refusal of the same source
+     - it reads the unchanged count, because the refusal writes nothing back
+   * - a release or eviction of the source precedes the fragment in descriptor order
+     - the fragment may be compared with the count from before the release's splice, because the splice reaches the granule manager on the slice's link stream some cycles later
+
+So a fragment that closely follows a release of its own source can still be refused at the ceiling, and one that follows the settled count after the release's records is compared with the lowered count.
