@@ -106,12 +106,13 @@ class KeySource:
 class Case:
     """A descriptor stream with the outcomes that every variant of the model agrees on."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, ceiling=False):
         self.name = name
+        self.ceiling = ceiling
         self.keys = KeySource(seed)
         self.random = random.Random(seed + 1)
         self.lines = []
-        self.engines = [Engine(variant) for variant in VARIANTS]
+        self.engines = [Engine(variant, ceiling) for variant in VARIANTS]
         self.fragment_id = 0
         self.unknown = False
         self.flood = False
@@ -337,8 +338,8 @@ class Case:
 
 # basic run
 
-def case_basic():
-    case = Case("basic", 101)
+def case_basic(ceiling=False):
+    case = Case("basic", 101, ceiling)
     keys = case.keys
 
     case.label("one flow")
@@ -409,8 +410,8 @@ def case_basic():
 
 # refusals run
 
-def case_refusals():
-    case = Case("refusals", 202)
+def case_refusals(ceiling=False):
+    case = Case("refusals", 202, ceiling)
     keys = case.keys
 
     case.label("same tag source")
@@ -568,12 +569,18 @@ def settle_window(case, pressure_slice):
     case.tally()
 
 
+def over_quota_limit(case):
+    """A heavy source holds 20 granules and opens a late context of up to 5 more while over this limit. Under
+    the per-source ceiling the limit is 13, so that those 25 stay below twice the limit."""
+    return 13 if case.ceiling else 10
+
+
 def limit_order(case):
     keys = case.keys
     case.label("limit order")
     case.reset()
     case.config(engine.CFG_TICK_PERIOD, 16)
-    case.config(engine.CFG_CLASS_LIMIT + 6, 10)
+    case.config(engine.CFG_CLASS_LIMIT + 6, over_quota_limit(case))
     case.config(engine.CFG_QUOTA_OFFSET, 500)
     case.config(engine.CFG_AGE_TIMEOUT, 3000)
 
@@ -597,8 +604,8 @@ def limit_order(case):
 
 # eviction run
 
-def case_eviction():
-    case = Case("eviction", 303)
+def case_eviction(ceiling=False):
+    case = Case("eviction", 303, ceiling)
     keys = case.keys
 
     case.label("pressure")
@@ -614,7 +621,7 @@ def case_eviction():
     case.tally()
 
     case.label("over quota")
-    case.config(engine.CFG_CLASS_LIMIT + 3, 10)
+    case.config(engine.CFG_CLASS_LIMIT + 3, over_quota_limit(case))
     case.config(engine.CFG_QUOTA_OFFSET, 500)
     case.config(engine.CFG_AGE_TIMEOUT, 3000)
     heavy = keys.fresh()
@@ -735,8 +742,8 @@ def case_eviction():
 
 # free list run
 
-def case_freelist():
-    case = Case("freelist", 404)
+def case_freelist(ceiling=False):
+    case = Case("freelist", 404, ceiling)
     keys = case.keys
     models = case.engines
 
@@ -829,6 +836,9 @@ def case_freelist():
     case.reset()
     case.config(engine.CFG_LOW_THRESHOLD, 0)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
+    if case.ceiling:
+        # the ceiling would stop the source at 512 granules, short of the saturation that this case reads
+        case.config(engine.CFG_CLASS_LIMIT + 5, 4095)
     hoard = [keys.fresh() for _ in range(9)]
     for number, key in enumerate(hoard):
         for _ in range(255 if number < 8 else 8):
@@ -880,8 +890,8 @@ def case_freelist():
 
 # back-pressure run
 
-def case_backpressure():
-    case = Case("backpressure", 505)
+def case_backpressure(ceiling=False):
+    case = Case("backpressure", 505, ceiling)
     keys = case.keys
 
     case.label("DR6 status hold")
@@ -960,8 +970,8 @@ def case_backpressure():
 
 # reset run
 
-def case_reset():
-    case = Case("reset", 606)
+def case_reset(ceiling=False):
+    case = Case("reset", 606, ceiling)
     keys = case.keys
 
     case.label("reset values")
@@ -1067,6 +1077,157 @@ def case_reset():
     return case
 
 
+# ceiling run, for the ECO design
+
+def case_ceiling():
+    case = Case("ceiling", 707, ceiling=True)
+    keys = case.keys
+    refused = 1 << (engine.CAUSE_CEILING + 1)
+
+    # right after reset no chain has been spliced, so the bench also holds every grant to free-list order,
+    # which a granule kept by a refused fragment would break
+    case.label("below and at")
+    case.config(engine.CFG_CLASS_LIMIT + 1, 3)
+    flow = keys.fresh(0)
+    neighbour = keys.fresh(1)
+    for _ in range(6):
+        case.frag(flow, 30, 1)
+    case.frag(flow, 30, 1)
+    case.frag(neighbour, 31, 0)
+    case.frag(flow, 30, 1)
+    case.frag(neighbour, 31, 0)
+    case.frag(neighbour, 31, 0)
+    case.frag(flow, 30, 1)
+    case.frag(keys.fresh(2), 30, 1)
+    case.frag(neighbour, 31, 0)
+    case.counter(engine.STAT_CEILING)
+    case.drain()
+
+    case.label("opening refused")
+    late = keys.fresh(3)
+    case.frag(late, 30, 1)
+    case.frag(late, 30, 1, gap=2)
+    case.release(flow, 30)
+    case.drain()
+    case.frag(late, 30, 1)
+    case.frag(late, 30, 1)
+    case.counter(engine.STAT_CEILING)
+    case.drain()
+
+    # a release and a fragment of its source can meet either way at the quota word, and the
+    # fragment's flow is released again so that both outcomes leave the same state
+    case.label("release race")
+    case.config(engine.CFG_CLASS_LIMIT + 1, 1)
+    case.drain()
+    first = keys.fresh(0)
+    second = keys.fresh(1)
+    case.release(late, 30)
+    case.frag(first, 32, 1)
+    case.frag(first, 32, 1)
+    case.drain()
+    case.release(first, 32)
+    case.frag(second, 32, 1, extra=refused)
+    case.release(second, 32)
+    case.drain()
+
+    case.label("larger counts")
+    case.config(engine.CFG_CLASS_LIMIT + 2, 178)
+    wide = [keys.fresh(number) for number in range(2)]
+    for _ in range(255):
+        case.frag(wide[0], 40, 2)
+    for _ in range(100):
+        case.frag(wide[1], 40, 2)
+    case.drain()
+    case.frag(wide[1], 40, 2)
+    case.frag(wide[1], 40, 2)
+    case.config(engine.CFG_CLASS_LIMIT + 2, 177)
+    case.frag(wide[1], 40, 2)
+    case.config(engine.CFG_CLASS_LIMIT + 2, 1024)
+    case.frag(wide[1], 40, 2)
+    case.counter(engine.STAT_CEILING)
+    case.drain()
+
+    # twice 2,048 is 4,096, which is 0 on 12 bits, and twice 4,095 is 8,190
+    case.label("largest limits")
+    for traffic_class, limit in ((4, 4095), (5, 2048), (6, 2047)):
+        case.config(engine.CFG_CLASS_LIMIT + traffic_class, limit)
+        for _ in range(3):
+            case.frag(wide[1], 40, traffic_class)
+        case.frag(keys.fresh(), 41, traffic_class)
+    case.drain()
+
+    case.label("limit zero")
+    case.config(engine.CFG_CLASS_LIMIT + 7, 0)
+    zero = keys.fresh(2)
+    case.frag(zero, 42, 7)
+    case.frag(zero, 42, 0)
+    case.frag(zero, 42, 7)
+    case.frag(zero, 42, 0)
+    case.frag(keys.fresh(3), 43, 7)
+    case.counter(engine.STAT_CEILING)
+    case.drain()
+    for key in wide:
+        case.release(key, 40)
+    case.release(zero, 42)
+    case.drain()
+
+    # every granule is held by sources below their ceiling, whose limit then drops, so that a new flow of
+    # theirs meets the ceiling and a flow of a fresh source the empty list, in consecutive cycles
+    case.label("ceiling, empty")
+    case.reset()
+    case.config(engine.CFG_LOW_THRESHOLD, 0)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    hoard = [keys.fresh(number % 4) for number in range(9)]
+    for number, key in enumerate(hoard):
+        for _ in range(255 if number < 8 else 8):
+            case.frag(key, 100 + number, 3)
+    case.drain()
+    assert case.engines[0].free_count == 0
+    case.config(engine.CFG_CLASS_LIMIT + 3, 100)
+    for number in range(4):
+        case.frag(keys.fresh(number), 100 + number, 3)
+        case.frag(keys.fresh((number + 1) % 4), 120 + number, 0)
+        case.frag(keys.fresh((number + 2) % 4), 124 + number, 0)
+        case.frag(keys.fresh((number + 3) % 4), 104 + number, 3)
+    case.frag(keys.fresh(0), 108, 3)
+    case.frag(keys.fresh(0), 128, 0)
+    case.counter(engine.STAT_CEILING)
+    case.counter(engine.STAT_FREE_EMPTY)
+    case.drain()
+    case.release(hoard[8], 108)
+    case.drain()
+    case.frag(keys.fresh(1), 108, 3)
+    case.frag(keys.fresh(2), 108, 3)
+    case.drain()
+
+    case.label("reset clears")
+    case.counter(engine.STAT_CEILING)
+    case.reset()
+    case.counter(engine.STAT_CEILING)
+    case.frag(keys.fresh(), 1, 0)
+    case.drain()
+
+    # crowding evicts in all four slices while every third opening is of class 7, whose limit is 0
+    case.label("ceiling flood")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 1)
+    case.config(engine.CFG_CROWD_LEVEL, 16)
+    case.config(engine.CFG_CLASS_LIMIT + 7, 0)
+    case.auto_tick = True
+    case.flood = True
+    slots = [(slice_number, index) for slice_number in range(4) for index in case.random.sample(range(256), 30)]
+    case.random.shuffle(slots)
+    for number, (slice_number, index) in enumerate(slots):
+        case.frag(keys.at(slice_number, index), 512 + number, 7 if number % 3 == 2 else number % 7)
+    case.flood = False
+    case.auto_tick = False
+    case.drain()
+    case.counter(engine.STAT_CEILING)
+    case.drain()
+    case.tally()
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "refusals": case_refusals,
@@ -1077,10 +1238,23 @@ CASES = {
 }
 
 
+# programs of the ECO design with its per-source ceiling; every other run of the ECO design reads the frozen
+# design's program, which the ceiling leaves unchanged
+CEILING_CASES = {
+    "ceiling": case_ceiling,
+    "eviction_ceiling": lambda: case_eviction(True),
+    "freelist_ceiling": lambda: case_freelist(True),
+}
+
+
 def main(arguments):
     check_only = "--check" in arguments
     stale = []
     for name, build in CASES.items():
+        if f"{name}_ceiling" not in CEILING_CASES and build(True).finish() != build().finish():
+            print(f"{name}: the per-source ceiling changes this program, so the ECO design needs its own")
+            stale.append(f"{name}_ceiling.hex")
+    for name, build in list(CASES.items()) + list(CEILING_CASES.items()):
         case = build()
         text = case.finish()
         for warning in case.warnings:

@@ -23,6 +23,7 @@ CAUSE_INDEX_CONFLICT = 1
 CAUSE_SLICE_FULL = 2
 CAUSE_CONTEXT_FULL = 3
 CAUSE_FREE_EMPTY = 4
+CAUSE_CEILING = 5
 
 VICTIM_PRESSURE = 0
 VICTIM_AGE = 1
@@ -226,8 +227,11 @@ class Config:
 
 
 class Engine:
-    def __init__(self, variant=Variant()):
+    """The frozen design by default; with ceiling set, the ECO design with its per-source ceiling."""
+
+    def __init__(self, variant=Variant(), ceiling=False):
         self.variant = variant
+        self.ceiling = ceiling
         self.reset()
 
     def reset(self):
@@ -283,6 +287,9 @@ class Engine:
             held += 1
         return held > self.config.class_limits[traffic_class]
 
+    def _at_ceiling(self, source, traffic_class):
+        return self.ceiling and self.held[source] >= 2 * self.config.class_limits[traffic_class]
+
     # descriptors
 
     def fragment(self, key, source, traffic_class):
@@ -295,6 +302,8 @@ class Engine:
                 return self._refuse(outcome, CAUSE_INDEX_CONFLICT, STAT_INDEX_CONFLICT)
             if context.count >= MAX_COUNT:
                 return self._refuse(outcome, CAUSE_CONTEXT_FULL, STAT_CONTEXT_FULL)
+            if self._at_ceiling(source, traffic_class):
+                return self._refuse(outcome, CAUSE_CEILING, STAT_CEILING)
             if self.free_count == 0:
                 return self._refuse(outcome, CAUSE_FREE_EMPTY, STAT_FREE_EMPTY)
             granule = self._pop()
@@ -304,6 +313,8 @@ class Engine:
         else:
             if context_slice.live >= CONTEXTS:
                 return self._refuse(outcome, CAUSE_SLICE_FULL, STAT_SLICE_FULL)
+            if self._at_ceiling(source, traffic_class):
+                return self._refuse(outcome, CAUSE_CEILING, STAT_CEILING)
             if self.free_count == 0:
                 return self._refuse(outcome, CAUSE_FREE_EMPTY, STAT_FREE_EMPTY)
             key_value = self.tick
@@ -360,7 +371,8 @@ class Engine:
         self._after_change()
 
     def counter_read(self, address):
-        value = self.counters[address] if 1 <= address <= 7 else 0
+        last = STAT_CEILING if self.ceiling else STAT_EVICTED
+        value = self.counters[address] if 1 <= address <= last else 0
         return counter_record(address, value)
 
     # eviction

@@ -75,6 +75,37 @@ def check_refusals():
     model.check()
 
 
+def check_ceiling():
+    generator = random.Random(5)
+    frozen = Engine()
+    model = Engine(ceiling=True)
+    key = key_at(0, 7, generator)
+    for engine_model in (frozen, model):
+        engine_model.config_write(engine.CFG_CLASS_LIMIT + 2, 3)
+        for _ in range(6):
+            assert engine_model.fragment(key, 9, 2).kind == engine.GRANT
+    assert frozen.fragment(key, 9, 2).kind == engine.GRANT
+    refused = model.fragment(key, 9, 2)
+    assert refused.cause == engine.CAUSE_CEILING and refused.granule == 0
+    assert model.held[9] == 6 and model.free_head == 6
+    assert model.counter_read(engine.STAT_CEILING) & 0xFFFFFF == 1
+    assert frozen.counter_read(engine.STAT_CEILING) & 0xFFFFFF == 0
+
+    # a refused opening leaves the index free, and the flow opens once a release lowers the count
+    other = key_at(1, 7, generator)
+    assert model.fragment(other, 9, 2).cause == engine.CAUSE_CEILING
+    assert model.slices[1].table[7] is None
+    assert model.release(key, 9)
+    assert model.fragment(other, 9, 2).opening
+
+    # twice the largest limit does not wrap, and a limit of 0 refuses at once
+    model.config_write(engine.CFG_CLASS_LIMIT + 4, 4095)
+    model.config_write(engine.CFG_CLASS_LIMIT + 5, 0)
+    assert model.fragment(key_at(2, 7, generator), 9, 4).kind == engine.GRANT
+    assert model.fragment(key_at(3, 7, generator), 11, 5).cause == engine.CAUSE_CEILING
+    model.check()
+
+
 def check_eviction_order():
     generator = random.Random(2)
     model = Engine()
@@ -142,7 +173,7 @@ def check_random_traffic():
 
 
 def main():
-    checks = [check_hash, check_key_order, check_refusals, check_eviction_order, check_pressure_extra,
+    checks = [check_hash, check_key_order, check_refusals, check_ceiling, check_eviction_order, check_pressure_extra,
               check_random_traffic]
     for check in checks:
         check()
