@@ -15,6 +15,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/verify.mk
 include mk/owncheck.mk
+include mk/eco.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
 signoff: final views sabarmati_ree-final

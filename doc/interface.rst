@@ -431,9 +431,6 @@ Everything else above holds for the ECO design unchanged.
    * - counter 0x08 (``STAT_CEILING``)
      - reads zero
      - refusals at the ceiling
-   * - free count
-     - list and prefetch queue
-     - list, prefetch queue and a granule given back by a ceiling refusal
 
 Ceiling comparison
 ~~~~~~~~~~~~~~~~~~
@@ -461,6 +458,7 @@ Refusal at the ceiling
 
 A ceiling refusal changes no table, heap, chain or quota state, and it takes no granule.
 The granule that the refused fragment would have been given goes to the next grant, so until the first splice after a reset the granules are still granted in ascending order.
+Until that grant takes it, the granule is not counted in the free count, which can therefore read one low meanwhile, as it does for a granule in flight to a grant.
 It is counted in counter 0x08.
 
 The buffer manager receives a refusal record with cause 5.

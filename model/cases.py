@@ -1098,8 +1098,12 @@ def case_ceiling():
     case.frag(neighbour, 31, 0)
     case.frag(neighbour, 31, 0)
     case.frag(flow, 30, 1)
-    case.frag(keys.fresh(2), 30, 1)
     case.frag(neighbour, 31, 0)
+
+    # fragments of one source in different slices reach the quota read in either order, so the source's
+    # flow in another slice waits for a settled count
+    case.drain()
+    case.frag(keys.fresh(2), 30, 1)
     case.counter(engine.STAT_CEILING)
     case.drain()
 
