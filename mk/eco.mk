@@ -55,3 +55,102 @@ bench-eco: $(eco_bench_list)
 	  $(run_simulation) -f $(eco_bench_list) --top sabarmati_tb $$args +period_ns=1.12 > $$log 2>&1; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench-eco $$run: pass"; else echo "bench-eco $$run: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
+
+# synthesis of the changed granule manager, by the frozen level's script and settings
+$(eco_dir)/rtl/rtl/%: $(eco_dir)/rtl/patched ;
+
+eco_level := granule_manager
+eco_level_dir := $(eco_dir)/$(eco_level)
+
+eco_synth_command = $(call pin_cpus,$(eco_level)) env $(call level_env,$(eco_level)) SYNTH_DIR=$(eco_level_dir)/synth \
+  RTL_FILES="$(rtl_granule_manager_eco)" BLACKBOXES="" DONT_USE="$(synth_dont_use)" $(run_synthesis)
+
+$(eco_level_dir)/synth/digest: $(rtl_granule_manager_eco) constraints/$(eco_level).func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call digest,$(eco_synth_command))
+
+$(eco_level_dir)/synth/$(eco_level).v &: $(eco_level_dir)/synth/digest
+	$(call logged,$(eco_synth_command),$(eco_level_dir)/synth/synth.log,$(eco_level) eco)
+
+eco-synth: $(eco_level_dir)/synth/$(eco_level).v
+.PHONY: eco-synth
+
+# the patch: connectivity of the frozen final database and of the new netlist, compared by simulation
+eco_start_db := $(BUILD)/$(eco_level)/final/$(eco_level).odb
+eco_patch_dir := $(eco_level_dir)/patch
+
+eco_dump_routed = env INPUT_DB=$(eco_start_db) DUMP=$(eco_patch_dir)/routed.tsv $(run_layout) flow/eco/dump.tcl
+eco_dump_new = env $(call level_env,$(eco_level)) INPUT_DB= NETLIST=$(eco_level_dir)/synth/$(eco_level).v \
+  DUMP=$(eco_patch_dir)/new.tsv $(run_layout) flow/eco/dump.tcl
+eco_patch_command = $(eco_dump_routed) && $(eco_dump_new) && $(PYTHON) flow/eco/patch.py \
+  --routed $(eco_patch_dir)/routed.tsv --new $(eco_patch_dir)/new.tsv \
+  --liberty $(call cell_libs,SS) $(call memory_libs,$(eco_level)) \
+  --patch $(eco_patch_dir)/patch.tcl --report $(eco_patch_dir)/report.txt
+
+$(eco_patch_dir)/digest: $(eco_start_db) $(eco_level_dir)/synth/$(eco_level).v flow/eco/dump.tcl flow/eco/patch.py \
+  flow/eco/netlists.py FORCE
+	$(call digest,$(eco_patch_command))
+
+$(eco_patch_dir)/patch.tcl: $(eco_patch_dir)/digest
+	$(call logged,$(eco_patch_command),$(eco_patch_dir)/patch.log,$(eco_level) eco)
+
+# the ECO stage on the frozen final database: patch, placement in the free rows, incremental routing
+eco_route_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_level)) ECO_SETTINGS=flow/eco/$(eco_level).tcl \
+  PATCH=$(eco_patch_dir)/patch.tcl STAGE_DIR=$(eco_level_dir)/route INPUT_DB=$(eco_start_db) $(run_layout) flow/eco/apply.tcl
+
+$(eco_level_dir)/route/digest: $(eco_start_db) $(eco_patch_dir)/patch.tcl flow/eco/apply.tcl flow/eco/$(eco_level).tcl \
+  flow/common.tcl flow/$(eco_level).tcl constraints/$(eco_level).func.sdc FORCE
+	$(call digest,$(eco_route_command))
+
+$(eco_level_dir)/route/$(eco_level).odb: $(eco_level_dir)/route/digest
+	$(call logged,$(eco_route_command),$(eco_level_dir)/route/route.log,$(eco_level) eco)
+
+# final layout and views of the ECO, by the frozen level's own scripts
+eco_final_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_level)) STAGE_DIR=$(eco_level_dir)/final \
+  INPUT_DB=$(eco_level_dir)/route/$(eco_level).odb $(run_layout) flow/finish.tcl
+
+$(eco_level_dir)/final/digest: $(eco_level_dir)/route/$(eco_level).odb flow/finish.tcl flow/common.tcl \
+  flow/$(eco_level).tcl constraints/$(eco_level).func.sdc FORCE
+	$(call digest,$(eco_final_command))
+
+$(foreach suffix,odb def v gds spef,$(eco_level_dir)/final/$(eco_level).$(suffix)) &: $(eco_level_dir)/final/digest
+	$(call logged,$(eco_final_command),$(eco_level_dir)/final/final.log,$(eco_level) eco)
+
+eco_view_dir := $(eco_level_dir)/views
+eco_views_command = $(call pin_cpus,$(eco_level)) env LEVEL=$(eco_level) THREADS=$(THREADS) \
+  SDC=constraints/$(eco_level).func.sdc SETTINGS=flow/$(eco_level).tcl CORNER=$(1) \
+  LIBS="$(call cell_libs,$(1)) $(call memory_libs,$(eco_level))" STAGE_DIR=$(eco_view_dir) \
+  INPUT_DB=$(eco_level_dir)/final/$(eco_level).odb $(run_layout) flow/views.tcl
+
+define eco_view_rules
+$(eco_view_dir)/$(1).digest: $(eco_level_dir)/final/$(eco_level).odb flow/views.tcl flow/common.tcl flow/$(eco_level).tcl \
+  constraints/$(eco_level).func.sdc FORCE
+	$$(call digest,$$(call eco_views_command,$(1)))
+
+$(eco_view_dir)/$(eco_level)_$(1).lib $(if $(filter SS,$(1)),$(eco_view_dir)/$(eco_level).lef) &: $(eco_view_dir)/$(1).digest
+	$$(call logged,$$(call eco_views_command,$(1)),$(eco_view_dir)/views_$(1).log,$(eco_level) eco)
+endef
+$(foreach corner,$(view_corners),$(eval $(call eco_view_rules,$(corner))))
+
+eco_views := $(eco_view_dir)/$(eco_level).lef $(foreach corner,$(view_corners),$(eco_view_dir)/$(eco_level)_$(corner).lib)
+
+.PHONY: eco-patch eco-route eco-final eco-views
+eco-patch: $(eco_patch_dir)/patch.tcl
+eco-route: $(eco_level_dir)/route/$(eco_level).odb
+eco-final: $(eco_level_dir)/final/$(eco_level).odb
+eco-views: $(eco_views)
+
+# outline and pins of the ECO's abstract against the frozen one, and the same check on a copy with one pin
+# moved and the outline grown, which it must fail
+eco_lef_check = $(PYTHON) flow/eco/lef_check.py --macro $(eco_level) --frozen $(BUILD)/$(eco_level)/views/$(eco_level).lef
+
+.PHONY: eco-lef-check eco-lef-check-fault
+eco-lef-check: $(eco_view_dir)/$(eco_level).lef $(BUILD)/$(eco_level)/views/$(eco_level).lef
+	@$(eco_lef_check) --eco $(eco_view_dir)/$(eco_level).lef
+
+eco-lef-check-fault: $(eco_view_dir)/$(eco_level).lef $(BUILD)/$(eco_level)/views/$(eco_level).lef
+	@mkdir -p $(eco_dir)/faults
+	@awk '/^ *SIZE / && !done {$$2 = $$2 + 0.054; done = 1} /^ *PIN bm_tx_valid/ {pin = 1} pin && /RECT/ {$$2 = $$2 + 0.144; pin = 0} {print}' \
+	  $(eco_view_dir)/$(eco_level).lef > $(eco_dir)/faults/$(eco_level).lef
+	@if $(eco_lef_check) --eco $(eco_dir)/faults/$(eco_level).lef > $(eco_dir)/faults/lef_check.log; then \
+	  echo "the LEF check passed on a grown outline and a moved pin"; false; fi
+	@grep -E 'outline: .* FAIL$$' $(eco_dir)/faults/lef_check.log && grep -E 'pins: .*bm_tx_valid.* FAIL$$' $(eco_dir)/faults/lef_check.log
