@@ -538,6 +538,26 @@ dict for {name place} $places_before {
 }
 close $changes
 
+# the sign-off's frozen check is told of the swept cells and of the new registers, clock gates and clock
+# buffers, which join the clock tree
+set excepted {}
+set changes [open $stage_dir/changes.txt]
+foreach line [split [read $changes] \n] {
+  lassign [split $line \t] kind name master
+  if {$kind eq "removed" || ($kind eq "added" && ([string match {SDFH*} $master] || [string match {ICG*} $master]
+                                                  || [string match eco_clkbuf* $name]))} {
+    lappend excepted "\"[string map {\\ {}} $name]\""
+  }
+}
+close $changes
+set frozen [open $stage_dir/frozen.toml w]
+puts $frozen "# written by flow/eco/apply.tcl"
+puts $frozen "\[frozen\]"
+puts $frozen "except = \[[join $excepted {, }]\]"
+puts $frozen "reason = \"the ECO sweeps the frozen logic that its patch leaves without a load, and its new registers, clock\
+  gate and clock buffer join the clock tree\""
+close $frozen
+
 set summary [open $stage_dir/summary.txt w]
 dict for {key value} $counts {
   puts $summary "cells_$key $value"
