@@ -154,3 +154,87 @@ eco-lef-check-fault: $(eco_view_dir)/$(eco_level).lef $(BUILD)/$(eco_level)/view
 	@if $(eco_lef_check) --eco $(eco_dir)/faults/$(eco_level).lef > $(eco_dir)/faults/lef_check.log; then \
 	  echo "the LEF check passed on a grown outline and a moved pin"; false; fi
 	@grep -E 'outline: .* FAIL$$' $(eco_dir)/faults/lef_check.log && grep -E 'pins: .*bm_tx_valid.* FAIL$$' $(eco_dir)/faults/lef_check.log
+
+# the top over the ECO's views and GDS: its routed database and netlist as they are, a new merged GDS and
+# timing on the new granule manager's views
+eco_top_dir := $(eco_dir)/$(top)
+eco_partition_dirs := $(BUILD)/context_slice $(eco_level_dir)
+eco_partition_lefs := $(foreach dir,$(eco_partition_dirs),$(dir)/views/$(notdir $(dir)).lef)
+eco_partition_views = $(foreach dir,$(eco_partition_dirs),$(dir)/views/$(notdir $(dir))_$(1).lib)
+eco_partition_gds := $(foreach dir,$(eco_partition_dirs),$(dir)/final/$(notdir $(dir)).gds)
+
+eco_top_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_flow)/settings.tcl LIBS= \
+  SLOW_LIBS="$(call cell_libs,SS) $(call eco_partition_views,SS)" \
+  FAST_LIBS="$(call cell_libs,FF) $(call eco_partition_views,FF)" \
+  PARTITION_LEFS="$(eco_partition_lefs)" PARTITION_VIEWS="$(foreach dir,$(eco_partition_dirs),$(dir)/views)" \
+  PARTITION_GDS="$(eco_partition_gds)" DONT_USE="$(layout_dont_use)" \
+  CELL_GDS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+
+eco_top_command = $(call pin_cpus,$(top)) env $(eco_top_env) STAGE_DIR=$(eco_top_dir)/final \
+  INPUT_DB=$(top_dir)/route/$(top).odb $(run_layout) $(top_flow)/finish.tcl
+
+$(eco_top_dir)/final/digest: $(top_dir)/route/$(top).odb $(eco_partition_lefs) $(eco_partition_gds) \
+  $(call eco_partition_views,SS) $(call eco_partition_views,FF) $(top_flow)/finish.tcl flow/common.tcl \
+  $(top_flow)/settings.tcl $(top_sdc) FORCE
+	$(call digest,$(eco_top_command))
+
+$(foreach suffix,odb def v gds spef,$(eco_top_dir)/final/$(top).$(suffix)) &: $(eco_top_dir)/final/digest
+	$(call logged,$(eco_top_command),$(eco_top_dir)/final/final.log,$(top) eco)
+
+.PHONY: eco-top
+eco-top: $(eco_top_dir)/final/$(top).odb
+
+# the project's own checks on the ECO: scan shift, reset, SLVT share, bench figures, clock-path slew and flat
+# timing, each by the frozen design's script on the ECO's netlists, layouts and RTL
+eco_own_dir := $(eco_dir)/own-checks
+eco_level_netlist := $(eco_level_dir)/final/$(eco_level).v
+eco_top_netlist := $(eco_top_dir)/final/$(top).v
+eco_level_chains := $(eco_level_dir)/route/scan_chains.txt
+
+eco_scan_partitions := --partition context_slice:$(BUILD)/context_slice/final/context_slice.v:$(BUILD)/context_slice/place/scan_chains.txt \
+  --partition $(eco_level):$(eco_level_netlist):$(eco_level_chains)
+eco_scan_run = $(own_pin) env SIMULATE="$(own_netlist_simulation)" $(PYTHON) checks/scan_shift.py --level $(1) \
+  --netlist $(2) --order $(3) $(4) --models $(own_models) --work $(eco_own_dir)/scan/$(1)
+
+eco_reset_files := $(eco_own_dir)/reset/files.f
+$(eco_reset_files): $(eco_bench_list)
+	@mkdir -p $(@D)
+	@grep -v '/bench/tb/' $(eco_bench_list) > $@
+	@echo tests/reset_xcheck_tb.sv >> $@
+
+eco_slvt_levels := context_slice:final:$(BUILD)/context_slice/final/context_slice.v $(eco_level):final:$(eco_level_netlist) \
+  $(top):final:$(eco_top_netlist)
+
+eco_clock_slew_run = $(own_pin) env LEVEL=$(1) CORNER=$(2) MODE=$(3) LIMIT_PS=$(call clock_slew_limit,$(2)) \
+  LIBS="$(call cell_libs,$(2)) $(if $(filter $(top),$(1)),$(call eco_partition_views,$(2)),$(call memory_libs,$(1)))" \
+  INPUT_DB=$(4)/final/$(1).odb SDC=constraints/$(1).$(3).sdc SPEF=$(4)/final/$(1).spef $(own_layout) checks/clock_slew.tcl \
+  > $(eco_own_dir)/clock-slew/$(1)_$(2)_$(3).log 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(eco_own_dir)/clock-slew/$(1)_$(2)_$(3).log; \
+  [ $$status -eq 0 ] || failed=1;
+eco_clock_slew_all = $(foreach corner,$(own_corners),$(foreach mode,$(own_modes),\
+  $(call eco_clock_slew_run,$(eco_level),$(corner),$(mode),$(eco_level_dir)) \
+  $(call eco_clock_slew_run,$(top),$(corner),$(mode),$(eco_top_dir))))
+
+eco_flat_spefs = $(foreach slice,0 1 2 3,u_slice$(slice):$(BUILD)/context_slice/views/context_slice_$(1).spef) \
+  u_granule:$(eco_view_dir)/$(eco_level)_$(1).spef
+eco_flat_run = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=constraints/$(top).$(2).sdc \
+  LIBS="$(call cell_libs,$(1)) $(foreach memory,$(flat_memories),$(lib_dir)/$(memory).lib)" \
+  NETLISTS="$(BUILD)/context_slice/final/context_slice.v $(eco_level_netlist) $(eco_top_netlist)" \
+  TOP_SPEF=$(eco_top_dir)/final/$(top).spef PARTITION_SPEFS="$(call eco_flat_spefs,$(1))" $(own_layout) checks/flat_timing.tcl \
+  > $(eco_own_dir)/flat/$(1)_$(2).log 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(eco_own_dir)/flat/$(1)_$(2).log; \
+  [ $$status -eq 0 ] || failed=1;
+
+.PHONY: eco-own-checks
+eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(top).odb $(eco_views) $(own_models_file) \
+  $(eco_reset_files) $(eco_bench_list)
+	@mkdir -p $(eco_own_dir)/clock-slew $(eco_own_dir)/flat
+	@failed=0; \
+	$(call eco_scan_run,$(eco_level),$(eco_level_netlist),$(eco_level_chains)) || failed=1; \
+	$(call eco_scan_run,$(top),$(eco_top_netlist),$(BUILD)/$(top)/place/scan_chains.txt,$(eco_scan_partitions)) || failed=1; \
+	$(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/reset_xcheck.py --files $(eco_reset_files) \
+	  --top reset_xcheck_tb --work $(eco_own_dir)/reset || failed=1; \
+	$(PYTHON) checks/vt_share.py --limit $(slvt_share_pct) $(eco_slvt_levels) || failed=1; \
+	$(call figures_run,$(eco_bench_list),$(eco_own_dir)/figures) || failed=1; \
+	$(eco_clock_slew_all) \
+	$(foreach corner,$(flat_corners),$(foreach mode,$(own_modes),$(call eco_flat_run,$(corner),$(mode)))) \
+	$(eco_lef_check) --eco $(eco_view_dir)/$(eco_level).lef || failed=1; \
+	exit $$failed

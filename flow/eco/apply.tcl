@@ -256,8 +256,9 @@ proc nearest_leaf {inst} {
   lindex $best 0
 }
 
-# a new clock gate takes the clock net of the nearest gate of the start, and drives its registers through a
-# buffer like that gate's, so that its branch has that gate's latency
+# a new clock gate stands among its registers, takes the clock net of the nearest gate of the start and
+# drives its registers through a buffer like that gate's, so that its branch has that gate's latency and the
+# gate drives no long wire
 proc nearest_of {inst pattern} {
   global block new_insts
   set best {}
@@ -271,10 +272,26 @@ proc nearest_of {inst pattern} {
   lindex $best 0
 }
 
-set gate_buffers [dict create]
+set gated {}
+foreach entry $eco_flops {
+  lassign $entry name source
+  set flop [$block findInst $name]
+  if {$source eq "clk"} {
+    [$flop findITerm CLK] connect [nearest_leaf $flop]
+  } else {
+    [$flop findITerm CLK] connect [[[$block findInst $source] findITerm GCLK] getNet]
+    dict lappend gated $source $flop
+  }
+}
 foreach entry $eco_clock_gates {
   lassign $entry name source
   set gate [$block findInst $name]
+  if {[dict exists $gated $name]} {
+    set flops [dict get $gated $name]
+    set xs [lmap flop $flops {lindex [center $flop] 0}]
+    set ys [lmap flop $flops {lindex [center $flop] 1}]
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
   set model [nearest_of $gate ICG*]
   [$gate findITerm CLK] connect [[$model findITerm CLK] getNet]
   set buffer_cell $eco_clock_buffer
@@ -283,30 +300,13 @@ foreach entry $eco_clock_gates {
       set buffer_cell [[[$iterm getInst] getMaster] getName]
     }
   }
-  dict set gate_buffers $name $buffer_cell
   puts "clock: $name on [[[$model findITerm CLK] getNet] getName] beside [$model getName], buffer $buffer_cell"
-}
-set gated {}
-foreach entry $eco_flops {
-  lassign $entry name source
-  set flop [$block findInst $name]
-  if {$source eq "clk"} {
-    [$flop findITerm CLK] connect [nearest_leaf $flop]
-  } else {
-    set gate_net [[[$block findInst $source] findITerm GCLK] getNet]
-    [$flop findITerm CLK] connect $gate_net
-    dict lappend gated $source $flop
-  }
-}
-dict for {gate flops} $gated {
-  set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  if {![dict exists $gated $name]} continue
+  set gate_net [[$gate findITerm GCLK] getNet]
   $gate_net setSigType CLOCK
-  set xs [lmap flop $flops {lindex [center $flop] 0}]
-  set ys [lmap flop $flops {lindex [center $flop] 1}]
-  set location [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-    [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-  set buffer [insert_buffer -net [get_nets [$gate_net getName]] -buffer_cell [dict get $gate_buffers $gate] \
-    -location $location -buffer_name eco_clkbuf -net_name eco_clknet]
+  lassign [center $gate] x y
+  set buffer [insert_buffer -net [get_nets [$gate_net getName]] -buffer_cell $buffer_cell \
+    -location [list [microns $x] [microns $y]] -buffer_name eco_clkbuf -net_name eco_clknet]
   set buffer [$block findInst [get_full_name $buffer]]
   [[$buffer findITerm Y] getNet] setSigType CLOCK
   lappend new_insts $buffer
