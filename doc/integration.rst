@@ -129,8 +129,10 @@ The Makefile builds the views for the top and for both partitions.
 The register files have no layout of their own and stand in the GDS as abstracts, so the chip's GDS merge must accept them in the same way.
 The SRAM macros are modelled at the typical corner only with a 10% derate, so every timing figure on an SRAM path in the Liberty views is an estimate.
 
-A per-source ceiling is planned as a change after sign-off.
-It is made as an ECO inside the granule manager and keeps the outlines and pins of both partitions and of the top, so its views replace the earlier ones without changes at the chip level.
+The per-source ceiling is a change after sign-off, made as an ECO inside the granule manager.
+It keeps the outlines and pins of both partitions and of the top, so its views replace the earlier ones without changes at the chip level.
+The ECO's views are built by ``make eco`` in ``build/eco`` beside those of the frozen design, and the top's netlist and routed database are the frozen design's.
+The buffer manager sees refusal records with cause 5 from the ECO design on, and the policy block can read counter 0x08.
 
 Top-level expectations of the partitions
 ----------------------------------------

@@ -419,6 +419,27 @@ It also holds the statistics counters and reports ``free_count`` to the top.
 Refusal cause 5 and counter address 0x08 are reserved for a per-source ceiling that is planned as a later change.
 Free placement room is left beside the quota macros for it.
 
+Per-source ceiling
+~~~~~~~~~~~~~~~~~~
+
+The per-source ceiling of *Sabarmati-REE interface*, section "Per-source ceiling", is built as an ECO of the frozen design.
+The frozen RTL stays as it is, and the change is a patch that the build applies to a copy of it.
+Only the grant pipeline and the statistics bank of the granule manager change, and the slices and the top are not touched.
+
+At the quota read (cycle 9) the held count that the class-limit comparison uses is also compared as ``held[11:1] >= limit``.
+For a whole count this is ``held >= 2 x limit``, with no doubled limit to form or to wrap.
+A request at its ceiling clears the stage's granted flag, so the record, the answer to the slice, the quota write-back, the bypass and the counters all see a refusal with cause 5.
+The comparison ends in the same grant register as the class-limit comparison, so the grant path keeps its cycles.
+
+A granule is popped into the stage at arbitration (cycle 8), one cycle ahead of the comparison, so a refused request gives its granule back.
+A request arbitrated in that same cycle takes the given-back granule in place of the prefetch queue's head.
+Otherwise the granule waits in a one-entry register ahead of the prefetch queue for the next grant.
+Grants therefore keep the order of the free list.
+The new paths run from the quota macros' read data through the comparison to the stage's granule select and to the prefetch queue's read pointer.
+
+Counter 8 joins the statistics bank with a clock gate of its own, as counters 1 to 7 have.
+The ECO's layout, cells and sign-off runs are recorded in ``runs/eco.rst``.
+
 Top
 ---
 

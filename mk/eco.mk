@@ -238,3 +238,32 @@ eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(t
 	$(foreach corner,$(flat_corners),$(foreach mode,$(own_modes),$(call eco_flat_run,$(corner),$(mode)))) \
 	$(eco_lef_check) --eco $(eco_view_dir)/$(eco_level).lef || failed=1; \
 	exit $$failed
+
+# everything of the ECO from the frozen design's final databases, which make rebuilds first when their inputs
+# change
+eco: eco-rtl eco-bench eco-views eco-lef-check eco-top
+
+# sign-off of the ECO: the granule manager's whole run, then the top's, whose levels check reads the former,
+# then the project's own checks on the ECO
+eco_signoff = $(SIGNOFF) run signoff/$(1)_eco.toml -j $(THREADS) --out $(BUILD)/signoff-eco/$(1)
+
+.PHONY: eco-signoff eco-function-check
+eco-signoff: eco
+	@status=0; $(call eco_signoff,$(eco_level)) || status=1; $(call eco_signoff,$(top)) || status=1; \
+	  $(MAKE) eco-own-checks || status=1; exit $$status
+
+# CI: the ECO design's sources, bench and reference programs, at the granule manager's level
+eco-function-check: eco-rtl eco-bench
+	$(SIGNOFF) run signoff/granule_manager_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-function/granule_manager_eco
+
+ci: eco-function-check
+
+# equivalence of the ECO's final netlist with the patched RTL, with the ECO's synthesis stages as hints
+eco_equivalence_command = $(call pin_cpus,$(eco_level)) env $(call level_env,$(eco_level)) \
+  DESIGN=designs/$(eco_level)_eco.json NETLIST=$(eco_level_netlist) STAGES=$(eco_level_dir)/synth/stages \
+  WORK_DIR=$(eco_dir)/equivalence $(run_equivalence_check)
+
+.PHONY: eco-equivalence
+eco-equivalence: $(eco_level_dir)/final/$(eco_level).odb $(eco_dir)/rtl/patched
+	$(call logged,$(eco_equivalence_command),$(eco_dir)/equivalence.log,$(eco_level) eco)
+	@tail -n 1 $(eco_dir)/equivalence.log

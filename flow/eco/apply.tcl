@@ -234,16 +234,36 @@ detailed_placement
 hold_placement 0
 
 # clocks
-# a new register or clock gate on the main clock takes the leaf net whose buffer stands nearest
+# a new register on the main clock takes the leaf net whose buffer stands nearest, among the leaves that the
+# clock port reaches through buffers alone. A leaf below a clock gate would clock it with that gate's enable.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]] || ![ungated $net]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend leaves [list $net [center [$iterm getInst]]]
     }
   }
 }
+puts "clock: [llength $leaves] leaves of the main clock"
 proc nearest_leaf {inst} {
   global leaves
   set best {}
@@ -467,28 +487,31 @@ foreach corner {slow fast} {
 set setup_worst [get_property [find_timing_paths -scenes slow -path_delay max -group_path_count 1] slack]
 set hold_worst [get_property [find_timing_paths -scenes fast -path_delay min -group_path_count 1] slack]
 puts "placed: setup [format %.1f $setup_worst] ps, hold [format %.1f $hold_worst] ps"
-if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin} {
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-  global_route -start_incremental
 
-  # only the new cells are sized, and buffers go in on the nets they load, so the start keeps its cells
-  set_dont_touch [get_cells *]
-  unset_dont_touch [lmap inst $new_insts {get_cells [$inst getName]}]
-  hold_placement 1
-  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
-  detailed_placement
-  hold_placement 0
-  unset_dont_touch [get_cells *]
-  foreach net [touched_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
+# repair
+# slew, capacitance and timing are repaired with the frozen level's margins. Only the new cells are sized, and
+# buffers go in on the nets that they load, so the start keeps its cells, sizes and places.
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
+global_route -start_incremental
+set_dont_touch [get_cells *]
+unset_dont_touch [lmap inst $new_insts {get_cells [$inst getName]}]
+hold_placement 1
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
+detailed_placement
+hold_placement 0
+unset_dont_touch [get_cells *]
+foreach net [touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
 
 # fill
 filler_placement $fill_cells
