@@ -223,6 +223,22 @@ eco_flat_run = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=constraints/$
   > $(eco_own_dir)/flat/$(1)_$(2).log 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(eco_own_dir)/flat/$(1)_$(2).log; \
   [ $$status -eq 0 ] || failed=1;
 
+# the top's final DEF against the frozen one, and against a copy with one component moved, which it must fail
+eco_top_same = if cmp -s $(top_dir)/final/$(top).def $(1); then \
+  echo "$(top) layout: the ECO's final DEF equals the frozen final DEF PASS"; \
+  else echo "$(top) layout: the ECO's final DEF differs from the frozen final DEF FAIL"; false; fi
+
+.PHONY: eco-top-check-fault eco-own-checks-faults
+eco-top-check-fault: $(eco_top_dir)/final/$(top).odb
+	@mkdir -p $(eco_dir)/faults
+	@awk '/^COMPONENTS/ {inside = 1} inside && /PLACED \( [0-9]+ [0-9]+ \)/ && !done {sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1} {print}' \
+	  $(eco_top_dir)/final/$(top).def > $(eco_dir)/faults/$(top).def
+	@if $(call eco_top_same,$(eco_dir)/faults/$(top).def) > $(eco_dir)/faults/top_check.log; then \
+	  echo "the top layout check passed on a moved component"; false; fi
+	@grep -E 'layout: .* differs .* FAIL$$' $(eco_dir)/faults/top_check.log
+
+eco-own-checks-faults: eco-lef-check-fault eco-top-check-fault
+
 .PHONY: eco-own-checks
 eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(top).odb $(eco_views) $(own_models_file) \
   $(eco_reset_files) $(eco_bench_list)
@@ -237,6 +253,7 @@ eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(t
 	$(eco_clock_slew_all) \
 	$(foreach corner,$(flat_corners),$(foreach mode,$(own_modes),$(call eco_flat_run,$(corner),$(mode)))) \
 	$(eco_lef_check) --eco $(eco_view_dir)/$(eco_level).lef || failed=1; \
+	$(call eco_top_same,$(eco_top_dir)/final/$(top).def) || failed=1; \
 	exit $$failed
 
 # everything of the ECO from the frozen design's final databases, which make rebuilds first when their inputs

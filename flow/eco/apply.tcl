@@ -490,7 +490,9 @@ puts "placed: setup [format %.1f $setup_worst] ps, hold [format %.1f $hold_worst
 
 # repair
 # slew, capacitance and timing are repaired with the frozen level's margins. Only the new cells are sized, and
-# buffers go in on the nets that they load, so the start keeps its cells, sizes and places.
+# buffers go in only on the nets that the patch touched, so the start keeps its cells, sizes and places, and
+# paths that the patch does not reach keep their buffers.
+set patch_nets [concat {*}[lmap net $touched {get_nets -quiet [$net getName]}]]
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
@@ -498,14 +500,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_touch [get_cells *]
 unset_dont_touch [lmap inst $new_insts {get_cells [$inst getName]}]
+set_dont_touch [get_nets *]
+unset_dont_touch $patch_nets
 hold_placement 1
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
 detailed_placement
 hold_placement 0
 unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 foreach net [touched_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

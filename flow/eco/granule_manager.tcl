@@ -5,7 +5,3 @@ set eco_fill_window 3.0
 
 # a new clock gate drives its registers through the buffer that its nearest frozen gate uses, or this one
 set eco_clock_buffer BUFx16f_ASAP7_75t_R
-
-# timing is repaired after placement only where the patch leaves less than these margins, in ps
-set eco_setup_margin 10
-set eco_hold_margin 20
