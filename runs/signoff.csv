@@ -47,18 +47,18 @@ granule_manager_eco,bench_single_slice_victim_interval,14.66
 granule_manager_eco,bench_victim_interval,3.7
 granule_manager_eco,bench_workload_end_ns,11798
 granule_manager_eco,bench_workload_start_ns,348
-granule_manager_eco,cell_area_um2,1765.27
+granule_manager_eco,cell_area_um2,1755.8
 granule_manager_eco,core_area_um2,3499.29
 granule_manager_eco,die_area_um2,9967.95
 granule_manager_eco,excepted_endpoints,0
 granule_manager_eco,exceptions,2
-granule_manager_eco,hold_slack_ns,0.007377
+granule_manager_eco,hold_slack_ns,0.007388
 granule_manager_eco,period_ns,1.12
-granule_manager_eco,power_mw,62.9779
-granule_manager_eco,setup_slack_ns,0.024757
+granule_manager_eco,power_mw,62.9673
+granule_manager_eco,setup_slack_ns,0.038262
 granule_manager_eco,synth_cells,7323
 granule_manager_eco,timed_endpoints,11364
-granule_manager_eco,wire_length_um,102094
+granule_manager_eco,wire_length_um,101468
 sabarmati_ree,bench_cycles,10985
 sabarmati_ree,bench_descriptor_interval,1.55
 sabarmati_ree,bench_grant_latency,11
