@@ -486,6 +486,11 @@ An ECO's hand-off is built beside the frozen one.
 It streams the top's GDS again over that granule manager, writes the top's views again against its views, and puts the result in ``build/handoff/NAME``.
 The frozen top's layout is used as it is, so the variant must keep the granule manager's outline and pins.
 
+The per-source ceiling is a change after sign-off, made as an ECO inside the granule manager.
+It keeps the outlines and pins of both partitions and of the top, so its views replace the earlier ones without changes at the chip level.
+The ECO's views are built by ``make eco`` in ``build/eco`` beside those of the frozen design, and the top's netlist and routed database are the frozen design's.
+The buffer manager sees refusal records with cause 5 from the ECO design on, and the policy block can read counter 0x08.
+
 Top-level expectations of the partitions
 ----------------------------------------
 
