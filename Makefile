@@ -19,11 +19,25 @@ include mk/owncheck.mk
 include mk/eco.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
-# same for the late ECO on the frozen final databases
-signoff: final views sabarmati_ree-final
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; $(MAKE) own-checks || status=1; $(MAKE) eco-signoff || status=1; exit $${status:-0}
+# same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
+# two partitions are judged side by side, then the frozen top beside the ECO's granule manager, then the ECO's top.
+level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
+  status=$$?; tail -n 1 $(2).log; exit $$status
+
+.PHONY: $(foreach level,$(LEVELS),signoff-$(level) eco-signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	@$(call level_signoff,$*,$(BUILD)/signoff/$*)
+
+$(foreach level,$(eco_level) $(top),eco-signoff-$(level)): eco-signoff-%:
+	@$(call level_signoff,$*_eco,$(BUILD)/signoff-eco/$*)
+
+signoff: final views sabarmati_ree-final eco
+	@status=0; \
+	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
+	  $(MAKE) -k -j 2 signoff-$(top) eco-signoff-$(eco_level) || status=1; \
+	  $(MAKE) eco-signoff-$(top) || status=1; \
+	  $(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; $(MAKE) eco-equivalence || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

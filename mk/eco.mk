@@ -262,11 +262,9 @@ eco: eco-rtl eco-bench eco-views eco-lef-check eco-top
 
 # sign-off of the ECO: the granule manager's whole run, then the top's, whose levels check reads the former,
 # then the project's own checks on the ECO and the proof of its final netlist against the patched RTL
-eco_signoff = $(SIGNOFF) run signoff/$(1)_eco.toml -j $(THREADS) --out $(BUILD)/signoff-eco/$(1)
-
 .PHONY: eco-signoff eco-function-check
 eco-signoff: eco
-	@status=0; $(call eco_signoff,$(eco_level)) || status=1; $(call eco_signoff,$(top)) || status=1; \
+	@status=0; $(MAKE) eco-signoff-$(eco_level) || status=1; $(MAKE) eco-signoff-$(top) || status=1; \
 	  $(MAKE) eco-own-checks || status=1; $(MAKE) eco-equivalence || status=1; exit $$status
 
 # CI: the ECO design's sources, bench and reference programs, at the granule manager's level

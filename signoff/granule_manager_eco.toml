@@ -38,6 +38,11 @@ names = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_da
   "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "the granule manager's registers are 12 bits wide, and a write ignores the higher data bits of the configuration bus"
 
+[[extra_bench]]
+top = "granule_manager_tb"
+files = ["tb/granule_manager_tb.sv"]
+plusargs = ["+test=link_banks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
