@@ -239,6 +239,13 @@ eco-top-check-fault: $(eco_top_dir)/final/$(top).odb
 
 eco-own-checks-faults: eco-lef-check-fault eco-top-check-fault
 
+# deck markers at the memories inside the partitions, from the ECO top's DRC
+eco_drc_markers ?= $(BUILD)/signoff-eco/$(top)/drc/violations.txt
+eco_nested_pins = $(PYTHON) checks/nested_pins.py --markers $(eco_drc_markers) --rule M4.W.3 --layer M4 \
+  --top-def $(eco_top_dir)/final/$(top).def --partition context_slice:$(BUILD)/context_slice/final/context_slice.def \
+  --partition $(eco_level):$(eco_level_dir)/final/$(eco_level).def \
+  $(foreach m,$(sort $(foreach p,$(PARTITIONS),$(memories_$(p)))),--lef $(lef_dir)/$(m).lef)
+
 .PHONY: eco-own-checks
 eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(top).odb $(eco_views) $(own_models_file) \
   $(eco_reset_files) $(eco_bench_list)
@@ -254,6 +261,7 @@ eco-own-checks: $(eco_level_dir)/final/$(eco_level).odb $(eco_top_dir)/final/$(t
 	$(foreach corner,$(flat_corners),$(foreach mode,$(own_modes),$(call eco_flat_run,$(corner),$(mode)))) \
 	$(eco_lef_check) --eco $(eco_view_dir)/$(eco_level).lef || failed=1; \
 	$(call eco_top_same,$(eco_top_dir)/final/$(top).def) || failed=1; \
+	$(eco_nested_pins) || failed=1; \
 	exit $$failed
 
 # everything of the ECO from the frozen design's final databases, which make rebuilds first when their inputs

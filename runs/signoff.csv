@@ -39,6 +39,26 @@ granule_manager,setup_slack_ns,0.028374
 granule_manager,synth_cells,7007
 granule_manager,timed_endpoints,11042
 granule_manager,wire_length_um,89324.3
+granule_manager_eco,bench_cycles,10985
+granule_manager_eco,bench_descriptor_interval,1.55
+granule_manager_eco,bench_grant_latency,11
+granule_manager_eco,bench_single_slice_descriptor_interval,3.1
+granule_manager_eco,bench_single_slice_victim_interval,14.66
+granule_manager_eco,bench_victim_interval,3.7
+granule_manager_eco,bench_workload_end_ns,11798
+granule_manager_eco,bench_workload_start_ns,348
+granule_manager_eco,cell_area_um2,1750.43
+granule_manager_eco,core_area_um2,3499.29
+granule_manager_eco,die_area_um2,9967.95
+granule_manager_eco,excepted_endpoints,0
+granule_manager_eco,exceptions,2
+granule_manager_eco,hold_slack_ns,0.009503
+granule_manager_eco,period_ns,1.12
+granule_manager_eco,power_mw,62.9519
+granule_manager_eco,setup_slack_ns,0.02979
+granule_manager_eco,synth_cells,7131
+granule_manager_eco,timed_endpoints,11188
+granule_manager_eco,wire_length_um,97122.3
 sabarmati_ree,bench_cycles,10985
 sabarmati_ree,bench_descriptor_interval,1.55
 sabarmati_ree,bench_grant_latency,11
