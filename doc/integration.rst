@@ -481,8 +481,8 @@ Their cells (``fakeram_256x64``, ``fakeregfile_32x46``, ``fakeregfile_64x64`` an
 Their Liberty views are characterized at the typical corner only and are used with a 10% derate at SS and FF, so every figure that rests on a memory is an estimate.
 That covers the partitions' slack on paths into and out of the memories, the memory clock-pin figures above, the memories' share of the power and IR drop, which takes the specification's figure for each macro, and any arc of a partition's timing view that passes through a memory.
 
-An ECO's hand-off is built beside the frozen one.
-``make handoff handoff_variant=NAME handoff_granule_final=DIR handoff_granule_views=DIR`` takes the granule manager's netlist and GDS from the first folder (or from ``handoff_granule_gds``) and its LEF, Liberty, SPEF and clock figures from the second.
+``make handoff`` builds the ECO design's hand-off in ``build/handoff/eco`` beside the frozen one in ``build/handoff/frozen``.
+``make handoff-variant handoff_variant=NAME handoff_granule_final=DIR handoff_granule_views=DIR`` takes the granule manager's netlist and GDS from the first folder (or from ``handoff_granule_gds``) and its LEF, Liberty, SPEF and clock figures from the second.
 It streams the top's GDS again over that granule manager, writes the top's views again against its views, and puts the result in ``build/handoff/NAME``.
 The frozen top's layout is used as it is, so the variant must keep the granule manager's outline and pins.
 

@@ -28,7 +28,7 @@ handoff_gds_granule_manager = $(handoff_granule_gds)
 top_views_dir := $(if $(handoff_frozen),$(top_dir)/views,$(BUILD)/handoff/$(handoff_variant)-top)
 handoff_top_gds := $(if $(handoff_frozen),$(top_dir)/final/$(top).gds,$(top_views_dir)/$(top).gds)
 
-.PHONY: handoff handoff-check-fault $(top)-views
+.PHONY: handoff handoff-variant handoff-check-fault $(top)-views
 
 # top views, one corner a session
 # The LEF comes from the slow corner's session, with its obstructions cut to the L afterwards.
@@ -111,7 +111,7 @@ handoff_files_$(top) = $(handoff_top_gds) $(top_dir)/final/$(top).v $(call hando
 # every GDS is checked for cells defined more than once, and for cells without a layout other than the memories
 handoff_check = $(PYTHON) checks/gds_cells.py --no-layout '$(handoff_no_layout)' $(1)
 
-handoff: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
+handoff-variant: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
 	@rm -rf $(handoff_dir)
 	@$(foreach level,$(LEVELS),mkdir -p $(handoff_dir)/$(level) && cp $(handoff_files_$(level)) $(handoff_dir)/$(level)/ &&) true
 	@{ echo "commit $$(git describe --always --dirty)"; \
@@ -120,6 +120,13 @@ handoff: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
 	@$(call handoff_check,$(foreach level,$(LEVELS),$(handoff_dir)/$(level)/$(notdir $(word 1,$(handoff_files_$(level))))))
 	@cd $(handoff_dir) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
 	@echo "hand-off in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"
+
+# the frozen design's hand-off, and the ECO's beside it
+handoff:
+	@$(MAKE) handoff-variant
+	@$(MAKE) eco
+	@$(MAKE) handoff-variant handoff_variant=eco handoff_granule_final=$(eco_level_dir)/final \
+	  handoff_granule_views=$(eco_view_dir)
 
 # the check on a copy of the top's GDS into which the cell library was read a second time
 handoff_fault_dir = $(check_dir)/handoff-fault
