@@ -275,8 +275,9 @@ eco-signoff: eco
 	@status=0; $(MAKE) eco-signoff-$(eco_level) || status=1; $(MAKE) eco-signoff-$(top) || status=1; \
 	  $(MAKE) eco-own-checks || status=1; $(MAKE) eco-equivalence || status=1; exit $$status
 
-# CI: the ECO design's sources, bench and reference programs, at the granule manager's level
-eco-function-check: eco-rtl eco-bench
+# CI: the ECO design's sources, bench and reference programs, at the granule manager's level. The configuration
+# includes the frozen check's exceptions that the ECO stage writes, so the stage runs first.
+eco-function-check: eco-rtl eco-bench eco-route
 	$(SIGNOFF) run signoff/granule_manager_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-function/granule_manager_eco
 
 ci: eco-function-check
