@@ -248,3 +248,23 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,892, 4,017 and 3,556 deck markers in three draws, all M4.W.3 on nested memory pins
      - L 367.2 x 183.6 um
      - `Closure of the frozen design <closure.rst>`_, ``signoff/sabarmati_ree.txt``
+   * - 0372a64
+     - granule_manager, ECO
+     - ECO stage on the frozen routed database, whole sign-off run: SIGNOFF PASS, 593 cells added, 0 frozen cells moved or resized
+     - +29.8 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, unchanged
+     - `Per-source ceiling ECO <eco.rst>`_, ``signoff/granule_manager_eco.txt``
+   * - 0372a64
+     - sabarmati_ree, ECO
+     - the frozen top over the ECO's granule manager, whole sign-off run: SIGNOFF OPEN on the drc tool row alone
+     - +125.1 (sign-off)
+     - 0
+     - +16.6 (sign-off)
+     - 
+     - 0 router; 3,892 deck markers, all M4.W.3 on nested memory pins
+     - L 367.2 x 183.6 um, unchanged
+     - `Per-source ceiling ECO <eco.rst>`_, ``signoff/sabarmati_ree_eco.txt``

@@ -79,3 +79,23 @@ sabarmati_ree,setup_slack_ns,0.116272
 sabarmati_ree,synth_cells,3305
 sabarmati_ree,timed_endpoints,7178
 sabarmati_ree,wire_length_um,136199
+sabarmati_ree_eco,bench_cycles,10985
+sabarmati_ree_eco,bench_descriptor_interval,1.55
+sabarmati_ree_eco,bench_grant_latency,11
+sabarmati_ree_eco,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_eco,bench_single_slice_victim_interval,14.66
+sabarmati_ree_eco,bench_victim_interval,3.7
+sabarmati_ree_eco,bench_workload_end_ns,11798
+sabarmati_ree_eco,bench_workload_start_ns,348
+sabarmati_ree_eco,cell_area_um2,1110.84
+sabarmati_ree_eco,core_area_um2,65057.1
+sabarmati_ree_eco,die_area_um2,67417.9
+sabarmati_ree_eco,excepted_endpoints,0
+sabarmati_ree_eco,exceptions,2
+sabarmati_ree_eco,hold_slack_ns,0.016618
+sabarmati_ree_eco,period_ns,1.12
+sabarmati_ree_eco,power_mw,166.225
+sabarmati_ree_eco,setup_slack_ns,0.125143
+sabarmati_ree_eco,synth_cells,3305
+sabarmati_ree_eco,timed_endpoints,7178
+sabarmati_ree_eco,wire_length_um,136199
