@@ -174,7 +174,7 @@ One further fault was found in the frozen RTL, and its fix is a change after RTL
        The link word keeps its 42 bits and the 256x32 banks stay, so no port or pin moves.
      - every testbench run, and sign-off's design, bench and mutant checks of the granule manager, at 82413a7
      - all runs pass, and 29 of 30 and 20 of 20 mutants are caught.
-       The structure check waits for the rebuilt layouts.
+       The whole sign-off runs of both partitions on the rebuilt layouts of 826aef5 pass, the structure check included.
 
 Testbench review
 ----------------
