@@ -7,11 +7,13 @@ The parser lies to the west, the buffer manager in the notch and the policy bloc
 Port functions and record formats are given in *Sabarmati-REE interface*, and the design itself in *Sabarmati-REE*.
 
 Inside the block, four copies of the ``context_slice`` partition and one ``granule_manager`` partition are placed in the top ``sabarmati_ree``.
-The views listed under `Hand-off views`_ have been built for the frozen design, and the block has not been signed off.
-The partition ``context_slice`` passes sign-off, ``granule_manager`` is open on mutants, and the top is open on a DRC row of the sign-off command and on its levels check, as the README records.
+The views listed under `Hand-off views`_ have been built for the frozen design and for the ECO design, and the block has not been signed off.
+In the whole sign-off runs on the layouts of 826aef5, ``context_slice`` and ``granule_manager`` pass, and the top is open on one DRC row of the sign-off command alone, with its levels check passing, as the README records.
+The ECO's granule manager passes as well, and the ECO's top is open on the same row.
 
-Figures in these notes come from ``make handoff`` at commit 2d1a94d unless a figure names another run.
-That command writes the views to ``build/handoff/frozen`` and lists their sources in ``sources.txt`` there.
+Figures in these notes come from ``make handoff`` on the layouts of 826aef5 (commit 0372a64) unless a figure names another run.
+That command writes the frozen design's views to ``build/handoff/frozen`` and the ECO design's to ``build/handoff/eco``, and lists their sources in ``sources.txt`` in each.
+Where a figure differs between the two designs, both are given.
 
 Ports and edges
 ---------------
@@ -137,7 +139,8 @@ The pads lie on a 50 um pitch for each rail, with the VSS columns halfway betwee
 
 The sites are written by the top's grid stage (``build/sabarmati_ree/grid/bump_sites.txt``), and their feed points are the sign-off power sources in ``signoff/sabarmati_ree.bumps.toml``.
 The specification's limit of 3% static IR drop per rail is shared out as 2.0% from the bumps to a partition's supply pins and 1.0% inside a partition.
-The last whole sign-off runs (at 74c573c, on the layout before the notch pins moved) measured 1.57% on ``VDD`` and 1.36% on ``VSS`` at the top, 0.56% in a slice and 0.19% in the granule manager, with each memory's power taken from the specification.
+The whole sign-off runs on the layouts of 826aef5 measured 1.57% on ``VDD`` and 1.36% on ``VSS`` at the top, 0.56% in a slice and 0.17% in the granule manager, with each memory's power taken from the specification.
+The ECO's whole sign-off runs (its stage of 0372a64 on those layouts) measured 1.58% on ``VDD`` and 1.37% on ``VSS`` at the top and 0.19% in the granule manager.
 A chip that feeds the block elsewhere or through fewer bumps must judge the drop again.
 
 Clocking and reset
@@ -156,7 +159,7 @@ Clock latency
 
 Latency is the mean of the early and late arrival of the rising edge, in ps from the ``clk`` pin, with the corner's cell libraries, each partition's timing view of that corner and the top's extraction.
 The views are written without the driving cell on ``clk``, as a chip tree drives the pin.
-The flow's own final report, which keeps the SDC's ``BUFx2_ASAP7_75t_R`` on ``clk``, reads about 19 ps more at SS.
+The flow's own final report, which keeps the SDC's ``BUFx2_ASAP7_75t_R`` on ``clk``, reads 15.0 ps more at SS and 7.0 ps more at FF.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +168,18 @@ The flow's own final report, which keeps the SDC's ``BUFx2_ASAP7_75t_R`` on ``cl
      - Top's registers, mean
      - Top's registers, skew
    * - SS, 0.63 V, 100 C
-     - 384.3
-     - 11.4
+     - 381.4
+     - 12.5
    * - TT, 0.70 V, 25 C
-     - 275.9
+     - 272.7
      - 10.0
    * - FF, 0.77 V, 0 C
-     - 213.2
-     - 9.9
+     - 209.8
+     - 8.7
 
 A partition's latency is the top's arrival at its clock pin plus the mean latency of its own registers, from its view of the same corner.
 The offset is that latency less the mean of the top's registers.
+The top's tree is the same in both designs, so only the granule manager's figures differ.
 
 .. list-table::
    :header-rows: 1
@@ -189,45 +193,53 @@ The offset is that latency less the mean of the top's registers.
      - FF total
      - FF offset
    * - ``u_slice0``
-     - 146.2
-     - 355.0
-     - -29.3
-     - 258.4
-     - -17.6
-     - 203.1
-     - -10.1
+     - 142.0
+     - 348.6
+     - -32.9
+     - 253.0
+     - -19.7
+     - 198.1
+     - -11.7
    * - ``u_slice1``
-     - 144.1
-     - 352.9
-     - -31.5
-     - 255.6
+     - 141.8
+     - 348.4
+     - -33.0
+     - 252.4
      - -20.3
-     - 200.1
-     - -13.0
+     - 197.4
+     - -12.4
    * - ``u_slice2``
-     - 146.6
-     - 355.4
-     - -28.9
-     - 258.8
-     - -17.2
-     - 203.5
-     - -9.7
+     - 142.0
+     - 348.6
+     - -32.9
+     - 253.0
+     - -19.7
+     - 198.1
+     - -11.7
    * - ``u_slice3``
-     - 144.1
-     - 352.9
-     - -31.4
-     - 255.7
-     - -20.3
-     - 200.2
-     - -13.0
-   * - ``u_granule``
-     - 149.5
-     - 366.8
-     - -17.5
-     - 268.9
-     - -7.0
-     - 212.4
-     - -0.7
+     - 141.6
+     - 348.2
+     - -33.3
+     - 252.2
+     - -20.5
+     - 197.1
+     - -12.7
+   * - ``u_granule``, frozen
+     - 147.4
+     - 366.2
+     - -15.3
+     - 268.5
+     - -4.2
+     - 211.9
+     - +2.1
+   * - ``u_granule``, ECO
+     - 147.4
+     - 368.8
+     - -12.7
+     - 270.3
+     - -2.4
+     - 213.3
+     - +3.5
 
 Each partition's own tree, from its views:
 
@@ -242,29 +254,43 @@ Each partition's own tree, from its views:
      - Memory clock pins against the mean
    * - ``context_slice``
      - SS
-     - 208.8
-     - 37.8
-     - 46.0
-     - -17.7 to -14.9
+     - 206.6
+     - 32.1
+     - 38.0
+     - -3.7 to +7.3
    * - ``context_slice``
      - FF
-     - 114.1
-     - 24.1
-     - 25.3
-     - -12.5 to -8.4
-   * - ``granule_manager``
+     - 112.8
+     - 16.0
+     - 21.8
+     - -2.5 to +1.1
+   * - ``granule_manager``, frozen
      - SS
-     - 217.3
-     - 39.6
+     - 218.8
+     - 38.1
      - 38.8
-     - -9.7 to +3.9
-   * - ``granule_manager``
+     - -10.2 to +7.6
+   * - ``granule_manager``, frozen
      - FF
-     - 119.2
-     - 24.2
-     - 22.8
-     - -3.7 to +2.5
+     - 119.7
+     - 21.5
+     - 22.5
+     - -5.3 to +6.5
+   * - ``granule_manager``, ECO
+     - SS
+     - 221.4
+     - 85.6
+     - 46.6
+     - -10.5 to +10.3
+   * - ``granule_manager``, ECO
+     - FF
+     - 121.1
+     - 44.2
+     - 26.1
+     - -4.6 to +5.4
 
+The ECO widens the granule manager's skew, since its earliest register is now clocked at 157.1 ps at SS, against 202.0 ps in the frozen design.
+The flow's final report of the ECO names a new register (``u_grant.returned_granule[8]``) as the earliest.
 The memories' arrival figures rest on their typical-only views and are estimates.
 The chip tree should balance ``clk`` against the mean latency of the top's registers, because the port budgets are taken from it.
 
@@ -286,25 +312,26 @@ The 24 scan chains run from ``scan_in[N]`` to ``scan_out[N]`` through one level 
      - Flops per chain
    * - 3 to 0
      - ``u_slice0``
-     - 1,046 or 1,047
+     - 1,030 or 1,031
    * - 7 to 4
      - ``u_slice1``
-     - 1,046 or 1,047
+     - 1,030 or 1,031
    * - 11 to 8
      - ``u_slice2``
-     - 1,046 or 1,047
+     - 1,030 or 1,031
    * - 15 to 12
      - ``u_slice3``
-     - 1,046 or 1,047
+     - 1,030 or 1,031
    * - 19 to 16
      - ``u_granule``
-     - 630
+     - 630, and 666 on bit 17 in the ECO design
    * - 23 to 20
      - top
      - 326 or 327
 
 The scan flops have an inverting output only, so a chain inverts its data once at every flop.
 The order and polarity of every flop are written by each level's placement stage (``build/LEVEL/place/scan_chains.txt``), and the project's scan shift check runs every chain in both.
+The ECO threads its 36 new flops into the granule manager's chain 1, whose order is written by the ECO stage (``build/eco/granule_manager/route/scan_chains.txt``).
 Memories are not on the chains.
 
 Partition budgets
@@ -383,7 +410,7 @@ Like the block's, these delays are taken from the mean clock arrival at the part
 
 The constraints stand in ``constraints/context_slice.func.sdc`` and ``constraints/granule_manager.func.sdc``, with a ``shift`` file beside each.
 A path from the buffer manager to the granule manager passes through the top as well.
-Its 448 ps outside the block and the granule manager's 259 ps leave the top about 379 ps from its notch pin to the granule manager's pin, shifted by the difference between the two mean clock arrivals (17.5 ps at SS).
+Its 448 ps outside the block and the granule manager's 259 ps leave the top about 379 ps from its notch pin to the granule manager's pin, less the amount by which the granule manager's registers are clocked earlier than the top's (15.3 ps at SS in the frozen design, 12.7 ps in the ECO design).
 
 Hold at the partition inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,9 +418,10 @@ Hold at the partition inputs
 A partition's inputs have a minimum delay of 0 from the mean clock arrival at its own registers.
 The partition has closed hold on that assumption, so it holds only if no new value reaches an input pin before that arrival.
 For the granule manager, the top must therefore deliver every change of ``alloc_``, ``link_``, ``cfg_`` and ``bm_rx_`` inputs, and of ``rst_n`` and ``scan_in``, no earlier than the granule manager's registers are clocked.
-The far end may be a slice, whose registers are clocked up to 14 ps earlier than the granule manager's at SS, a register of the top, or the block's own ``bm_rx_`` pins, whose neighbor may change them at the top's mean clock arrival.
+The far end may be a slice, whose registers are clocked up to 18.0 ps earlier than the granule manager's at SS (20.6 ps in the ECO design), a register of the top, or the block's own ``bm_rx_`` pins, whose neighbor may change them at the top's mean clock arrival.
 A slice or a top register meets the assumption as long as its clock-to-output delay and the wire and buffers after it are longer than the amount by which it is clocked earlier.
-The ``bm_rx_`` pins meet it because the top's mean clock arrival lies later than the granule manager's at every corner.
+At SS and TT the top's mean clock arrival, from which the ``bm_rx_`` pins are timed, lies later than the granule manager's.
+At FF the granule manager's registers are clocked 2.1 ps after it (3.5 ps in the ECO design), and the ``bm_rx_`` pins meet the assumption there because the top's input buffers and wires from the notch take longer than that, as the figures below show.
 
 The earliest value at each partition's inputs, measured with the partitions' views of each corner, arrives this long after the partition's mean register clock:
 
@@ -405,35 +433,41 @@ The earliest value at each partition's inputs, measured with the partitions' vie
      - TT
      - FF
      - Earliest input at FF
-   * - ``u_granule``
-     - +66.3
-     - +44.7
-     - +24.1
-     - ``bm_rx_data[5]``
+   * - ``u_granule``, frozen
+     - +66.8
+     - +39.8
+     - +25.6
+     - ``bm_rx_data[2]``
+   * - ``u_granule``, ECO
+     - +64.2
+     - +38.0
+     - +24.2
+     - ``bm_rx_data[2]``
    * - ``u_slice0``
-     - +93.5
-     - +58.7
-     - +37.4
-     - ``req_data[41]``
+     - +94.9
+     - +61.0
+     - +40.6
+     - ``req_data[42]``
    * - ``u_slice1``
-     - +105.3
-     - +69.3
-     - +47.0
-     - ``req_data[41]``
+     - +104.4
+     - +66.8
+     - +44.3
+     - ``req_data[30]``
    * - ``u_slice2``
-     - +67.5
-     - +47.5
-     - +27.2
+     - +78.9
+     - +50.2
+     - +34.5
      - ``scan_in[1]``
    * - ``u_slice3``
-     - +98.2
-     - +75.4
-     - +52.9
-     - ``scan_in[1]``
+     - +125.0
+     - +85.1
+     - +57.1
+     - ``req_valid``
 
-Every figure is positive, so the assumption holds in this top.
+Every figure is positive, so the assumption holds in this top for both designs.
 A top or chip that changes the clock tree, moves a partition or shortens a path into one must measure these figures again, which ``make sabarmati_ree-views`` writes to ``build/sabarmati_ree/views/clock_CORNER.txt``.
-The flat timing check, which times the paths across the levels with every level's extraction, found hold met by 14.4 ps at FF (``make flat-timing-check`` at 2d1a94d), on a path inside ``u_slice0``.
+The flat timing check, which times the paths across the levels with every level's extraction, found hold met by 15.4 ps at FF on a path inside ``u_slice3`` and setup met by 49.3 ps at SS on a path inside ``u_granule`` (``make flat-timing-check`` on the layouts of 826aef5).
+On the ECO design it found setup met by 33.5 ps at SS and hold met by 15.2 ps at FF, both on paths inside ``u_granule`` (``make eco-own-checks`` on the ECO database of 0372a64).
 
 Hand-off views
 --------------
