@@ -206,3 +206,7 @@ Not checked
 -----------
 
 The ECO top's DRC ran on the default draw of 141 of 703 windows only; the two further draws were run on the frozen top, whose layout the ECO top shares outside the granule manager.
+
+The new flops hang on leaves of the ungated clock tree, and the earliest of them is clocked at 157.1 ps at SS, where the frozen level's earliest register was clocked at 202.0 ps.
+The granule manager's clock skew at SS rises from 38.1 to 85.6 ps for it (``clock_SS.txt`` of the ECO's views).
+Setup and hold still pass with the margins above, and no limit bounds a partition's skew, but a further ECO should hang new flops on leaves of the register tree's mean latency.
