@@ -509,7 +509,7 @@ A fragment request that reaches the quota read in the granule manager is refused
 A source holding exactly its class limit is over quota, and a source holding exactly twice its limit is at its ceiling.
 With limit ``L`` the fragment that finds ``2L - 1`` granules held is granted, and the one that finds ``2L`` is refused.
 ``2 x limit`` is formed on 13 bits, so it reaches 8,190 at the largest limit of 4,095 and never wraps.
-A held count cannot exceed 2,048, so limits from 1,024 to 4,095 never refuse.
+A held count cannot exceed 2,048, so limits from 1,025 to 4,095 never refuse.
 A limit of 0 refuses every fragment request of its class.
 
 The ceiling is decided at the quota read, beside the class-limit comparison, and adds no cycle to the grant path.
