@@ -209,4 +209,5 @@ The ECO top's DRC ran on the default draw of 141 of 703 windows only; the two fu
 
 The new flops hang on leaves of the ungated clock tree, and the earliest of them is clocked at 157.1 ps at SS, where the frozen level's earliest register was clocked at 202.0 ps.
 The granule manager's clock skew at SS rises from 38.1 to 85.6 ps for it (``clock_SS.txt`` of the ECO's views).
-Setup and hold still pass with the margins above, and no limit bounds a partition's skew, but a further ECO should hang new flops on leaves of the register tree's mean latency.
+Setup and hold still pass with the margins above, and no limit bounds a partition's skew.
+A trial of the stage that hung each new register on the clock leaf of the nearest frozen register kept the skew at 37.5 ps in the views, and was not taken into this release, whose sign-off runs had ended.
