@@ -268,3 +268,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,892 deck markers, all M4.W.3 on nested memory pins
      - L 367.2 x 183.6 um, unchanged
      - `Per-source ceiling ECO <eco.rst>`_, ``signoff/sabarmati_ree_eco.txt``
+   * - 0372a64
+     - all five configurations
+     - clean checkout, ``make signoff``: every level rebuilt, partitions and ECO granule manager SIGNOFF PASS, both tops OPEN on the drc tool row, own checks and ECO equivalence passing; the ECO top's record check failed for want of its row, committed next
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - final DEFs byte for byte as recorded
+     - unchanged
+     - `Release 1.0 sign-off from a clean checkout <release.rst>`_
