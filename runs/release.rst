@@ -38,7 +38,7 @@ The commits after 0372a64 change documents, records, the rule of ``make handoff`
      - 0.19%
      - 29 of 30, 20 of 20
    * - ``sabarmati_ree_eco``
-     - SIGNOFF FAIL on ``record`` alone at 0372a64, and OPEN on ``drc:rule/M4.W.3`` (``tool:`` row), 3,892 markers; ECO_RERUN
+     - SIGNOFF FAIL on ``record`` alone at 0372a64, and OPEN on ``drc:rule/M4.W.3`` (``tool:`` row), 3,892 markers; after a pull to 55c93f0, which adds that row, the same run in the same build gives SIGNOFF OPEN on the drc row alone, with the record check passing
      - +125.1 ps
      - +16.6 ps
      - 1.58%
@@ -52,3 +52,4 @@ The final DEFs of both partitions, the top and the ECO's granule manager are byt
 The project's own checks on both designs passed, 151 items, none failing: scan shift through every chain, four-state reset, SLVT share (1.2%, 0.1% and 2.1%, ECO granule manager 1.8%), floorplan, bench figures, clock-path slew, flat timing (frozen +49.3 ps setup at SS and +15.4 ps hold at FF, ECO +33.5 and +15.2 ps), the nested memory pins (3,892 of 3,892 markers on memory supply bars), the ECO's abstract (outline and all 575 pins unchanged) and the ECO top's DEF against the frozen one.
 The ECO's final netlist was proved equal to the patched RTL.
 ``make signoff`` ended with exit status 2 for the ECO top's record check alone, after 113 minutes on four threads a run, two runs side by side.
+The ECO top's run was then repeated alone, ``make eco-signoff-sabarmati_ree`` in the same clean build after a pull to 55c93f0, whose changes since 0372a64 are records, documents and the two make rules named above: SIGNOFF OPEN on ``drc:rule/M4.W.3`` alone, 30 checks passing, the record check among them.
