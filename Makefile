@@ -1,6 +1,15 @@
 LEVELS := context_slice granule_manager sabarmati_ree
 THREADS ?= 4
-BUILD := build
+# GRADE names a speed grade other than the release's: its constraints, settings, sign-off configurations and
+# build folder carry the grade's name, and its RTL, bench and floorplans are the release's
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+# the grade's clock period in ns, as its limits give it
+period_ns_ := 1.12
+period_ns_1ghz := 1.0
+period_ns := $(period_ns_$(GRADE))
+$(if $(period_ns),,$(error no speed grade $(GRADE)))
 
 .PHONY: all signoff
 
@@ -17,11 +26,12 @@ include mk/checks.mk
 include mk/verify.mk
 include mk/owncheck.mk
 include mk/eco.mk
+include mk/grade.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
 # two partitions are judged side by side, then the frozen top beside the ECO's granule manager, then the ECO's top.
-level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
+level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
   status=$$?; tail -n 1 $(2).log; exit $$status
 
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level) eco-signoff-$(level))
@@ -29,7 +39,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@$(call level_signoff,$*,$(BUILD)/signoff/$*)
 
 $(foreach level,$(eco_level) $(top),eco-signoff-$(level)): eco-signoff-%:
-	@$(call level_signoff,$*_eco,$(BUILD)/signoff-eco/$*)
+	@$(call level_signoff,$*$(grade_suffix)_eco,$(BUILD)/signoff-eco/$*)
 
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

@@ -80,6 +80,15 @@ foreach check {setup hold} {
   }
   puts [format "%s flat %s %s %s: %.1f ps from %s to %s %s" $top $corner $mode $check $slack $from $to $verdict]
 }
+# on request, every endpoint that misses setup, with its worst path's start, for a record of the paths by class
+if {[info exists ::env(ENDPOINTS)]} {
+  set out [open $::env(ENDPOINTS) w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    puts $out [format "%.1f\t%s\t%s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
 set verdict [expr {$unannotated == 0 ? "PASS" : "FAIL"}]
 puts [format "%s flat %s %s parasitics: %d loaded nets without parasitics, %d outputs that drive nothing %s" \
   $top $corner $mode $unannotated $dangling $verdict]

@@ -9,7 +9,7 @@ memory_libs = $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)
 
 # timing is repaired with the slow and fast corners loaded together. The memories have a typical view
 # alone, which serves both.
-backend_env = LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).func.sdc SETTINGS=flow/$(1).tcl LIBS= \
+backend_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) LIBS= \
   SLOW_LIBS="$(call cell_libs,SS) $(call memory_libs,$(1))" FAST_LIBS="$(call cell_libs,FF) $(call memory_libs,$(1))" \
   MEMORY_LEFS="$(foreach m,$(memories_$(1)),$(lef_dir)/$(m).lef)" DONT_USE="$(layout_dont_use)" \
   CELL_GDS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
@@ -32,7 +32,7 @@ backend_outputs = $(if $(filter final,$(2)),$(foreach suffix,odb def v gds,$(BUI
 
 define backend_rules
 $(BUILD)/$(1)/$(2)/digest: $(BUILD)/$(1)/$(backend_previous_$(2))/$(1).odb $(backend_script_$(2)) flow/common.tcl \
-  flow/$(1).tcl constraints/$(1).func.sdc FORCE
+  $(call level_settings_files,$(1)) $(call level_sdc,$(1)) FORCE
 	$$(call digest,$$(call backend_command,$(1),$(2)))
 
 $(call backend_outputs,$(1),$(2)) &: $(BUILD)/$(1)/$(2)/digest
@@ -48,16 +48,16 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(backend_stages),$(eval $(call ba
 
 view_dir = $(BUILD)/$(1)/views
 
-views_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).func.sdc \
-  SETTINGS=flow/$(1).tcl CORNER=$(2) LIBS="$(call cell_libs,$(2)) $(call memory_libs,$(1))" \
+views_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) \
+  SETTINGS=$(call level_settings,$(1)) CORNER=$(2) LIBS="$(call cell_libs,$(2)) $(call memory_libs,$(1))" \
   STAGE_DIR=$(call view_dir,$(1)) INPUT_DB=$(BUILD)/$(1)/final/$(1).odb $(run_layout) flow/views.tcl
 
 views_outputs = $(foreach suffix,lib spef,$(call view_dir,$(1))/$(1)_$(2).$(suffix)) $(call view_dir,$(1))/clock_$(2).txt \
   $(if $(filter SS,$(2)),$(call view_dir,$(1))/$(1).lef)
 
 define view_rules
-$(call view_dir,$(1))/$(2).digest: $(BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl flow/$(1).tcl \
-  constraints/$(1).func.sdc FORCE
+$(call view_dir,$(1))/$(2).digest: $(BUILD)/$(1)/final/$(1).odb flow/views.tcl flow/common.tcl \
+  $(call level_settings_files,$(1)) $(call level_sdc,$(1)) FORCE
 	$$(call digest,$$(call views_command,$(1),$(2)))
 
 $(call views_outputs,$(1),$(2)) &: $(call view_dir,$(1))/$(2).digest

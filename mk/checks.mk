@@ -18,9 +18,9 @@ equivalence: $(BUILD)/context_slice/place/context_slice.odb
 # layout targets
 # each placed level and its settings, held to the floorplan and scan targets by a script under OpenROAD
 layout_check_env = LEVEL=$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" $(if $(filter $(top),$(1)),\
-  DEF=$(top_dir)/place/$(top).def SETTINGS=$(top_flow)/settings.tcl BLOCK_LEFS="$(partition_lefs)" \
+  DEF=$(top_dir)/place/$(top).def SETTINGS=$(top_settings) BLOCK_LEFS="$(partition_lefs)" \
   STAGE_SCRIPTS="flow/common.tcl $(foreach stage,$(top_stages),$(top_script_$(stage)))",\
-  DEF=$(BUILD)/$(1)/place/$(1).def SETTINGS=flow/$(1).tcl FLOORPLAN_SIZE=$(BUILD)/$(1)/floorplan/size.tcl \
+  DEF=$(BUILD)/$(1)/place/$(1).def SETTINGS=$(call level_settings,$(1)) FLOORPLAN_SIZE=$(BUILD)/$(1)/floorplan/size.tcl \
   BLOCK_LEFS="$(foreach m,$(memories_$(1)),$(lef_dir)/$(m).lef)" \
   STAGE_SCRIPTS="flow/common.tcl $(foreach stage,$(STAGES),flow/$(stage).tcl) flow/scan_chains.tcl \
   $(foreach stage,$(backend_stages),$(backend_script_$(stage)))")

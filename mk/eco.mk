@@ -52,7 +52,7 @@ bench-eco: $(eco_bench_list)
 	@failed=0; for run in $(eco_bench_runs); do \
 	  args=$$(echo "+test=$$run" | sed 's/,/ +/g'); \
 	  log=$(eco_dir)/bench/$$(echo $$run | cut -d, -f1)$$(echo $$run | grep -o 'seed=[0-9]*' | sed 's/seed=/_/').log; \
-	  $(run_simulation) -f $(eco_bench_list) --top sabarmati_tb $$args +period_ns=1.12 > $$log 2>&1; \
+	  $(run_simulation) -f $(eco_bench_list) --top sabarmati_tb $$args +period_ns=$(period_ns) > $$log 2>&1; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench-eco $$run: pass"; else echo "bench-eco $$run: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
@@ -65,7 +65,7 @@ eco_level_dir := $(eco_dir)/$(eco_level)
 eco_synth_command = $(call pin_cpus,$(eco_level)) env $(call level_env,$(eco_level)) SYNTH_DIR=$(eco_level_dir)/synth \
   RTL_FILES="$(rtl_granule_manager_eco)" BLACKBOXES="" DONT_USE="$(synth_dont_use)" $(run_synthesis)
 
-$(eco_level_dir)/synth/digest: $(rtl_granule_manager_eco) constraints/$(eco_level).func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(eco_level_dir)/synth/digest: $(rtl_granule_manager_eco) $(call level_sdc,$(eco_level)) tools/synth.tcl tools/tools.mk FORCE
 	$(call digest,$(eco_synth_command))
 
 $(eco_level_dir)/synth/$(eco_level).v &: $(eco_level_dir)/synth/digest
@@ -98,7 +98,7 @@ eco_route_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_l
   PATCH=$(eco_patch_dir)/patch.tcl STAGE_DIR=$(eco_level_dir)/route INPUT_DB=$(eco_start_db) $(run_layout) flow/eco/apply.tcl
 
 $(eco_level_dir)/route/digest: $(eco_start_db) $(eco_patch_dir)/patch.tcl flow/eco/apply.tcl flow/eco/$(eco_level).tcl \
-  flow/common.tcl flow/$(eco_level).tcl constraints/$(eco_level).func.sdc FORCE
+  flow/common.tcl $(call level_settings_files,$(eco_level)) $(call level_sdc,$(eco_level)) FORCE
 	$(call digest,$(eco_route_command))
 
 $(eco_level_dir)/route/$(eco_level).odb: $(eco_level_dir)/route/digest
@@ -109,7 +109,7 @@ eco_final_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_l
   INPUT_DB=$(eco_level_dir)/route/$(eco_level).odb $(run_layout) flow/finish.tcl
 
 $(eco_level_dir)/final/digest: $(eco_level_dir)/route/$(eco_level).odb flow/finish.tcl flow/common.tcl \
-  flow/$(eco_level).tcl constraints/$(eco_level).func.sdc FORCE
+  $(call level_settings_files,$(eco_level)) $(call level_sdc,$(eco_level)) FORCE
 	$(call digest,$(eco_final_command))
 
 $(foreach suffix,odb def v gds spef,$(eco_level_dir)/final/$(eco_level).$(suffix)) &: $(eco_level_dir)/final/digest
@@ -117,13 +117,13 @@ $(foreach suffix,odb def v gds spef,$(eco_level_dir)/final/$(eco_level).$(suffix
 
 eco_view_dir := $(eco_level_dir)/views
 eco_views_command = $(call pin_cpus,$(eco_level)) env LEVEL=$(eco_level) THREADS=$(THREADS) \
-  SDC=constraints/$(eco_level).func.sdc SETTINGS=flow/$(eco_level).tcl CORNER=$(1) \
+  SDC=$(call level_sdc,$(eco_level)) SETTINGS=$(call level_settings,$(eco_level)) CORNER=$(1) \
   LIBS="$(call cell_libs,$(1)) $(call memory_libs,$(eco_level))" STAGE_DIR=$(eco_view_dir) \
   INPUT_DB=$(eco_level_dir)/final/$(eco_level).odb $(run_layout) flow/views.tcl
 
 define eco_view_rules
-$(eco_view_dir)/$(1).digest: $(eco_level_dir)/final/$(eco_level).odb flow/views.tcl flow/common.tcl flow/$(eco_level).tcl \
-  constraints/$(eco_level).func.sdc FORCE
+$(eco_view_dir)/$(1).digest: $(eco_level_dir)/final/$(eco_level).odb flow/views.tcl flow/common.tcl \
+  $(call level_settings_files,$(eco_level)) $(call level_sdc,$(eco_level)) FORCE
 	$$(call digest,$$(call eco_views_command,$(1)))
 
 $(eco_view_dir)/$(eco_level)_$(1).lib $(if $(filter SS,$(1)),$(eco_view_dir)/$(eco_level).lef) &: $(eco_view_dir)/$(1).digest
@@ -163,7 +163,7 @@ eco_partition_lefs := $(foreach dir,$(eco_partition_dirs),$(dir)/views/$(notdir 
 eco_partition_views = $(foreach dir,$(eco_partition_dirs),$(dir)/views/$(notdir $(dir))_$(1).lib)
 eco_partition_gds := $(foreach dir,$(eco_partition_dirs),$(dir)/final/$(notdir $(dir)).gds)
 
-eco_top_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_flow)/settings.tcl LIBS= \
+eco_top_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_settings) LIBS= \
   SLOW_LIBS="$(call cell_libs,SS) $(call eco_partition_views,SS)" \
   FAST_LIBS="$(call cell_libs,FF) $(call eco_partition_views,FF)" \
   PARTITION_LEFS="$(eco_partition_lefs)" PARTITION_VIEWS="$(foreach dir,$(eco_partition_dirs),$(dir)/views)" \
@@ -175,7 +175,7 @@ eco_top_command = $(call pin_cpus,$(top)) env $(eco_top_env) STAGE_DIR=$(eco_top
 
 $(eco_top_dir)/final/digest: $(top_dir)/route/$(top).odb $(eco_partition_lefs) $(eco_partition_gds) \
   $(call eco_partition_views,SS) $(call eco_partition_views,FF) $(top_flow)/finish.tcl flow/common.tcl \
-  $(top_flow)/settings.tcl $(top_sdc) FORCE
+  $(top_settings_files) $(top_sdc) FORCE
 	$(call digest,$(eco_top_command))
 
 $(foreach suffix,odb def v gds spef,$(eco_top_dir)/final/$(top).$(suffix)) &: $(eco_top_dir)/final/digest
@@ -207,7 +207,7 @@ eco_slvt_levels := context_slice:final:$(BUILD)/context_slice/final/context_slic
 
 eco_clock_slew_run = $(own_pin) env LEVEL=$(1) CORNER=$(2) MODE=$(3) LIMIT_PS=$(call clock_slew_limit,$(2)) \
   LIBS="$(call cell_libs,$(2)) $(if $(filter $(top),$(1)),$(call eco_partition_views,$(2)),$(call memory_libs,$(1)))" \
-  INPUT_DB=$(4)/final/$(1).odb SDC=constraints/$(1).$(3).sdc SPEF=$(4)/final/$(1).spef $(own_layout) checks/clock_slew.tcl \
+  INPUT_DB=$(4)/final/$(1).odb SDC=$(call level_sdc,$(1),$(3)) SPEF=$(4)/final/$(1).spef $(own_layout) checks/clock_slew.tcl \
   > $(eco_own_dir)/clock-slew/$(1)_$(2)_$(3).log 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(eco_own_dir)/clock-slew/$(1)_$(2)_$(3).log; \
   [ $$status -eq 0 ] || failed=1;
 eco_clock_slew_all = $(foreach corner,$(own_corners),$(foreach mode,$(own_modes),\
@@ -216,7 +216,7 @@ eco_clock_slew_all = $(foreach corner,$(own_corners),$(foreach mode,$(own_modes)
 
 eco_flat_spefs = $(foreach slice,0 1 2 3,u_slice$(slice):$(BUILD)/context_slice/views/context_slice_$(1).spef) \
   u_granule:$(eco_view_dir)/$(eco_level)_$(1).spef
-eco_flat_run = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=constraints/$(top).$(2).sdc \
+eco_flat_run = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=$(call level_sdc,$(top),$(2)) \
   LIBS="$(call cell_libs,$(1)) $(foreach memory,$(flat_memories),$(lib_dir)/$(memory).lib)" \
   NETLISTS="$(BUILD)/context_slice/final/context_slice.v $(eco_level_netlist) $(eco_top_netlist)" \
   TOP_SPEF=$(eco_top_dir)/final/$(top).spef PARTITION_SPEFS="$(call eco_flat_spefs,$(1))" $(own_layout) checks/flat_timing.tcl \
@@ -278,7 +278,8 @@ eco-signoff: eco
 # CI: the ECO design's sources, bench and reference programs, at the granule manager's level. The configuration
 # includes the frozen check's exceptions that the ECO stage writes, so the stage runs first.
 eco-function-check: eco-rtl eco-bench eco-route
-	$(SIGNOFF) run signoff/granule_manager_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-function/granule_manager_eco
+	$(SIGNOFF) run signoff/granule_manager$(grade_suffix)_eco.toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff-function/granule_manager_eco
 
 ci: eco-function-check
 

@@ -46,7 +46,12 @@ rtl_granule_manager := $(rtl_common) $(call packages_first,$(sort $(wildcard rtl
 rtl_sabarmati_ree := $(rtl_common) $(call packages_first,$(sort $(wildcard rtl/top/*.sv rtl/slice/*.sv rtl/granule/*.sv)))
 blackboxes_sabarmati_ree := $(PARTITIONS)
 
-level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).func.sdc SETTINGS=flow/$(1).tcl \
+# each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
+level_sdc = constraints/$(1)$(grade_suffix).$(or $(2),func).sdc
+level_settings = $(if $(GRADE),flow/$(GRADE)/$(1).tcl,flow/$(1).tcl)
+level_settings_files = $(call level_settings,$(1)) $(if $(GRADE),flow/$(1).tcl)
+
+level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \
   MEMORY_LEFS="$(foreach m,$(memories_$(1)),$(lef_dir)/$(m).lef)"
 
@@ -75,7 +80,7 @@ synth_command = $(call pin_cpus,$(1)) env $(call level_env,$(1)) SYNTH_DIR=$(BUI
   RTL_FILES="$(rtl_$(1))" BLACKBOXES="$(blackboxes_$(1))" DONT_USE="$(synth_dont_use)" $(run_synthesis)
 
 define synth_rules
-$(BUILD)/$(1)/synth/digest: $(rtl_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/$(1)/synth/digest: $(rtl_$(1)) $(call level_sdc,$(1)) tools/synth.tcl tools/tools.mk FORCE
 	$$(call digest,$$(call synth_command,$(1)))
 
 $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/cells.rpt &: $(BUILD)/$(1)/synth/digest
@@ -122,7 +127,7 @@ inputs_scan = $(BUILD)/$(1)/grid/$(1).odb
 inputs_place = $(BUILD)/$(1)/scan/$(1).odb flow/scan_chains.tcl
 
 define stage_rules
-$(BUILD)/$(1)/$(2)/digest: $(call inputs_$(2),$(1)) flow/$(2).tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/$(2)/digest: $(call inputs_$(2),$(1)) flow/$(2).tcl flow/common.tcl $(call level_settings_files,$(1)) $(call level_sdc,$(1)) FORCE
 	$$(call digest,$$(call stage_command,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/digest

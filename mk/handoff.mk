@@ -36,10 +36,10 @@ top_view_libs = $(call cell_libs,$(1)) $(foreach p,$(PARTITIONS),$(handoff_views
 top_view_inputs = $(foreach p,$(PARTITIONS),$(handoff_views_$(p))/$(p)_$(1).lib $(handoff_views_$(p))/clock_$(1).txt)
 
 top_views_command = $(call pin_cpus,$(top)) env LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) \
-  SETTINGS=$(top_flow)/settings.tcl CORNER=$(1) LIBS="$(call top_view_libs,$(1))" \
+  SETTINGS=$(top_settings) CORNER=$(1) LIBS="$(call top_view_libs,$(1))" \
   PARTITION_VIEWS="$(foreach p,$(PARTITIONS),$(handoff_views_$(p)))" STAGE_DIR=$(top_views_dir) \
   INPUT_DB=$(top_dir)/final/$(top).odb $(run_layout) $(top_flow)/views.tcl \
-  $(if $(filter SS,$(1)),&& env SETTINGS=$(top_flow)/settings.tcl $(PYTHON) $(top_flow)/abstract.py \
+  $(if $(filter SS,$(1)),&& env SETTINGS=$(top_settings) $(PYTHON) $(top_flow)/abstract.py \
   $(top_views_dir)/$(top)_box.lef $(top_dir)/floorplan/outline.tcl $(top_views_dir)/$(top).lef)
 
 top_views_outputs = $(foreach suffix,lib spef,$(top_views_dir)/$(top)_$(1).$(suffix)) $(top_views_dir)/clock_$(1).txt \
@@ -47,7 +47,7 @@ top_views_outputs = $(foreach suffix,lib spef,$(top_views_dir)/$(top)_$(1).$(suf
 
 define top_view_rules
 $(top_views_dir)/$(1).digest: $(top_dir)/final/$(top).odb $(top_dir)/floorplan/outline.tcl $(call top_view_inputs,$(1)) \
-  $(top_flow)/views.tcl $(top_flow)/abstract.py $(top_flow)/pin_places.py flow/common.tcl $(top_flow)/settings.tcl \
+  $(top_flow)/views.tcl $(top_flow)/abstract.py $(top_flow)/pin_places.py flow/common.tcl $(top_settings_files) \
   $(top_sdc) FORCE
 	$$(call digest,$$(call top_views_command,$(1)))
 
@@ -87,15 +87,15 @@ handoff_sdc_files = $(foreach mode,func shift,$(handoff_dir)-sdc/$(1).$(mode).sd
 
 # constraints of each final layout as the timer reads them, with the reference pins of the port budgets written
 # out, so that they stand without the sign-off command's helper script
-handoff_sdc_settings = $(if $(filter $(top),$(1)),$(top_flow)/settings.tcl,flow/$(1).tcl)
+handoff_sdc_settings = $(if $(filter $(top),$(1)),$(top_settings),$(call level_settings,$(1)))
 handoff_sdc_libs = $(if $(filter $(top),$(1)),$(call top_view_libs,SS),$(call cell_libs,SS) $(call memory_libs,$(1)))
 handoff_sdc_db = $(if $(filter $(top),$(1)),$(top_dir)/final,$(handoff_final_$(1)))/$(1).odb
-handoff_sdc_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=constraints/$(1).$(2).sdc \
+handoff_sdc_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1),$(2)) \
   SETTINGS=$(call handoff_sdc_settings,$(1)) LIBS="$(call handoff_sdc_libs,$(1))" STAGE_DIR=$(handoff_dir)-sdc \
   INPUT_DB=$(call handoff_sdc_db,$(1)) OUTPUT=$(handoff_dir)-sdc/$(1).$(2).sdc $(run_layout) flow/write_sdc.tcl
 
 define handoff_sdc_rule
-$(handoff_dir)-sdc/$(1).$(2).sdc: $(call handoff_sdc_db,$(1)) constraints/$(1).$(2).sdc flow/write_sdc.tcl
+$(handoff_dir)-sdc/$(1).$(2).sdc: $(call handoff_sdc_db,$(1)) $(call level_sdc,$(1),$(2)) flow/write_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call logged,$$(call handoff_sdc_command,$(1),$(2)),$(handoff_dir)-sdc/$(1).$(2).log,$(1))
 endef

@@ -91,7 +91,7 @@ floorplan_all = $(foreach level,$(LEVELS),$(call floorplan_layout_check,$(level)
 
 # latency and throughput figures of the testbench
 figures_run = $(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/bench_figures.py --files $(or $(1),$(figures_files)) \
-  --top sabarmati_tb --limits signoff/sabarmati_ree.limits.toml --period-ns 1.12 --work $(or $(2),$(own_dir)/figures) \
+  --top sabarmati_tb --limits signoff/sabarmati_ree$(grade_suffix).limits.toml --period-ns $(period_ns) --work $(or $(2),$(own_dir)/figures) \
   $(or $(3),latency:grant_latency workload:descriptor_interval workload:victim_interval)
 
 # clock-path slew
@@ -106,12 +106,12 @@ clock_slew_libs = $(call cell_libs,$(2)) $(if $(filter $(top),$(1)),$(call clock
   $(foreach memory,$(memories_$(1)),$(lib_dir)/$(memory).lib))
 
 clock_slew_command = $(own_pin) env LEVEL=$(1) CORNER=$(2) MODE=$(3) LIMIT_PS=$(call clock_slew_limit,$(2)) \
-  LIBS="$(call clock_slew_libs,$(1),$(2))" INPUT_DB=$(BUILD)/$(1)/final/$(1).odb SDC=constraints/$(1).$(3).sdc \
+  LIBS="$(call clock_slew_libs,$(1),$(2))" INPUT_DB=$(BUILD)/$(1)/final/$(1).odb SDC=$(call level_sdc,$(1),$(3)) \
   SPEF=$(or $(4),$(BUILD)/$(1)/final/$(1).spef) $(own_layout) checks/clock_slew.tcl
 
 # prints the result line of one session, or the end of its log when it stopped without one
 clock_slew_run = echo "ran checks/clock_slew.tcl on $(BUILD)/$(1)/final/$(1).odb, $(or $(4),$(BUILD)/$(1)/final/$(1).spef), \
-  constraints/$(1).$(3).sdc and the $(2) libraries > $(5)"; \
+  $(call level_sdc,$(1),$(3)) and the $(2) libraries > $(5)"; \
   { $(call clock_slew_command,$(1),$(2),$(3),$(4)) > $(5) 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(5); \
   [ $$status -eq 0 ] || { grep -q ' FAIL$$' $(5) || tail -n 20 $(5); false; }; }
 
@@ -136,13 +136,13 @@ flat_netlists := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
 flat_partition_spefs = $(foreach entry,$(flat_instances),\
   $(word 1,$(subst :, ,$(entry))):$(BUILD)/$(word 2,$(subst :, ,$(entry)))/views/$(word 2,$(subst :, ,$(entry)))_$(1).spef)
 
-flat_timing_command = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=$(or $(3),constraints/$(top).$(2).sdc) \
+flat_timing_command = $(own_pin) env TOP=$(top) CORNER=$(1) MODE=$(2) SDC=$(or $(3),$(call level_sdc,$(top),$(2))) \
   LIBS="$(call cell_libs,$(1)) $(foreach memory,$(flat_memories),$(lib_dir)/$(memory).lib)" \
   NETLISTS="$(flat_netlists)" TOP_SPEF=$(or $(4),$(top_dir)/final/$(top).spef) \
   PARTITION_SPEFS="$(call flat_partition_spefs,$(1))" $(own_layout) checks/flat_timing.tcl
 
 flat_timing_run = echo "ran checks/flat_timing.tcl on $(flat_netlists), the final extraction of each level and \
-  $(or $(3),constraints/$(top).$(2).sdc) with the $(1) libraries > $(5)"; \
+  $(or $(3),$(call level_sdc,$(top),$(2))) with the $(1) libraries > $(5)"; \
   { $(call flat_timing_command,$(1),$(2),$(3),$(4)) > $(5) 2>&1; status=$$?; grep -E ' (PASS|FAIL)$$' $(5); \
   [ $$status -eq 0 ] || { grep -q ' FAIL$$' $(5) || tail -n 20 $(5); false; }; }
 
@@ -250,7 +250,7 @@ own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_ch
 	$(call own_fault,$(call clock_slew_command,context_slice,TT,func,$(own_fault_dir)/context_slice.spef),\
 	  $(own_fault_dir)/clock_slew.log,^context_slice TT func clock slew: .* FAIL$$) || failed=1; \
 	echo "flat timing: clock period of the top cut to half"; \
-	sed 's/^set period 1120$$/set period 560/' constraints/$(top).func.sdc > $(own_fault_dir)/$(top).func.sdc; \
+	sed 's/^set period [0-9]*$$/set period 560/' $(call level_sdc,$(top)) > $(own_fault_dir)/$(top).func.sdc; \
 	$(call own_fault,$(call flat_timing_command,SS,func,$(own_fault_dir)/$(top).func.sdc),\
 	  $(own_fault_dir)/flat_timing.log,^$(top) flat SS func setup: .* FAIL$$) || failed=1; \
 	echo "nested pins: an M4.W.3 marker planted at the die's origin, away from every memory"; \

@@ -3,7 +3,9 @@
 top := sabarmati_ree
 top_dir := $(BUILD)/$(top)
 top_flow := flow/$(top)
-top_sdc ?= constraints/$(top).func.sdc
+top_sdc ?= $(call level_sdc,$(top))
+top_settings := $(if $(GRADE),flow/$(GRADE)/$(top).tcl,$(top_flow)/settings.tcl)
+top_settings_files := $(top_settings) $(if $(GRADE),$(top_flow)/settings.tcl)
 
 .PHONY: top
 
@@ -14,7 +16,7 @@ partition_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 
 top_stages := floorplan partitions pins grid scan place
 
-top_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_flow)/settings.tcl \
+top_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_settings) \
   LIBS="$(call cell_libs,SS) $(call partition_views,SS)" PARTITION_LEFS="$(partition_lefs)" \
   DONT_USE="$(layout_dont_use)" NETLIST=$(top_dir)/synth/$(top).v OUTLINE=$(top_dir)/floorplan/outline.tcl
 
@@ -51,7 +53,7 @@ top_inputs_scan = $(top_dir)/grid/$(top).odb
 top_inputs_place = $(top_dir)/scan/$(top).odb $(call partition_views,SS) $(top_flow)/scan_chains.tcl $(top_sdc)
 
 define top_stage_rules
-$(top_dir)/$(1)/digest: $(top_inputs_$(1)) $(top_script_$(1)) flow/common.tcl $(top_flow)/settings.tcl FORCE
+$(top_dir)/$(1)/digest: $(top_inputs_$(1)) $(top_script_$(1)) flow/common.tcl $(top_settings_files) FORCE
 	$$(call digest,$$(call top_stage_command,$(1)))
 
 $(top_dir)/$(1)/$(top).odb: $(top_dir)/$(1)/digest

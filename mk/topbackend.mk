@@ -7,7 +7,7 @@ routed_views = $(foreach p,$(PARTITIONS),$(call routed_dir,$(p))/$(p)_$(1).lib)
 routed_gds := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).gds)
 
 # timing is repaired with the slow and fast corners loaded together, each with the partitions' own view
-top_backend_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_flow)/settings.tcl LIBS= \
+top_backend_env = LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) SETTINGS=$(top_settings) LIBS= \
   SLOW_LIBS="$(call cell_libs,SS) $(call routed_views,SS)" FAST_LIBS="$(call cell_libs,FF) $(call routed_views,FF)" \
   PARTITION_LEFS="$(routed_lefs)" PARTITION_VIEWS="$(foreach p,$(PARTITIONS),$(call routed_dir,$(p)))" \
   PARTITION_GDS="$(routed_gds)" DONT_USE="$(layout_dont_use)" \
@@ -35,7 +35,7 @@ top_backend_outputs = $(if $(filter final,$(1)),$(foreach suffix,odb def v gds s
 
 define top_backend_rules
 $(top_dir)/$(1)/digest: $(top_backend_inputs_$(1)) $(call routed_views,SS) $(call routed_views,FF) \
-  $(top_backend_script_$(1)) flow/common.tcl $(top_flow)/settings.tcl $(top_sdc) FORCE
+  $(top_backend_script_$(1)) flow/common.tcl $(top_settings_files) $(top_sdc) FORCE
 	$$(call digest,$$(call top_backend_command,$(1)))
 
 $(call top_backend_outputs,$(1)) &: $(top_dir)/$(1)/digest

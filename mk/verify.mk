@@ -29,7 +29,7 @@ $(granule_bench_file_list): designs/granule_manager.json
 	@echo tb/granule_manager_tb.sv >> $@
 
 bench_run = log=$(BUILD)/bench/$(2).log; \
-	  $(run_simulation) -f $(1) --top $(3) $$(echo "+test=$(2)" | sed 's/,/ +/g') +period_ns=1.12 > $$log 2>&1; \
+	  $(run_simulation) -f $(1) --top $(3) $$(echo "+test=$(2)" | sed 's/,/ +/g') +period_ns=$(period_ns) > $$log 2>&1; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench $(2): pass"; else echo "bench $(2): FAIL ($$log)"; failed=1; fi
 
 bench: $(bench_file_list) $(granule_bench_file_list)
@@ -43,7 +43,7 @@ bench: $(bench_file_list) $(granule_bench_file_list)
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
 function_checks_sabarmati_ree := lock,design,bench,mutants,coverage
-function_command = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
+function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:
 	$(call function_command,context_slice)
@@ -51,7 +51,7 @@ function-check:
 	$(call function_command,sabarmati_ree)
 
 # constraints and taps of every placed level
-early_command = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/signoff-early/$(1)
+early_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/signoff-early/$(1)
 
 early-check: context_slice-place granule_manager-place sabarmati_ree-place views
 	$(call early_command,context_slice)

@@ -1,0 +1,108 @@
+1 GHz speed grade
+=================
+
+The 1 GHz grade is the release's design at a 1,000 ps cycle: the same RTL, bench and cycle figures, the same
+top outline, pins and notch pin order, and the same partition outlines. Its constraints are the release's with
+the period at 1,000 ps and the top's port budgets at 450 ps (``desc_*``), 400 ps (``bm_*``) and 550 ps
+(``stat_*``). It is built with ``make GRADE=1ghz``, under ``build/1ghz``, from the settings in ``flow/1ghz``, which
+read the release's settings first and then change what this record gives reasons for.
+
+Budgets at 1,000 ps
+-------------------
+
+A crossing between two partitions leaves 916 ps after the 34 ps setup uncertainty and 50 ps of skew between the
+partition trees. A quarter of it, 229 ps, is each partition's share, so a partition port has 737 ps outside it
+(1,000 - 34 - 229). The top keeps the other half and the skew. At 1.12 ns these figures were 259 and 827 ps.
+
+Baseline
+--------
+
+``make GRADE=1ghz grade-baseline`` times the release's final databases (layouts of 826aef5) at 1,000 ps with the
+grade's constraints: each level by the sign-off command's timing checks (``--only timing``), and the whole design
+flat by the flat timing script, both modes at SS and FF. ``flow/path_classes.py`` sorts the endpoints that miss
+setup by class. The generated table is ``runs/speed_grade_baseline.txt``. Func mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - context_slice
+     - granule_manager
+     - sabarmati_ree
+     - flat
+   * - statistics counter increment
+     - none
+     - 4, -58.4 ps
+     - none
+     - 5, -70.7 ps
+   * - crossings through the top
+     - none
+     - none
+     - none (worst +7.9 ps)
+     - none
+   * - partition ports against the crossing budget
+     - none
+     - 1, -1.6 ps
+     - none
+     - not judged flat
+   * - memory paths and the heap step
+     - 404, -54.4 ps
+     - none
+     - none
+     - 3,152, -64.8 ps
+   * - other internal logic
+     - 27, -52.3 ps
+     - 32, -48.8 ps
+     - none
+     - 169, -63.3 ps
+
+Hold does not depend on the period, and stays as recorded at 1.12 ns (FF: slice +14.9 ps, granule manager
++8.1 ps, top +16.6 ps, flat +15.4 ps). Shift mode meets setup by 8.9 ns. The top's own run fails only the minimum
+period of the granule manager's view (1,071 ps), which is that partition's internal worst path.
+
+The flat figures are 10 to 16 ps worse than each partition's own run on the same paths, because the flat script
+reads the partitions' view extraction and the partition copies' clock arrivals from the top's tree.
+
+Plan
+----
+
+Every class is met at 1.12 ns by logic that synthesis and repair sized for 1,120 ps, almost all RVT (the release's
+final netlists hold 0.9% SLVT and 3.4% LVT in the slice, 0.1% and 2.7% in the granule manager). The misses are 5
+to 7% of the period and spread over many endpoints in the slice, so the grade starts with the whole flow at
+1,000 ps rather than with repairs of the release's databases.
+
+Statistics counter increment
+  The worst path runs through 22 two-input gates of a ripple carry from ``value[0]`` to ``value[23]`` of counter 3.
+  Synthesis built a ripple carry because it met 1,120 ps. Synthesis at 1,000 ps is expected to build a faster
+  carry. Repair may then swap the remaining gates of the chain to LVT or SLVT.
+
+Memory paths and the heap step
+  The paths end at the register files' read enable, address and write data, and at the table's address. They have
+  11 to 14 levels of RVT logic, then the memory's 50 ps setup under the 10% derate of a typical-only view. The
+  memories already face their logic, so placement stays. The fix is synthesis and repair at 1,000 ps, with swaps
+  to LVT and SLVT only where a path needs them, inside the 35% SLVT share. The 20 ps setup margin of the
+  partitions stays, since the flat run reads these paths 10 ps worse.
+
+Other internal logic
+  In the slice, ``u_buffer.lookup_stage_entry`` fans out to the pending bits, and in the granule manager
+  ``u_free_list.head_pending`` fans out to the link queues' clock-gate enables and early heads. Both are
+  high-fanout nets ahead of deep logic. Synthesis and repair at 1,000 ps are the fix, with buffering and gate
+  cloning.
+
+Partition ports
+  The budget split stays a quarter for each partition and half for the top, as at 1.12 ns (229 ps inside). The one
+  miss (1.6 ps) is at the granule manager's ``alloc_data`` input, and repair at the new budget covers it. The
+  partition pins stay where they are.
+
+Crossings through the top
+  The top meets 1,000 ps with the release's layout (+7.9 ps worst). Its pins, notch pin order, channels, repeater
+  layers and clock tree stay. It is laid out again on the grade's partition views.
+
+Clock
+  Tree settings, latency and skew targets stay as in the release. The per-source ceiling ECO on the grade hangs
+  each new register on the leaf of its nearest frozen register, so that the granule manager's skew stays near
+  its frozen level.
+
+Threshold voltage
+  Synthesis and repair keep all three flavours, as in the release, and the SLVT check holds every level to 35%.
+  Flops and clock buffers stay RVT.
