@@ -27,6 +27,7 @@ include mk/verify.mk
 include mk/owncheck.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/gradecheck.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
