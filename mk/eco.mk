@@ -94,10 +94,13 @@ $(eco_patch_dir)/patch.tcl: $(eco_patch_dir)/digest
 	$(call logged,$(eco_patch_command),$(eco_patch_dir)/patch.log,$(eco_level) eco)
 
 # the ECO stage on the frozen final database: patch, placement in the free rows, incremental routing
-eco_route_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_level)) ECO_SETTINGS=flow/eco/$(eco_level).tcl \
+eco_settings := $(if $(GRADE),flow/$(GRADE)/eco_$(eco_level).tcl,flow/eco/$(eco_level).tcl)
+eco_settings_files := $(eco_settings) $(if $(GRADE),flow/eco/$(eco_level).tcl)
+
+eco_route_command = $(call pin_cpus,$(eco_level)) env $(call backend_env,$(eco_level)) ECO_SETTINGS=$(eco_settings) \
   PATCH=$(eco_patch_dir)/patch.tcl STAGE_DIR=$(eco_level_dir)/route INPUT_DB=$(eco_start_db) $(run_layout) flow/eco/apply.tcl
 
-$(eco_level_dir)/route/digest: $(eco_start_db) $(eco_patch_dir)/patch.tcl flow/eco/apply.tcl flow/eco/$(eco_level).tcl \
+$(eco_level_dir)/route/digest: $(eco_start_db) $(eco_patch_dir)/patch.tcl flow/eco/apply.tcl $(eco_settings_files) \
   flow/common.tcl $(call level_settings_files,$(eco_level)) $(call level_sdc,$(eco_level)) FORCE
 	$(call digest,$(eco_route_command))
 

@@ -264,6 +264,21 @@ foreach net [$block getNets] {
   }
 }
 puts "clock: [llength $leaves] leaves of the main clock"
+
+# with eco_clock_leaf set to register, a new register takes the leaf of the nearest register of the start on
+# such a leaf instead, so that it is clocked with its neighbours and not early at a buffer's output
+if {[info exists eco_clock_leaf] && $eco_clock_leaf eq "register"} {
+  set leaf_nets [lmap leaf $leaves {lindex $leaf 0}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] >= 0 || ![string match {SDFH*} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [lsearch -exact $leaf_nets $net] >= 0} {
+      lappend leaves [list $net [center $inst]]
+    }
+  }
+  puts "clock: [llength $leaves] registers of the start on leaves of the main clock"
+}
 proc nearest_leaf {inst} {
   global leaves
   set best {}
