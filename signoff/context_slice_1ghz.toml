@@ -1,6 +1,6 @@
 # the 1 GHz grade of the release's configuration; [vars] build names the grade's build folder
 include = "signoff/context_slice_1ghz.limits.toml"
-design = "designs/context_slice.json"
+design = "designs/context_slice_1ghz.json"
 
 [vars]
 build = "build/1ghz"

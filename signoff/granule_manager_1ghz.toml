@@ -1,6 +1,6 @@
 # the 1 GHz grade of the release's configuration; [vars] build names the grade's build folder
 include = "signoff/granule_manager_1ghz.limits.toml"
-design = "designs/granule_manager.json"
+design = "designs/granule_manager_1ghz.json"
 
 [vars]
 build = "build/1ghz"

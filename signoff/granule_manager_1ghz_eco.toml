@@ -1,6 +1,6 @@
 # the 1 GHz grade of the release's configuration; [vars] build names the grade's build folder
 include = ["signoff/granule_manager_1ghz.limits.toml", "$build/eco/granule_manager/route/frozen.toml"]
-design = "designs/granule_manager_eco.json"
+design = "designs/granule_manager_1ghz_eco.json"
 
 [vars]
 build = "build/1ghz"

@@ -1,6 +1,6 @@
 # the 1 GHz grade of the release's configuration; [vars] build names the grade's build folder
 include = ["signoff/sabarmati_ree_1ghz.limits.toml", "signoff/sabarmati_ree.bumps.toml"]
-design = "design.json"
+design = "designs/sabarmati_ree_1ghz.json"
 patience = 3
 
 [vars]
