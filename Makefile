@@ -32,6 +32,7 @@ include mk/gradecheck.mk
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
 # two partitions are judged side by side, then the frozen top beside the ECO's granule manager, then the ECO's top.
+# With GRADE set, a speed grade is signed off the same way, and its abstracts are held to the release's.
 level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
   status=$$?; tail -n 1 $(2).log; exit $$status
 
@@ -48,6 +49,7 @@ signoff: final views sabarmati_ree-final eco
 	  $(MAKE) -k -j 2 signoff-$(top) eco-signoff-$(eco_level) || status=1; \
 	  $(MAKE) eco-signoff-$(top) || status=1; \
 	  $(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; $(MAKE) eco-equivalence || status=1; \
+	  $(if $(GRADE),$(MAKE) grade-pins-check || status=1;) \
 	  exit $$status
 
 clean:

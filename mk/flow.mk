@@ -141,17 +141,17 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call stage_rule
 # pictures of the placed partitions, drawn by OpenROAD from the DEF
 
 picture_command = QT_QPA_PLATFORM=offscreen $(call pin_cpus,$(1)) env $(call level_env,$(1)) \
-  DEF=$(BUILD)/$(1)/place/$(1).def IMAGE=doc/images/$(1)_placed.png openroad -exit -no_splash flow/picture.tcl
+  DEF=$(BUILD)/$(1)/place/$(1).def IMAGE=doc/images/$(1)$(grade_suffix)_placed.png openroad -exit -no_splash flow/picture.tcl
 
 define picture_rules
 $(BUILD)/$(1)/picture/digest: $(BUILD)/$(1)/place/$(1).odb flow/picture.tcl FORCE
 	$$(call digest,$$(call picture_command,$(1)))
 
-doc/images/$(1)_placed.png: $(BUILD)/$(1)/picture/digest
+doc/images/$(1)$(grade_suffix)_placed.png: $(BUILD)/$(1)/picture/digest
 	@mkdir -p $$(@D)
 	$$(call logged,$$(call picture_command,$(1)),$(BUILD)/$(1)/picture/picture.log,$(1))
 
-$(1)-picture: doc/images/$(1)_placed.png
+$(1)-picture: doc/images/$(1)$(grade_suffix)_placed.png
 .PHONY: $(1)-picture
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call picture_rules,$(level))))

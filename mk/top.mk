@@ -68,31 +68,31 @@ $(foreach stage,$(top_stages),$(eval $(call top_stage_rules,$(stage))))
 
 top_picture_command = QT_QPA_PLATFORM=offscreen $(call pin_cpus,$(top)) env TECH_LEF=$(TECH_LEF) \
   CELL_LEFS="$(CELL_LEFS)" PARTITION_LEFS="$(partition_lefs)" DEF=$(top_dir)/place/$(top).def \
-  IMAGE=doc/images/$(top)_placed.png openroad -exit -no_splash $(top_flow)/picture.tcl
+  IMAGE=doc/images/$(top)$(grade_suffix)_placed.png openroad -exit -no_splash $(top_flow)/picture.tcl
 
 $(top_dir)/picture/digest: $(top_dir)/place/$(top).odb $(partition_lefs) $(top_flow)/picture.tcl FORCE
 	$(call digest,$(top_picture_command))
 
-doc/images/$(top)_placed.png: $(top_dir)/picture/digest
+doc/images/$(top)$(grade_suffix)_placed.png: $(top_dir)/picture/digest
 	@mkdir -p $(@D)
 	$(call logged,$(top_picture_command),$(top_dir)/picture/picture.log,$(top))
 
-$(top)-picture: doc/images/$(top)_placed.png
+$(top)-picture: doc/images/$(top)$(grade_suffix)_placed.png
 .PHONY: $(top)-picture
 
 # picture of the routed top
 top_routed_picture_command = QT_QPA_PLATFORM=offscreen $(call pin_cpus,$(top)) env TECH_LEF=$(TECH_LEF) \
   CELL_LEFS="$(CELL_LEFS)" PARTITION_LEFS="$(partition_lefs)" DEF=$(top_dir)/final/$(top).def \
-  IMAGE=doc/images/$(top)_routed.png openroad -exit -no_splash $(top_flow)/picture.tcl
+  IMAGE=doc/images/$(top)$(grade_suffix)_routed.png openroad -exit -no_splash $(top_flow)/picture.tcl
 
 $(top_dir)/picture/routed.digest: $(top_dir)/final/$(top).odb $(partition_lefs) $(top_flow)/picture.tcl FORCE
 	$(call digest,$(top_routed_picture_command))
 
-doc/images/$(top)_routed.png: $(top_dir)/picture/routed.digest
+doc/images/$(top)$(grade_suffix)_routed.png: $(top_dir)/picture/routed.digest
 	@mkdir -p $(@D)
 	$(call logged,$(top_routed_picture_command),$(top_dir)/picture/routed.log,$(top))
 
-$(top)-routed-picture: doc/images/$(top)_routed.png
+$(top)-routed-picture: doc/images/$(top)$(grade_suffix)_routed.png
 .PHONY: $(top)-routed-picture
 
 top: $(top)-place $(top)-picture

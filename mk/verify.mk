@@ -1,6 +1,7 @@
 # testbench, sign-off checks of the sources and the placed levels, and what CI runs
 
 SIGNOFF ?= signoff
+comma := ,
 bench_runs := basic refusals eviction freelist backpressure reset latency workload single_slice random,seed=2 random,seed=9
 
 .PHONY: model-check bench function-check early-check ci
@@ -42,7 +43,8 @@ bench: $(bench_file_list) $(granule_bench_file_list)
 # and coverage of every module is measured there from RTL freeze on
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
-function_checks_sabarmati_ree := lock,design,bench,mutants,coverage
+# mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out
+function_checks_sabarmati_ree := lock,design,bench$(if $(GRADE),,$(comma)mutants$(comma)coverage)
 function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:
@@ -59,3 +61,11 @@ early-check: context_slice-place granule_manager-place sabarmati_ree-place views
 	$(call early_command,sabarmati_ree)
 
 ci: model-check function-check context_slice-place equivalence early-check bump-check layout-check layout-check-fault
+
+# CI of the 1 GHz grade: its configurations' lock, design and bench checks, every level through placement and the
+# top's abstract held to the release's
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) GRADE=1ghz function-check eco-function-check early-check grade-pins-check
+
+ci: ci-grade
