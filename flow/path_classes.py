@@ -22,8 +22,8 @@ MEMORY = re.compile(r"(^|[./])u_(ram|regfile)/")
 PARTITION = re.compile(r"^(u_slice\d|u_granule)/")
 
 
-def read_signoff(path):
-    """(slack in ps, start, end) of every endpoint that misses setup in a sign-off endpoint table."""
+def read_signoff(path, below):
+    """(slack in ps, start, end) of every endpoint under the given setup slack in a sign-off endpoint table."""
     rows = []
     with open(path) as table:
         for line in table:
@@ -33,12 +33,12 @@ def read_signoff(path):
             if len(fields) != 7:
                 raise SystemExit(f"{path}: unexpected slack row {line.strip()!r}")
             slack = float(fields[4]) * 1000.0
-            if slack < 0:
+            if slack < below:
                 rows.append((slack, fields[6], fields[5]))
     return rows
 
 
-def read_flat(path):
+def read_flat(path, below):
     rows = []
     with open(path) as table:
         for line in table:
@@ -46,7 +46,7 @@ def read_flat(path):
             if len(fields) != 3:
                 raise SystemExit(f"{path}: unexpected row {line.strip()!r}")
             slack = float(fields[0])
-            if slack < 0:
+            if slack < below:
                 rows.append((slack, fields[1], fields[2]))
     return rows
 
@@ -78,15 +78,17 @@ def main(arguments):
     source.add_argument("--signoff", help="a sign-off endpoint table")
     source.add_argument("--flat", help="the flat timing script's endpoint list")
     parser.add_argument("--examples", type=int, default=1, help="worst paths printed for each class")
+    parser.add_argument("--below", type=float, default=0.0, help="endpoints under this setup slack in ps")
     options = parser.parse_args(arguments)
 
     flat = options.flat is not None
-    rows = read_flat(options.flat) if flat else read_signoff(options.signoff)
+    rows = read_flat(options.flat, options.below) if flat else read_signoff(options.signoff, options.below)
     classes = {key: [] for key, _ in CLASSES}
     for slack, start, end in rows:
         classes[classify(start, end, flat)].append((slack, start, end))
 
-    print(f"{options.label}: {len(rows)} endpoints miss setup")
+    limit = "miss setup" if options.below == 0 else f"have under {options.below:g} ps of setup slack"
+    print(f"{options.label}: {len(rows)} endpoints {limit}")
     for key, title in CLASSES:
         if flat and key == "port":
             title = "the top's port paths, which the flat check leaves to the top's own run"

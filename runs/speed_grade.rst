@@ -106,3 +106,89 @@ Clock
 Threshold voltage
   Synthesis and repair keep all three flavours, as in the release, and the SLVT check holds every level to 35%.
   Flops and clock buffers stay RVT.
+
+Layouts
+-------
+
+Every level of the grade was laid out from the release's floorplans, with the outlines as fixed numbers in the
+release's settings, and the top on the grade's partition views. The first run of the whole flow at 1,000 ps met
+setup and hold at every level by the flow's own extraction, so the plan's first step was also its last for
+timing. The flow took about two minutes a level on four threads.
+
+.. list-table:: Flow figures, release at 1,120 ps against the grade at 1,000 ps (final stage, slow corner setup, fast corner hold, ps)
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - SLVT at placement
+     - Setup
+     - Hold
+   * - context_slice
+     - 15,393 / 15,503
+     - 4.2% / 10.0%
+     - +42.5 / +21.8
+     - +15.4 / +12.3
+   * - granule_manager
+     - 8,577 / 8,602
+     - 0.3% / 6.4%
+     - +40.5 / +20.4
+     - +6.6 / +0.3
+   * - sabarmati_ree
+     - 
+     - 
+     - +116.1 / +82.6
+     - +17.2 / +17.4
+
+Synthesis at 1,000 ps gave nearly the same cell count (7,030 against 7,019 in the granule manager) and took the
+cells of the critical cones from the faster flavours. Placement holds 10.0% SLVT in the slice and 6.4% in the
+granule manager. The tree is built as in the release, and the slow corner's skew came out at 16.4 ps in the slice
+and 20.4 ps in the granule manager (23.5 and 33.0 ps in the release).
+
+Each class after the layout
+---------------------------
+
+Worst setup slack of each class, func mode at SS, by the sign-off command's timing checks (``--only timing``) on
+the grade's final layouts, against the baseline (``flow/path_classes.py --below 1000``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Baseline
+     - Grade
+   * - statistics counter increment (granule manager)
+     - -58.4 ps
+     - +138.3 ps
+   * - memory paths and the heap step (slice, granule manager)
+     - -54.4, +29.6 ps
+     - +47.1, +107.0 ps
+   * - other internal logic (slice, granule manager, top)
+     - -52.3, -48.8, +7.9 ps
+     - +73.1, +95.2, +125.4 ps
+   * - partition ports (slice, granule manager)
+     - +21.1, -1.6 ps
+     - +22.4, +16.8 ps
+   * - crossings at the top
+     - +114.8 ps
+     - +234.9 ps
+   * - top ports
+     - +50.3 ps
+     - +86.7 ps
+
+Statistics counter increment
+  Synthesis at 1,000 ps mapped the same 24-stage carry with faster cells: its estimate of the arrival at
+  ``gen_counter[3].value[23]`` fell from 1,095 ps to 929 ps. The path now has 138 ps to spare.
+
+Memory paths and the heap step
+  The worst path is now the heap's ``read_pair`` into the level 6 register file's read address, at +47.1 ps.
+  The slice's final netlist holds 11.6% SLVT and 6.0% LVT cells, against 0.9% and 3.4% in the release.
+
+Partition ports
+  The partitions' input paths, a port buffer and a register against the 229 ps share, are now the closest at
+  each partition (+22.4 ps at ``cfg_offset[3]`` in the slice, +16.8 ps at ``bm_rx_valid`` in the granule
+  manager). The top meets them from outside with room (crossings +234.9 ps).
+
+Crossings and top ports
+  The top's closest path at the baseline was its own tick counter into the victim stage's age limit (+7.9 ps).
+  Synthesis at 1,000 ps gave it +125.4 ps. Crossings gained from the grade's faster partition views, and the top's
+  ports kept +86.7 ps under the shorter budgets.
