@@ -19,6 +19,26 @@ context_slice,setup_slack_ns,0.05108
 context_slice,synth_cells,13309
 context_slice,timed_endpoints,17530
 context_slice,wire_length_um,109617
+context_slice_1ghz,bench_cycles,10985
+context_slice_1ghz,bench_descriptor_interval,1.55
+context_slice_1ghz,bench_grant_latency,11
+context_slice_1ghz,bench_single_slice_descriptor_interval,3.1
+context_slice_1ghz,bench_single_slice_victim_interval,14.66
+context_slice_1ghz,bench_victim_interval,3.7
+context_slice_1ghz,bench_workload_end_ns,10534
+context_slice_1ghz,bench_workload_start_ns,311
+context_slice_1ghz,cell_area_um2,2934.25
+context_slice_1ghz,core_area_um2,5687.34
+context_slice_1ghz,die_area_um2,6367.81
+context_slice_1ghz,excepted_endpoints,0
+context_slice_1ghz,exceptions,2
+context_slice_1ghz,hold_slack_ns,0.014304
+context_slice_1ghz,period_ns,1
+context_slice_1ghz,power_mw,28.5148
+context_slice_1ghz,setup_slack_ns,0.022434
+context_slice_1ghz,synth_cells,13427
+context_slice_1ghz,timed_endpoints,17530
+context_slice_1ghz,wire_length_um,106538
 granule_manager,bench_cycles,10985
 granule_manager,bench_descriptor_interval,1.55
 granule_manager,bench_grant_latency,11
@@ -39,6 +59,46 @@ granule_manager,setup_slack_ns,0.028374
 granule_manager,synth_cells,7007
 granule_manager,timed_endpoints,11042
 granule_manager,wire_length_um,89324.3
+granule_manager_1ghz,bench_cycles,10985
+granule_manager_1ghz,bench_descriptor_interval,1.55
+granule_manager_1ghz,bench_grant_latency,11
+granule_manager_1ghz,bench_single_slice_descriptor_interval,3.1
+granule_manager_1ghz,bench_single_slice_victim_interval,14.66
+granule_manager_1ghz,bench_victim_interval,3.7
+granule_manager_1ghz,bench_workload_end_ns,10534
+granule_manager_1ghz,bench_workload_start_ns,311
+granule_manager_1ghz,cell_area_um2,1773.22
+granule_manager_1ghz,core_area_um2,3499.29
+granule_manager_1ghz,die_area_um2,9967.95
+granule_manager_1ghz,excepted_endpoints,0
+granule_manager_1ghz,exceptions,2
+granule_manager_1ghz,hold_slack_ns,0.001308
+granule_manager_1ghz,period_ns,1
+granule_manager_1ghz,power_mw,70.3306
+granule_manager_1ghz,setup_slack_ns,0.016785
+granule_manager_1ghz,synth_cells,7018
+granule_manager_1ghz,timed_endpoints,11042
+granule_manager_1ghz,wire_length_um,88683.6
+granule_manager_1ghz_eco,bench_cycles,10985
+granule_manager_1ghz_eco,bench_descriptor_interval,1.55
+granule_manager_1ghz_eco,bench_grant_latency,11
+granule_manager_1ghz_eco,bench_single_slice_descriptor_interval,3.1
+granule_manager_1ghz_eco,bench_single_slice_victim_interval,14.66
+granule_manager_1ghz_eco,bench_victim_interval,3.7
+granule_manager_1ghz_eco,bench_workload_end_ns,10534
+granule_manager_1ghz_eco,bench_workload_start_ns,311
+granule_manager_1ghz_eco,cell_area_um2,1810.41
+granule_manager_1ghz_eco,core_area_um2,3499.29
+granule_manager_1ghz_eco,die_area_um2,9967.95
+granule_manager_1ghz_eco,excepted_endpoints,0
+granule_manager_1ghz_eco,exceptions,2
+granule_manager_1ghz_eco,hold_slack_ns,0.002216
+granule_manager_1ghz_eco,period_ns,1
+granule_manager_1ghz_eco,power_mw,70.4388
+granule_manager_1ghz_eco,setup_slack_ns,0.019649
+granule_manager_1ghz_eco,synth_cells,7127
+granule_manager_1ghz_eco,timed_endpoints,11188
+granule_manager_1ghz_eco,wire_length_um,95466.1
 granule_manager_eco,bench_cycles,10985
 granule_manager_eco,bench_descriptor_interval,1.55
 granule_manager_eco,bench_grant_latency,11
