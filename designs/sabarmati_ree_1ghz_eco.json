@@ -1,41 +1,41 @@
 {
   "top": "sabarmati_ree",
   "files": [
-    "build/eco/rtl/rtl/common/sabarmati_pkg.sv",
-    "build/eco/rtl/rtl/slice/slice_pkg.sv",
-    "build/eco/rtl/rtl/common/clock_gate.sv",
-    "build/eco/rtl/rtl/common/register_file_32x46.sv",
-    "build/eco/rtl/rtl/common/register_file_64x64.sv",
-    "build/eco/rtl/rtl/common/reset_register.sv",
-    "build/eco/rtl/rtl/common/single_port_ram_256x32.sv",
-    "build/eco/rtl/rtl/common/single_port_ram_256x64.sv",
-    "build/eco/rtl/rtl/slice/context_pipeline.sv",
-    "build/eco/rtl/rtl/slice/context_slice.sv",
-    "build/eco/rtl/rtl/slice/descriptor_queue.sv",
-    "build/eco/rtl/rtl/slice/heap.sv",
-    "build/eco/rtl/rtl/slice/insert_queue.sv",
-    "build/eco/rtl/rtl/slice/link_stream.sv",
-    "build/eco/rtl/rtl/slice/track_fifo.sv",
-    "build/eco/rtl/rtl/slice/victim_unit.sv",
-    "build/eco/rtl/rtl/slice/word_buffer.sv",
-    "build/eco/rtl/rtl/granule/granule_free_list.sv",
-    "build/eco/rtl/rtl/granule/granule_grant_pipeline.sv",
-    "build/eco/rtl/rtl/granule/granule_lane_queue.sv",
-    "build/eco/rtl/rtl/granule/granule_link_banks.sv",
-    "build/eco/rtl/rtl/granule/granule_manager.sv",
-    "build/eco/rtl/rtl/granule/granule_registers.sv",
-    "build/eco/rtl/rtl/granule/granule_round_robin.sv",
-    "build/eco/rtl/rtl/granule/granule_splice_slot.sv",
-    "build/eco/rtl/rtl/top/config_registers.sv",
-    "build/eco/rtl/rtl/top/dispatcher.sv",
-    "build/eco/rtl/rtl/top/flow_hash.sv",
-    "build/eco/rtl/rtl/top/gated_register.sv",
-    "build/eco/rtl/rtl/top/ingress.sv",
-    "build/eco/rtl/rtl/top/sabarmati_ree.sv",
-    "build/eco/rtl/rtl/top/status_fifo.sv",
-    "build/eco/rtl/rtl/top/tick_counter.sv",
-    "build/eco/rtl/rtl/top/top_logic.sv",
-    "build/eco/rtl/rtl/top/victim_select.sv"
+    "build/1ghz/eco/rtl/rtl/common/sabarmati_pkg.sv",
+    "build/1ghz/eco/rtl/rtl/slice/slice_pkg.sv",
+    "build/1ghz/eco/rtl/rtl/common/clock_gate.sv",
+    "build/1ghz/eco/rtl/rtl/common/register_file_32x46.sv",
+    "build/1ghz/eco/rtl/rtl/common/register_file_64x64.sv",
+    "build/1ghz/eco/rtl/rtl/common/reset_register.sv",
+    "build/1ghz/eco/rtl/rtl/common/single_port_ram_256x32.sv",
+    "build/1ghz/eco/rtl/rtl/common/single_port_ram_256x64.sv",
+    "build/1ghz/eco/rtl/rtl/slice/context_pipeline.sv",
+    "build/1ghz/eco/rtl/rtl/slice/context_slice.sv",
+    "build/1ghz/eco/rtl/rtl/slice/descriptor_queue.sv",
+    "build/1ghz/eco/rtl/rtl/slice/heap.sv",
+    "build/1ghz/eco/rtl/rtl/slice/insert_queue.sv",
+    "build/1ghz/eco/rtl/rtl/slice/link_stream.sv",
+    "build/1ghz/eco/rtl/rtl/slice/track_fifo.sv",
+    "build/1ghz/eco/rtl/rtl/slice/victim_unit.sv",
+    "build/1ghz/eco/rtl/rtl/slice/word_buffer.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_free_list.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_grant_pipeline.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_lane_queue.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_link_banks.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_manager.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_registers.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_round_robin.sv",
+    "build/1ghz/eco/rtl/rtl/granule/granule_splice_slot.sv",
+    "build/1ghz/eco/rtl/rtl/top/config_registers.sv",
+    "build/1ghz/eco/rtl/rtl/top/dispatcher.sv",
+    "build/1ghz/eco/rtl/rtl/top/flow_hash.sv",
+    "build/1ghz/eco/rtl/rtl/top/gated_register.sv",
+    "build/1ghz/eco/rtl/rtl/top/ingress.sv",
+    "build/1ghz/eco/rtl/rtl/top/sabarmati_ree.sv",
+    "build/1ghz/eco/rtl/rtl/top/status_fifo.sv",
+    "build/1ghz/eco/rtl/rtl/top/tick_counter.sv",
+    "build/1ghz/eco/rtl/rtl/top/top_logic.sv",
+    "build/1ghz/eco/rtl/rtl/top/victim_select.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,8 +53,8 @@
   "bench": {
     "top": "sabarmati_tb",
     "files": [
-      "build/eco/bench/tb/sabarmati_tb_pkg.sv",
-      "build/eco/bench/tb/sabarmati_tb.sv"
+      "build/1ghz/eco/bench/tb/sabarmati_tb_pkg.sv",
+      "build/1ghz/eco/bench/tb/sabarmati_tb.sv"
     ],
     "inc": [],
     "data": [
