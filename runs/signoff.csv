@@ -139,6 +139,46 @@ sabarmati_ree,setup_slack_ns,0.116272
 sabarmati_ree,synth_cells,3305
 sabarmati_ree,timed_endpoints,7178
 sabarmati_ree,wire_length_um,136199
+sabarmati_ree_1ghz,bench_cycles,10985
+sabarmati_ree_1ghz,bench_descriptor_interval,1.55
+sabarmati_ree_1ghz,bench_grant_latency,11
+sabarmati_ree_1ghz,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_1ghz,bench_single_slice_victim_interval,14.66
+sabarmati_ree_1ghz,bench_victim_interval,3.7
+sabarmati_ree_1ghz,bench_workload_end_ns,10534
+sabarmati_ree_1ghz,bench_workload_start_ns,311
+sabarmati_ree_1ghz,cell_area_um2,1074.24
+sabarmati_ree_1ghz,core_area_um2,65057.1
+sabarmati_ree_1ghz,die_area_um2,67417.9
+sabarmati_ree_1ghz,excepted_endpoints,0
+sabarmati_ree_1ghz,exceptions,2
+sabarmati_ree_1ghz,hold_slack_ns,0.017422
+sabarmati_ree_1ghz,period_ns,1
+sabarmati_ree_1ghz,power_mw,186.304
+sabarmati_ree_1ghz,setup_slack_ns,0.086746
+sabarmati_ree_1ghz,synth_cells,3303
+sabarmati_ree_1ghz,timed_endpoints,7178
+sabarmati_ree_1ghz,wire_length_um,133508
+sabarmati_ree_1ghz_eco,bench_cycles,10985
+sabarmati_ree_1ghz_eco,bench_descriptor_interval,1.55
+sabarmati_ree_1ghz_eco,bench_grant_latency,11
+sabarmati_ree_1ghz_eco,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_1ghz_eco,bench_single_slice_victim_interval,14.66
+sabarmati_ree_1ghz_eco,bench_victim_interval,3.7
+sabarmati_ree_1ghz_eco,bench_workload_end_ns,10534
+sabarmati_ree_1ghz_eco,bench_workload_start_ns,311
+sabarmati_ree_1ghz_eco,cell_area_um2,1074.24
+sabarmati_ree_1ghz_eco,core_area_um2,65057.1
+sabarmati_ree_1ghz_eco,die_area_um2,67417.9
+sabarmati_ree_1ghz_eco,excepted_endpoints,0
+sabarmati_ree_1ghz_eco,exceptions,2
+sabarmati_ree_1ghz_eco,hold_slack_ns,0.017422
+sabarmati_ree_1ghz_eco,period_ns,1
+sabarmati_ree_1ghz_eco,power_mw,186.413
+sabarmati_ree_1ghz_eco,setup_slack_ns,0.086746
+sabarmati_ree_1ghz_eco,synth_cells,3303
+sabarmati_ree_1ghz_eco,timed_endpoints,7178
+sabarmati_ree_1ghz_eco,wire_length_um,133508
 sabarmati_ree_eco,bench_cycles,10985
 sabarmati_ree_eco,bench_descriptor_interval,1.55
 sabarmati_ree_eco,bench_grant_latency,11

@@ -67,7 +67,7 @@ Plan
 ----
 
 Every class is met at 1.12 ns by logic that synthesis and repair sized for 1,120 ps, almost all RVT (the release's
-final netlists hold 0.9% SLVT and 3.4% LVT in the slice, 0.1% and 2.7% in the granule manager). The misses are 5
+final netlists hold 1.2% SLVT and 3.1% LVT in the slice, 0.1% and 4.0% in the granule manager). The misses are 5
 to 7% of the period and spread over many endpoints in the slice, so the grade starts with the whole flow at
 1,000 ps rather than with repairs of the release's databases.
 
@@ -181,7 +181,7 @@ Statistics counter increment
 
 Memory paths and the heap step
   The worst path is now the heap's ``read_pair`` into the level 6 register file's read address, at +47.1 ps.
-  The slice's final netlist holds 11.6% SLVT and 6.0% LVT cells, against 0.9% and 3.4% in the release.
+  The slice's final netlist holds 11.6% SLVT and 6.0% LVT cells, against 1.2% and 3.1% in the release.
 
 Partition ports
   The partitions' input paths, a port buffer and a register against the 229 ps share, are now the closest at
