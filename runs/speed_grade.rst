@@ -192,3 +192,173 @@ Crossings and top ports
   The top's closest path at the baseline was its own tick counter into the victim stage's age limit (+7.9 ps).
   Synthesis at 1,000 ps gave it +125.4 ps. Crossings gained from the grade's faster partition views, and the top's
   ports kept +86.7 ps under the shorter budgets.
+
+A failed attempt at the granule manager's hold
+----------------------------------------------
+
+The granule manager's worst hold at FF is on its configuration inputs (``cfg_addr[1]`` to
+``u_registers.request_address[1]``, +0.3 ps by the flow, +1.3 ps at sign-off), whose capture registers are clocked
+26 ps after the partition's mean. The tree stage's log shows hold repair stopping at its buffer cap:
+
+.. code-block:: text
+
+   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 1762 buffers, because its limit is 1788.
+
+A run with the cap raised to 35% of the cells (``-max_buffer_percent``) put in 2,745 hold buffers at the tree
+stage and 277 at global route, and ended at -3.2 ps on ``cfg_data[8]`` with 4.3 ps of negative slack in all, so the
+cap was not what limited these ports. The change was taken back, and the release's partitions rebuilt with
+their final DEFs unchanged. The grade keeps +1.3 ps there, which the top covers from outside: its views read the
+earliest input of the granule manager 38.3 ps after that partition's mean clock at FF, and flat timing holds
+every path across the levels by +17.4 ps.
+
+Per-source ceiling on the grade
+-------------------------------
+
+``make GRADE=1ghz eco`` lays the release's ceiling patch on the grade's signed-off granule manager with the same
+stage as the release's ECO. The grade's ECO settings hang each new register on the clock leaf of the nearest
+register of the start, among the leaves that the clock port reaches through buffers alone, where the release's
+ECO took the nearest leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release ECO
+     - Grade ECO
+   * - cells added, swept
+     - 593, 273
+     - 512, 271
+   * - cells of the start moved or resized
+     - 0, 0
+     - 0, 0
+   * - nets routed again
+     - 824
+     - 848
+   * - granule manager skew at SS, before and after (views)
+     - 38.1 to 85.6 ps
+     - 19.7 to 20.9 ps
+   * - granule manager setup at SS, hold at FF (sign-off)
+     - +29.8, +9.5 ps
+     - +19.6, +2.2 ps
+   * - outline and 575 pins of the abstract
+     - unchanged
+     - unchanged
+   * - top's final DEF against the frozen one
+     - the same
+     - the same
+   * - grant latency
+     - 11 cycles
+     - 11 cycles
+
+The frozen check of the grade's ECO run passes on the grade's final DEF as its start, and the final netlist is
+proved equal to the patched RTL (``make GRADE=1ghz eco-equivalence``). The release's ECO keeps its own leaf choice
+and its skew of 85.6 ps, and its final DEF is byte for byte what it was.
+
+Sign-off at 1,000 ps
+--------------------
+
+Whole runs of the sign-off command on the layouts and sources of a747c9a, both modes at SS, TT and FF, figures
+in ``runs/signoff.csv`` and excerpts in ``runs/signoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, SS
+     - Hold, FF
+     - IR drop
+     - Mutants
+   * - ``context_slice_1ghz``
+     - PASS
+     - +22.4 ps
+     - +14.3 ps
+     - 0.63%
+     - 28 of 30, 17 of 20
+   * - ``granule_manager_1ghz``
+     - PASS
+     - +16.8 ps
+     - +1.3 ps
+     - 0.18%
+     - 29 of 30, 20 of 20
+   * - ``granule_manager_1ghz_eco``
+     - PASS
+     - +19.6 ps
+     - +2.2 ps
+     - 0.18%
+     - 29 of 30, 20 of 20
+   * - ``sabarmati_ree_1ghz``
+     - FAIL on DRC M4.W.3 alone
+     - +86.7 ps
+     - +17.4 ps
+     - 1.76%
+     - 28 of 30, 20 of 20
+   * - ``sabarmati_ree_1ghz_eco``
+     - FAIL on DRC M4.W.3 alone
+     - +86.7 ps
+     - +17.4 ps
+     - 1.76%
+     - 28 of 30, 20 of 20
+
+The tops ran while the pending list still held the grade's general row (``*_1ghz*:*``), which matched neither
+configuration, since a pending key takes a wildcard in its name and item and not in its check. Every marker of
+both tops' DRC is M4.W.3 on the supply bars of memories inside the partitions (3,784 of 3,784,
+``make GRADE=1ghz nested-pins-check`` and ``make GRADE=1ghz eco-own-checks``), the fault of the command that the
+release's tops list. Those markers now stand as ``tool:`` rows for both grade tops, and the grade's general row
+is gone. The clean-checkout run below judges the tops with those rows in place.
+
+The project's own checks pass on both grade designs: scan shift through all 24 chains, four-state reset, SLVT
+share, floorplan, bench figures (grant latency 11, descriptor interval 1.55, victim interval 3.70), clock-pin
+slew (at most 52.9 ps at TT), flat timing (frozen and ECO: +33.8 ps setup at SS, +17.4 ps hold at FF, both modes),
+the nested memory pins, the ECO's abstract and the ECO top's DEF, and the grade's abstracts against the
+release's (``make GRADE=1ghz grade-pins-check``). Each of these checks fails on its planted fault in the grade's
+build (``make GRADE=1ghz own-checks-faults``, ``make GRADE=1ghz grade-pins-check-fault``).
+
+Cost
+----
+
+``make GRADE=1ghz grade-cost`` writes ``runs/speed_grade_cost.txt`` from both grades' whole runs. Power is the
+sign-off command's figure at TT on the bench's workload, which runs at each grade's own period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Leakage
+     - Cells
+     - Cell area
+     - LVT, SLVT
+     - IR drop
+   * - context_slice
+     - 25.39 to 28.51 mW
+     - 0.392 to 0.413 mW
+     - 17,538 to 17,986
+     - +1.1%
+     - 3.1, 1.2% to 6.0, 11.6%
+     - 0.56 to 0.63%
+   * - granule_manager
+     - 62.87 to 70.33 mW
+     - 1.549 to 1.559 mW
+     - 10,753 to 11,452
+     - +3.6%
+     - 4.0, 0.1% to 5.4, 8.3%
+     - 0.17 to 0.18%
+   * - sabarmati_ree
+     - 166.14 to 186.30 mW
+     - 0.006 to 0.005 mW
+     - 8,082 to 7,753
+     - -3.3%
+     - 1.8, 2.1% to 2.7, 1.9%
+     - 1.57 to 1.76%
+
+Most of the 12% more power is the memories' share, which the grade's limits scale with the clock (2.8 and 4.5 mW
+a macro against 2.5 and 4.0): 2.74 of the slice's 3.12 mW more, and 7.07 of the granule manager's 7.46 mW. The
+clock trees take 15.7% and 17.7% more. Leakage rose 5.5% in the slice and 0.7% in the granule manager, with the
+added LVT and SLVT cells. The top's figure counts the partitions by their own runs.
+
+Not checked
+-----------
+
+The top's DRC ran on one draw of 141 of its 703 windows in each grade run, and no further draw was made for the
+grade. The memories' timing views are typical only, so every figure that rests on them is an estimate.
