@@ -278,3 +278,53 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - final DEFs byte for byte as recorded
      - unchanged
      - `Release 1.0 sign-off from a clean checkout <release.rst>`_
+   * - 826aef5 (timed at 1b2ec5c)
+     - all levels, flat
+     - the release's final databases timed at 1.0 ns with the 1 GHz grade's constraints (baseline)
+     - -54.4, -58.4, +7.9 (sign-off timing); -70.7 flat
+     - -10.86 ns, -0.74 ns, 0
+     - +14.9, +8.1, +16.6
+     - 
+     - 
+     - unchanged
+     - `1 GHz speed grade <speed_grade.rst>`_, ``runs/speed_grade_baseline.txt``
+   * - a747c9a
+     - context_slice, 1 GHz
+     - routed, GDS, whole sign-off run: SIGNOFF PASS
+     - +22.4 (sign-off)
+     - 0
+     - +14.3 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 94.34 x 67.50 um, unchanged
+     - `1 GHz speed grade <speed_grade.rst>`_, ``signoff/context_slice_1ghz.txt``
+   * - a747c9a
+     - granule_manager, 1 GHz
+     - routed, GDS, whole sign-off run: SIGNOFF PASS
+     - +16.8 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, unchanged
+     - `1 GHz speed grade <speed_grade.rst>`_, ``signoff/granule_manager_1ghz.txt``
+   * - a747c9a
+     - granule_manager, 1 GHz ECO
+     - ECO stage on the grade's routed database, whole sign-off run: SIGNOFF PASS, 512 cells added, 0 frozen cells moved or resized
+     - +19.6 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, unchanged
+     - `1 GHz speed grade <speed_grade.rst>`_, ``signoff/granule_manager_1ghz_eco.txt``
+   * - a747c9a
+     - sabarmati_ree, 1 GHz and its ECO
+     - routed, GDS, whole sign-off runs: DRC rule M4.W.3 alone fails, before its tool rows were listed
+     - +86.7 (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 
+     - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
+     - L 367.2 x 183.6 um, unchanged
+     - `1 GHz speed grade <speed_grade.rst>`_, ``signoff/sabarmati_ree_1ghz.txt``, ``signoff/sabarmati_ree_1ghz_eco.txt``
