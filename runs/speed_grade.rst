@@ -38,7 +38,7 @@ setup by class. The generated table is ``runs/speed_grade_baseline.txt``. Func m
    * - crossings through the top
      - none
      - none
-     - none (worst +7.9 ps)
+     - none (worst +114.8 ps)
      - none
    * - partition ports against the crossing budget
      - none
@@ -53,7 +53,7 @@ setup by class. The generated table is ``runs/speed_grade_baseline.txt``. Func m
    * - other internal logic
      - 27, -52.3 ps
      - 32, -48.8 ps
-     - none
+     - none (worst +7.9 ps)
      - 169, -63.3 ps
 
 Hold does not depend on the period, and stays as recorded at 1.12 ns (FF: slice +14.9 ps, granule manager
@@ -95,8 +95,9 @@ Partition ports
   partition pins stay where they are.
 
 Crossings through the top
-  The top meets 1,000 ps with the release's layout (+7.9 ps worst). Its pins, notch pin order, channels, repeater
-  layers and clock tree stay. It is laid out again on the grade's partition views.
+  The top meets 1,000 ps with the release's layout: its crossings by +114.8 ps, its ports by +50.3 ps and its own
+  logic by +7.9 ps. Its pins, notch pin order, channels, repeater layers and clock tree stay. It is synthesized
+  and laid out again at 1,000 ps on the grade's partition views.
 
 Clock
   Tree settings, latency and skew targets stay as in the release. The per-source ceiling ECO on the grade hangs
