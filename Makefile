@@ -33,12 +33,12 @@ include mk/gradecheck.mk
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
 # two partitions are judged side by side, then the frozen top beside the ECO's granule manager, then the ECO's top.
 # With GRADE set, a speed grade is signed off the same way, and its abstracts are held to the release's.
-level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
+level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
   status=$$?; tail -n 1 $(2).log; exit $$status
 
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level) eco-signoff-$(level))
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	@$(call level_signoff,$*,$(BUILD)/signoff/$*)
+	@$(call level_signoff,$*$(grade_suffix),$(BUILD)/signoff/$*)
 
 $(foreach level,$(eco_level) $(top),eco-signoff-$(level)): eco-signoff-%:
 	@$(call level_signoff,$*$(grade_suffix)_eco,$(BUILD)/signoff-eco/$*)
