@@ -361,5 +361,6 @@ added LVT and SLVT cells. The top's figure counts the partitions by their own ru
 Not checked
 -----------
 
-The top's DRC ran on one draw of 141 of its 703 windows in each grade run, and no further draw was made for the
-grade. The memories' timing views are typical only, so every figure that rests on them is an estimate.
+The top's DRC ran on one draw of 141 of its 703 windows in each grade run. A second draw on the frozen grade's
+top (``--seed 1``, ``runs/signoff/sabarmati_ree_1ghz_drc_seed1.txt``) found 4,017 markers, all M4.W.3 on the supply
+bars of memories inside the partitions, and no other rule. The memories' timing views are typical only, so every figure that rests on them is an estimate.
