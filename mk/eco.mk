@@ -288,7 +288,7 @@ ci: eco-function-check
 
 # equivalence of the ECO's final netlist with the patched RTL, with the ECO's synthesis stages as hints
 eco_equivalence_command = $(call pin_cpus,$(eco_level)) env $(call level_env,$(eco_level)) \
-  DESIGN=designs/$(eco_level)_eco.json NETLIST=$(eco_level_netlist) STAGES=$(eco_level_dir)/synth/stages \
+  DESIGN=designs/$(eco_level)$(grade_suffix)_eco.json NETLIST=$(eco_level_netlist) STAGES=$(eco_level_dir)/synth/stages \
   WORK_DIR=$(eco_dir)/equivalence $(run_equivalence_check)
 
 .PHONY: eco-equivalence
