@@ -328,3 +328,23 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
      - L 367.2 x 183.6 um, unchanged
      - `1 GHz speed grade <speed_grade.rst>`_, ``signoff/sabarmati_ree_1ghz.txt``, ``signoff/sabarmati_ree_1ghz_eco.txt``
+   * - 2b14950
+     - all five configurations of 1.0
+     - clean checkout, ``make signoff``: partitions and ECO granule manager SIGNOFF PASS, both tops OPEN on the drc tool row, own checks and ECO equivalence passing, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - final DEFs byte for byte as recorded
+     - unchanged
+     - `Release 1.1 sign-off from clean checkouts <release_1_1.rst>`_
+   * - 3954d32
+     - all five configurations of the 1 GHz grade
+     - clean checkout, ``make GRADE=1ghz signoff``: partitions and ECO granule manager SIGNOFF PASS, both tops OPEN on the drc tool rows, own checks and abstract check passing; the ECO equivalence step failed on a make rule, fixed in 401b856 and passing in the same build
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - final DEFs byte for byte as recorded
+     - unchanged
+     - `Release 1.1 sign-off from clean checkouts <release_1_1.rst>`_

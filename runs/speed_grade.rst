@@ -306,7 +306,8 @@ configuration, since a pending key takes a wildcard in its name and item and not
 both tops' DRC is M4.W.3 on the supply bars of memories inside the partitions (3,784 of 3,784,
 ``make GRADE=1ghz nested-pins-check`` and ``make GRADE=1ghz eco-own-checks``), the fault of the command that the
 release's tops list. Those markers now stand as ``tool:`` rows for both grade tops, and the grade's general row
-is gone. The clean-checkout run below judges the tops with those rows in place.
+is gone. The clean-checkout run of the grade (``runs/release_1_1.rst``) judged the tops with those rows in place, and both
+were OPEN on them alone.
 
 The project's own checks pass on both grade designs: scan shift through all 24 chains, four-state reset, SLVT
 share, floorplan, bench figures (grant latency 11, descriptor interval 1.55, victim interval 3.70), clock-pin
