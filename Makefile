@@ -1,15 +1,20 @@
 LEVELS := context_slice granule_manager sabarmati_ree
 THREADS ?= 4
 # GRADE names a speed grade other than the release's: its constraints, settings, sign-off configurations and
-# build folder carry the grade's name, and its RTL, bench and floorplans are the release's
+# build folder carry the grade's name, and its RTL, bench and floorplans are the release's. VARIANT names any
+# build variant, a grade or release 1.2's base with spare cells (spare), which keeps the release's clock,
+# limits and constraints and builds the ECO design's source.
 GRADE ?=
-grade_suffix := $(if $(GRADE),_$(GRADE))
-BUILD := build$(if $(GRADE),/$(GRADE))
-# the grade's clock period in ns, as its limits give it
+VARIANT ?= $(GRADE)
+grade_suffix := $(if $(VARIANT),_$(VARIANT))
+BUILD := build$(if $(VARIANT),/$(VARIANT))
+# the variant's clock period in ns, as its limits give it, and the suffix of its limits and constraints
 period_ns_ := 1.12
 period_ns_1ghz := 1.0
-period_ns := $(period_ns_$(GRADE))
-$(if $(period_ns),,$(error no speed grade $(GRADE)))
+period_ns_spare := 1.12
+period_ns := $(period_ns_$(VARIANT))
+$(if $(period_ns),,$(error no build variant $(VARIANT)))
+limits_suffix := $(if $(filter spare,$(VARIANT)),,$(grade_suffix))
 
 .PHONY: all signoff
 
@@ -28,6 +33,7 @@ include mk/owncheck.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/gradecheck.mk
+include mk/spare.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the

@@ -6,6 +6,9 @@ set_dont_use $::env(DONT_USE)
 
 # first placement, for the chain order
 global_placement -density $place_density
+if {[info exists spare_mix]} {
+  source flow/spares.tcl
+}
 source flow/scan_chains.tcl
 
 # port buffers

@@ -46,10 +46,17 @@ rtl_granule_manager := $(rtl_common) $(call packages_first,$(sort $(wildcard rtl
 rtl_sabarmati_ree := $(rtl_common) $(call packages_first,$(sort $(wildcard rtl/top/*.sv rtl/slice/*.sv rtl/granule/*.sv)))
 blackboxes_sabarmati_ree := $(PARTITIONS)
 
+# release 1.2's base is built from the ECO design's source, the ceiling patch applied to a copy
+$(foreach level,context_slice granule_manager sabarmati_ree,$(eval source_rtl_$(level) := $(rtl_$(level))))
+ifeq ($(VARIANT),spare)
+base_rtl = $(patsubst rtl/%,$(BUILD)/eco/rtl/rtl/%,$(1))
+$(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call base_rtl,$(rtl_$(level)))))
+endif
+
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
-level_sdc = constraints/$(1)$(grade_suffix).$(or $(2),func).sdc
-level_settings = $(if $(GRADE),flow/$(GRADE)/$(1).tcl,flow/$(1).tcl)
-level_settings_files = $(call level_settings,$(1)) $(if $(GRADE),flow/$(1).tcl)
+level_sdc = constraints/$(1)$(limits_suffix).$(or $(2),func).sdc
+level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
+level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl))
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \
@@ -124,7 +131,7 @@ inputs_macros = $(BUILD)/$(1)/floorplan/$(1).odb
 inputs_pins = $(BUILD)/$(1)/macros/$(1).odb flow/pins.py flow/settings.py
 inputs_grid = $(BUILD)/$(1)/pins/$(1).odb
 inputs_scan = $(BUILD)/$(1)/grid/$(1).odb
-inputs_place = $(BUILD)/$(1)/scan/$(1).odb flow/scan_chains.tcl
+inputs_place = $(BUILD)/$(1)/scan/$(1).odb flow/scan_chains.tcl $(if $(filter spare,$(VARIANT)),flow/spares.tcl)
 
 define stage_rules
 $(BUILD)/$(1)/$(2)/digest: $(call inputs_$(2),$(1)) flow/$(2).tcl flow/common.tcl $(call level_settings_files,$(1)) $(call level_sdc,$(1)) FORCE

@@ -9,7 +9,7 @@ baseline_record := runs/speed_grade_baseline.txt
 .PHONY: grade-baseline release-databases
 
 release-databases:
-	$(MAKE) GRADE= final views $(top)-final
+	$(MAKE) VARIANT= GRADE= final views $(top)-final
 
 # one flat run on the release's databases, with the constraints named by FLAT_SDC, writing every endpoint that
 # misses setup to FLAT_ENDPOINTS

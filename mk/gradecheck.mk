@@ -20,7 +20,7 @@ grade_pins_run = $(PYTHON) checks/grade_pins.py --order $(top_flow)/notch_pin_or
 
 # the release's abstracts, built by the release's own rules
 release-views:
-	@$(MAKE) --no-print-directory GRADE= views $(top)-views
+	@$(MAKE) --no-print-directory VARIANT= GRADE= views $(top)-views
 
 grade-pins-check: $(grade_lefs) release-views
 	@$(grade_pins_run)

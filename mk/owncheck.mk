@@ -52,15 +52,20 @@ scan_shift_all = $(foreach level,$(LEVELS),$(call scan_shift_run,$(level)) || fa
 reset_files := $(own_dir)/reset/files.f
 figures_files := $(own_dir)/figures/files.f
 
-$(reset_files): design.json
+# release 1.2's base is the ECO design, whose patched copies its design file names
+own_design := $(if $(filter spare,$(VARIANT)),designs/$(top)_spare.json,design.json)
+own_copies := $(if $(filter spare,$(VARIANT)),$(BUILD)/eco/rtl/patched $(BUILD)/eco/bench/patched)
+own_source = $(if $(filter spare,$(VARIANT)),$(BUILD)/eco/$(if $(filter tb/%,$(1)),bench,rtl)/)$(1)
+
+$(reset_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(own_design)'))['files']))" > $@
 	@for model in rtl/models/*.v; do echo $$model; done >> $@
 	@echo tests/reset_xcheck_tb.sv >> $@
 
-$(figures_files): design.json
+$(figures_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
-	@$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
+	@$(PYTHON) -c "import json; d = json.load(open('$(own_design)')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 	@for model in rtl/models/*.v; do echo $$model; done >> $@
 
 # reset
@@ -91,7 +96,7 @@ floorplan_all = $(foreach level,$(LEVELS),$(call floorplan_layout_check,$(level)
 
 # latency and throughput figures of the testbench
 figures_run = $(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/bench_figures.py --files $(or $(1),$(figures_files)) \
-  --top sabarmati_tb --limits signoff/sabarmati_ree$(grade_suffix).limits.toml --period-ns $(period_ns) --work $(or $(2),$(own_dir)/figures) \
+  --top sabarmati_tb --limits signoff/sabarmati_ree$(limits_suffix).limits.toml --period-ns $(period_ns) --work $(or $(2),$(own_dir)/figures) \
   $(or $(3),latency:grant_latency workload:descriptor_interval workload:victim_interval)
 
 # clock-path slew
@@ -225,8 +230,8 @@ own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_ch
 	$(call own_fault,$(call scan_shift_run,context_slice,$(own_fault_dir)/context_slice.v,$(own_fault_dir)/scan),\
 	  $(own_fault_dir)/scan.log,^context_slice chain 1: .* FAIL$$) || failed=1; \
 	echo "reset: read pointer of the status FIFO left out of reset"; \
-	sed "/read_pointer <= '0;/d" rtl/top/status_fifo.sv > $(own_fault_dir)/status_fifo.sv; \
-	sed 's#^rtl/top/status_fifo.sv$$#$(own_fault_dir)/status_fifo.sv#' $(reset_files) > $(own_fault_dir)/reset_files.f; \
+	sed "/read_pointer <= '0;/d" $(call own_source,rtl/top/status_fifo.sv) > $(own_fault_dir)/status_fifo.sv; \
+	sed 's#^$(call own_source,rtl/top/status_fifo.sv)$$#$(own_fault_dir)/status_fifo.sv#' $(reset_files) > $(own_fault_dir)/reset_files.f; \
 	$(call own_fault,$(call reset_x_run,$(own_fault_dir)/reset_files.f,$(own_fault_dir)/reset),\
 	  $(own_fault_dir)/reset.log,^reset after reset: .* FAIL$$) || failed=1; \
 	echo "SLVT share: every cell of context_slice made SLVT"; \
@@ -240,8 +245,8 @@ own-checks-faults: $(own_netlists) $(own_models_file) $(reset_files) $(layout_ch
 	$(call own_fault,$(call floorplan_judge,context_slice:utilization:$(own_fault_dir)/layout_check.log),\
 	  $(own_fault_dir)/floorplan.log,^context_slice utilization at the floorplan: .* FAIL$$) || failed=1; \
 	echo "figures: grant latency line taken out of the testbench"; \
-	sed '/FIGURE grant_latency/d' tb/sabarmati_tb.sv > $(own_fault_dir)/sabarmati_tb.sv; \
-	sed 's#^tb/sabarmati_tb.sv$$#$(own_fault_dir)/sabarmati_tb.sv#' $(figures_files) > $(own_fault_dir)/bench_files.f; \
+	sed '/FIGURE grant_latency/d' $(call own_source,tb/sabarmati_tb.sv) > $(own_fault_dir)/sabarmati_tb.sv; \
+	sed 's#^$(call own_source,tb/sabarmati_tb.sv)$$#$(own_fault_dir)/sabarmati_tb.sv#' $(figures_files) > $(own_fault_dir)/bench_files.f; \
 	$(call own_fault,$(call figures_run,$(own_fault_dir)/bench_files.f,$(own_fault_dir)/figures,latency:grant_latency),\
 	  $(own_fault_dir)/figures.log,^bench grant_latency: no FIGURE grant_latency line .* FAIL$$) || failed=1; \
 	echo "clock slew: wire capacitance of context_slice raised thirtyfold"; \

@@ -4,8 +4,8 @@ top := sabarmati_ree
 top_dir := $(BUILD)/$(top)
 top_flow := flow/$(top)
 top_sdc ?= $(call level_sdc,$(top))
-top_settings := $(if $(GRADE),flow/$(GRADE)/$(top).tcl,$(top_flow)/settings.tcl)
-top_settings_files := $(top_settings) $(if $(GRADE),$(top_flow)/settings.tcl)
+top_settings := $(if $(VARIANT),flow/$(VARIANT)/$(top).tcl,$(top_flow)/settings.tcl)
+top_settings_files := $(top_settings) $(if $(VARIANT),$(top_flow)/settings.tcl $(wildcard flow/$(VARIANT)/common.tcl))
 
 .PHONY: top
 
@@ -50,7 +50,8 @@ top_inputs_pins = $(top_dir)/partitions/$(top).odb $(top_flow)/pin_places.py $(t
   flow/pins.py $(partition_lefs)
 top_inputs_grid = $(top_dir)/pins/$(top).odb
 top_inputs_scan = $(top_dir)/grid/$(top).odb
-top_inputs_place = $(top_dir)/scan/$(top).odb $(call partition_views,SS) $(top_flow)/scan_chains.tcl $(top_sdc)
+top_inputs_place = $(top_dir)/scan/$(top).odb $(call partition_views,SS) $(top_flow)/scan_chains.tcl $(top_sdc) \
+  $(if $(filter spare,$(VARIANT)),flow/spares.tcl)
 
 define top_stage_rules
 $(top_dir)/$(1)/digest: $(top_inputs_$(1)) $(top_script_$(1)) flow/common.tcl $(top_settings_files) FORCE

@@ -44,7 +44,7 @@ bench: $(bench_file_list) $(granule_bench_file_list)
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
 # mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out
-function_checks_sabarmati_ree := lock,design,bench$(if $(GRADE),,$(comma)mutants$(comma)coverage)
+function_checks_sabarmati_ree := lock,design,bench$(if $(VARIANT),,$(comma)mutants$(comma)coverage)
 function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:

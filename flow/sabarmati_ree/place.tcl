@@ -9,6 +9,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # the partitions stay where the floorplan put them; a first placement orders the top's own chains
 global_placement -density $place_density
+if {[info exists spare_mix]} {
+  source flow/spares.tcl
+}
 source flow/sabarmati_ree/scan_chains.tcl
 
 # scan_en is freed from its case analysis while ports and nets are buffered, so that it gets a port buffer
