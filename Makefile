@@ -33,6 +33,7 @@ include mk/owncheck.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/gradecheck.mk
+include mk/spares_check.mk
 include mk/spare.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
