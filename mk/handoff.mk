@@ -5,8 +5,11 @@ handoff_variant ?= frozen
 handoff_granule_final ?= $(BUILD)/granule_manager/final
 handoff_granule_views ?= $(BUILD)/granule_manager/views
 handoff_granule_gds ?= $(handoff_granule_final)/granule_manager.gds
+# a variant with a changed top of its own, release 1.2's metal-only change, names its final folder
+handoff_top_final ?= $(top_dir)/final
 
-handoff_frozen := $(filter frozen,$(handoff_variant))
+# release 1.2's base takes the place of the frozen design in its own build
+handoff_frozen := $(filter frozen base,$(handoff_variant))
 ifneq ($(handoff_frozen),)
 ifneq ($(handoff_granule_final) $(handoff_granule_views) $(handoff_granule_gds),$(BUILD)/granule_manager/final \
   $(BUILD)/granule_manager/views $(BUILD)/granule_manager/final/granule_manager.gds)
@@ -26,7 +29,7 @@ handoff_gds_granule_manager = $(handoff_granule_gds)
 
 # the top's views and, for a variant, its GDS streamed again over that variant's partitions
 top_views_dir := $(if $(handoff_frozen),$(top_dir)/views,$(BUILD)/handoff/$(handoff_variant)-top)
-handoff_top_gds := $(if $(handoff_frozen),$(top_dir)/final/$(top).gds,$(top_views_dir)/$(top).gds)
+handoff_top_gds := $(if $(handoff_frozen),$(handoff_top_final)/$(top).gds,$(top_views_dir)/$(top).gds)
 
 .PHONY: handoff handoff-variant handoff-check-fault $(top)-views
 
@@ -38,7 +41,7 @@ top_view_inputs = $(foreach p,$(PARTITIONS),$(handoff_views_$(p))/$(p)_$(1).lib 
 top_views_command = $(call pin_cpus,$(top)) env LEVEL=$(top) THREADS=$(THREADS) SDC=$(top_sdc) \
   SETTINGS=$(top_settings) CORNER=$(1) LIBS="$(call top_view_libs,$(1))" \
   PARTITION_VIEWS="$(foreach p,$(PARTITIONS),$(handoff_views_$(p)))" STAGE_DIR=$(top_views_dir) \
-  INPUT_DB=$(top_dir)/final/$(top).odb $(run_layout) $(top_flow)/views.tcl \
+  INPUT_DB=$(handoff_top_final)/$(top).odb $(run_layout) $(top_flow)/views.tcl \
   $(if $(filter SS,$(1)),&& env SETTINGS=$(top_settings) $(PYTHON) $(top_flow)/abstract.py \
   $(top_views_dir)/$(top)_box.lef $(top_dir)/floorplan/outline.tcl $(top_views_dir)/$(top).lef)
 
@@ -46,7 +49,7 @@ top_views_outputs = $(foreach suffix,lib spef,$(top_views_dir)/$(top)_$(1).$(suf
   $(if $(filter SS,$(1)),$(top_views_dir)/$(top).lef)
 
 define top_view_rules
-$(top_views_dir)/$(1).digest: $(top_dir)/final/$(top).odb $(top_dir)/floorplan/outline.tcl $(call top_view_inputs,$(1)) \
+$(top_views_dir)/$(1).digest: $(handoff_top_final)/$(top).odb $(top_dir)/floorplan/outline.tcl $(call top_view_inputs,$(1)) \
   $(top_flow)/views.tcl $(top_flow)/abstract.py $(top_flow)/pin_places.py flow/common.tcl $(top_settings_files) \
   $(top_sdc) FORCE
 	$$(call digest,$$(call top_views_command,$(1)))
@@ -67,12 +70,12 @@ handoff_space := $(handoff_empty) $(handoff_empty)
 handoff_no_layout := $(subst $(handoff_space),|,$(handoff_memories))
 
 handoff_merge_command = env GDS_ALLOW_EMPTY='^($(handoff_no_layout))$$' klayout -zz -rd design_name=$(top) \
-  -rd in_def=$(top_dir)/final/$(top).def -rd tech_file=$(top_dir)/final/$(top).lyt \
+  -rd in_def=$(handoff_top_final)/$(top).def -rd tech_file=$(handoff_top_final)/$(top).lyt \
   -rd cell_files="$(handoff_cell_gds)" -rd block_files="$(foreach p,$(PARTITIONS),$(handoff_gds_$(p)))" \
   -rd out_file=$(top_views_dir)/$(top).gds -r flow/merge_gds.py
 
 ifeq ($(handoff_frozen),)
-$(top_views_dir)/gds.digest: $(top_dir)/final/$(top).def $(foreach p,$(PARTITIONS),$(handoff_gds_$(p))) \
+$(top_views_dir)/gds.digest: $(handoff_top_final)/$(top).def $(foreach p,$(PARTITIONS),$(handoff_gds_$(p))) \
   flow/merge_gds.py FORCE
 	$(call digest,$(handoff_merge_command))
 
@@ -89,7 +92,7 @@ handoff_sdc_files = $(foreach mode,func shift,$(handoff_dir)-sdc/$(1).$(mode).sd
 # out, so that they stand without the sign-off command's helper script
 handoff_sdc_settings = $(if $(filter $(top),$(1)),$(top_settings),$(call level_settings,$(1)))
 handoff_sdc_libs = $(if $(filter $(top),$(1)),$(call top_view_libs,SS),$(call cell_libs,SS) $(call memory_libs,$(1)))
-handoff_sdc_db = $(if $(filter $(top),$(1)),$(top_dir)/final,$(handoff_final_$(1)))/$(1).odb
+handoff_sdc_db = $(if $(filter $(top),$(1)),$(handoff_top_final),$(handoff_final_$(1)))/$(1).odb
 handoff_sdc_command = $(call pin_cpus,$(1)) env LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1),$(2)) \
   SETTINGS=$(call handoff_sdc_settings,$(1)) LIBS="$(call handoff_sdc_libs,$(1))" STAGE_DIR=$(handoff_dir)-sdc \
   INPUT_DB=$(call handoff_sdc_db,$(1)) OUTPUT=$(handoff_dir)-sdc/$(1).$(2).sdc $(run_layout) flow/write_sdc.tcl
@@ -105,7 +108,7 @@ handoff_files_context_slice = $(handoff_gds_context_slice) $(handoff_final_conte
   $(call handoff_view_files,context_slice,$(handoff_views_context_slice)) $(call handoff_sdc_files,context_slice)
 handoff_files_granule_manager = $(handoff_gds_granule_manager) $(handoff_final_granule_manager)/granule_manager.v \
   $(call handoff_view_files,granule_manager,$(handoff_views_granule_manager)) $(call handoff_sdc_files,granule_manager)
-handoff_files_$(top) = $(handoff_top_gds) $(top_dir)/final/$(top).v $(call handoff_view_files,$(top),$(top_views_dir)) \
+handoff_files_$(top) = $(handoff_top_gds) $(handoff_top_final)/$(top).v $(call handoff_view_files,$(top),$(top_views_dir)) \
   $(call handoff_sdc_files,$(top)) $(top_flow)/notch_pin_order.txt
 
 # every GDS is checked for cells defined more than once, and for cells without a layout other than the memories
@@ -121,12 +124,14 @@ handoff-variant: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
 	@cd $(handoff_dir) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
 	@echo "hand-off in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"
 
-# the frozen design's hand-off, and the ECO's beside it
+# the frozen design's hand-off, and the ECO's beside it; release 1.2's is in mk/spare.mk
+ifneq ($(VARIANT),spare)
 handoff:
 	@$(MAKE) handoff-variant
 	@$(MAKE) eco
 	@$(MAKE) handoff-variant handoff_variant=eco handoff_granule_final=$(eco_level_dir)/final \
 	  handoff_granule_views=$(eco_view_dir)
+endif
 
 # the check on a copy of the top's GDS into which the cell library was read a second time
 handoff_fault_dir = $(check_dir)/handoff-fault

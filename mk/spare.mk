@@ -203,4 +203,66 @@ metal-equivalence: $(metal_gm_dir)/final/$(eco_level).odb $(metal_dir)/$(eco_lev
 	$(call logged,$(metal_equivalence_command),$(metal_dir)/equivalence.log,$(eco_level) metal)
 	@tail -n 1 $(metal_dir)/equivalence.log
 
+# spare distribution of each level's final layout against the plan: the mix of every island, every register
+# within 30 um of an island, and a share of about 2% (1.5 to 3%, since islands are added where registers lie
+# out of reach)
+spares_share_plan := 1.5:3.0
+spares_islands_context_slice := 29
+spares_islands_granule_manager := 18
+spares_islands_$(top) := 14
+spares_final_def = $(if $(filter $(top),$(1)),$(top_dir),$(BUILD)/$(1))/final/$(1).def
+
+spares_level_check = $(MAKE) --no-print-directory SPARES_LEVEL=$(1) SPARES_DEF=$(or $(2),$(call spares_final_def,$(1))) \
+  SPARES_SHARE=$(spares_share_plan) SPARES_ISLANDS_MIN=$(spares_islands_$(1)) \
+  $(if $(filter $(top),$(1)),SPARES_LEFS="$(CELL_LEFS) $(partition_lefs)") $(or $(3),spares-check)
+
+.PHONY: spares-check-all spares-check-all-fault metal-spares-check
+spares-check-all: $(foreach level,$(LEVELS),$(call spares_final_def,$(level)))
+	@failed=0; $(foreach level,$(LEVELS),$(call spares_level_check,$(level)) || failed=1;) exit $$failed
+
+spares-check-all-fault: $(call spares_final_def,$(eco_level))
+	@$(call spares_level_check,$(eco_level),,spares-check-fault)
+
+# the changed levels keep every island; their spare reports say which spares the change took
+metal-spares-check: $(metal_gm_dir)/final/$(eco_level).def $(metal_top_dir)/final/$(top).def
+	@failed=0; \
+	  $(call spares_level_check,$(eco_level),$(metal_gm_dir)/final/$(eco_level).def) || failed=1; \
+	  $(call spares_level_check,$(top),$(metal_top_dir)/final/$(top).def) || failed=1; exit $$failed
+
+# hand-off: the base's views in build/spare/handoff/base and the change's in build/spare/handoff/metal, each with
+# the list of every spare cell of each level, its kind, place and state
+spare_list_file = $(BUILD)/spare-lists/$(handoff_variant)/$(1)_spares.tsv
+spare_list_def_context_slice = $(handoff_final_context_slice)/context_slice.def
+spare_list_def_$(eco_level) = $(handoff_granule_final)/$(eco_level).def
+spare_list_def_$(top) = $(handoff_top_final)/$(top).def
+
+define spare_list_rule
+$(call spare_list_file,$(1)): $(spare_list_def_$(1)) flow/spare_list.py checks/spares.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/spare_list.py --def $$< $(foreach lef,$(CELL_LEFS),--lef $(lef)) --level $(1) --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_list_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval handoff_files_$(level) += $(call spare_list_file,$(level))))
+
+.PHONY: handoff
+handoff:
+	@$(MAKE) handoff-variant handoff_variant=base
+	@$(MAKE) metal
+	@$(MAKE) handoff-variant handoff_variant=metal handoff_granule_final=$(metal_gm_dir)/final \
+	  handoff_granule_views=$(metal_gm_dir)/views handoff_top_final=$(metal_top_dir)/final
+
+# CI: the metal-only configurations' sources, bench and reference programs after their stage
+.PHONY: metal-function-check
+metal-function-check: metal
+	@failed=0; $(foreach level,$(metal_levels),$(SIGNOFF) run signoff/$(level)_metal.toml -j $(THREADS) \
+	  --only lock,design,bench --out $(BUILD)/signoff-function/$(level)_metal || failed=1;) exit $$failed
+
 endif
+
+# CI covers release 1.2 through placement of every level with the sign-off command's source checks, the spare
+# check and its fault, and the metal-only stage with its configurations' source checks
+.PHONY: ci-spare
+ci-spare:
+	$(MAKE) VARIANT=spare function-check early-check spares-check-all spares-check-all-fault metal-function-check
+
+ci: ci-spare
