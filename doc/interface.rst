@@ -573,3 +573,85 @@ Grants, refusals and splices of one source meet on its quota word, and are appli
      - the fragment may be compared with the count from before the release's splice, because the splice reaches the granule manager on the slice's link stream some cycles later
 
 So a fragment that closely follows a release of its own source can still be refused at the ceiling, and one that follows the settled count after the release's records is compared with the lowered count.
+
+Specification 1.2
+-----------------
+
+Specification 1.2 is the interface of release 1.2.
+Release 1.2 is the ECO design of section "Per-source ceiling" with two changes: counter address 0x00 reads the free count, and the two pressure thresholds have new reset values.
+Every other section above holds for release 1.2 unchanged.
+Where the sections above differ from this one, they describe releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - counter 0x00
+     - reserved, reads zero
+     - free count
+   * - reset value of the low threshold (0x02)
+     - 64
+     - 96
+   * - reset value of the high threshold (0x03)
+     - 128
+     - 192
+
+Free count read
+~~~~~~~~~~~~~~~
+
+A counter read of address 0x00 sends one counter record whose value is the free count, zero-extended from 12 to 24 bits.
+The free count is the figure that the pressure thresholds are compared with, the granules on the free list plus those popped ahead into the prefetch queue.
+It ranges from 0 to 2,048 and does not wrap.
+It is sampled in one cycle between the cycle in which the read descriptor is taken and the cycle in which the counter record is written.
+The read changes no state.
+
+A granule leaves the free count when it is popped from the prefetch queue for a request, and returns to it when the splice of its chain reaches the free list.
+So the free count leaves out the granules of live contexts, those of requests between the prefetch queue and their grant, and those of released or evicted contexts whose splice has not yet arrived.
+It also leaves out a granule given back by a ceiling refusal until the next grant takes it (see "Refusal at the ceiling").
+A victim's chain can be back before its victim record has left the status port.
+A released chain can be back before the records of fragments of other flows that its slice took ahead of the release.
+
+In the bounds below, ``H`` is the number of granules of live contexts as the records show them: a grant adds its granule to its context, a victim record frees its context, and a release frees its context once every fragment of its slice taken before the release has its record.
+The streams are idle once no descriptor has been taken and neither ``bm_tx_valid`` nor ``stat_valid`` has been high for 64 cycles.
+By then the chain of every context that ``H`` no longer counts is on the free list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State in the sampling window
+     - Value
+   * - after the sweep of a reset, before the first grant
+     - 2,048
+   * - every granule held by a context
+     - 0
+   * - lower bound, idle streams
+     - 2,048 - ``H``, less one while a granule given back at the ceiling waits
+   * - lower bound, traffic
+     - as for idle streams, less one for each fragment taken and not yet answered, and less the granules of every context freed since the streams were last idle
+   * - upper bound
+     - 2,048 - ``H``, plus the granules of the contexts whose release has been taken but that ``H`` still counts, and of the victims whose records leave after the read descriptor is taken
+
+A read of 0x00 can meet pops, grants and splices in its sampling window.
+The value is the count of one cycle of the window, so whether it includes each of them is free.
+
+Pressure thresholds at reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset sets the low threshold to 96 and the high threshold to 192.
+With these values and no configuration write, pressure starts when the free count falls to 95 and ends when it reaches 192.
+A write of either threshold acts as section "Configuration registers" gives, and a reset returns both to 96 and 192.
+
+When every live context lies in one slice, pressure evicts one context at a time, because each slice has at most one eviction in flight and only slices without one are chosen from.
+Each decision then sees the chain of the eviction before it, and the last pressure victim is the one whose chain lifts the free count to the high threshold or above.
+So with contexts of one granule each in one slice, pressure from the reset values ends at a free count of exactly 192.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model describes release 1.2 when it is built as ``Engine(ceiling=True, specification_1_2=True)``.
+In that mode a counter read of 0x00 returns the model's free count, which between transactions is 2,048 less the granules of live contexts, and a reset sets the thresholds to 96 and 192.
+Without ``specification_1_2`` the model is the design of the sections above, and address 0x00 reads zero.
+The directed programs of the testbench come out of the model in this mode as they do for the ECO design, except that in the pressure case of the eviction program one drain, with the victims it expects and the release after it, comes earlier.
+Those victims are the same, so release 1.2 is tested with the ECO design's programs.

@@ -39,6 +39,7 @@ CFG_QUOTA_OFFSET = 0x06
 CFG_CROWD_LEVEL = 0x07
 CFG_CLASS_LIMIT = 0x10
 
+STAT_FREE_COUNT = 0x00
 STAT_GRANTED = 0x01
 STAT_INDEX_CONFLICT = 0x02
 STAT_SLICE_FULL = 0x03
@@ -231,15 +232,21 @@ class Config:
 
 
 class Engine:
-    """The frozen design by default; with ceiling set, the ECO design with its per-source ceiling."""
+    """The frozen design by default; with ceiling set, the ECO design with its per-source ceiling. With
+    specification_1_2 set as well, release 1.2: counter 0x00 reads the free count, and the pressure
+    thresholds reset to 96 and 192."""
 
-    def __init__(self, variant=Variant(), ceiling=False):
+    def __init__(self, variant=Variant(), ceiling=False, specification_1_2=False):
         self.variant = variant
         self.ceiling = ceiling
+        self.specification_1_2 = specification_1_2
         self.reset()
 
     def reset(self):
         self.config = Config()
+        if self.specification_1_2:
+            self.config.low_threshold = 96
+            self.config.high_threshold = 192
         self.slices = [ContextSlice(number, self.variant) for number in range(SLICES)]
         self.next_granule = [(granule + 1) % GRANULES for granule in range(GRANULES)]
         self.free_head = 0
@@ -374,6 +381,8 @@ class Engine:
     def counter_read(self, address):
         last = STAT_CEILING if self.ceiling else STAT_EVICTED
         value = self.counters[address] if 1 <= address <= last else 0
+        if address == STAT_FREE_COUNT and self.specification_1_2:
+            value = self.reported_free_count()
         return counter_record(address, value)
 
     # eviction

@@ -106,6 +106,38 @@ def check_ceiling():
     model.check()
 
 
+def check_specification_1_2():
+    generator = random.Random(6)
+    release = Engine(ceiling=True)
+    model = Engine(ceiling=True, specification_1_2=True)
+    assert release.counter_read(engine.STAT_FREE_COUNT) & 0xFFFFFF == 0
+    assert release.config.low_threshold == 64 and release.config.high_threshold == 128
+    assert model.counter_read(engine.STAT_FREE_COUNT) & 0xFFFFFF == engine.GRANULES
+    assert model.config.low_threshold == 96 and model.config.high_threshold == 192
+
+    # one-granule contexts are the oldest of slice 0, so pressure takes them one at a time from 95 free up
+    # to exactly the high threshold
+    singles = [key_at(0, index, generator) for index in range(110)]
+    for number, key in enumerate(singles):
+        assert model.fragment(key, 256 + number, 0).opening
+    model.advance(2)
+    bulk = [key_at(0, 110 + number, generator) for number in range(10)]
+    for number in range(engine.GRANULES - 96 - len(singles)):
+        model.fragment(bulk[number // 200], 512 + number // 200, 0)
+    assert model.counter_read(engine.STAT_FREE_COUNT) & 0xFFFFFF == 96 and not model.victims
+    model.fragment(bulk[-1], 521, 0)
+    assert len(model.victims) == 97
+    assert all((record >> 2) & 0xFF == 1 and record & 3 == engine.VICTIM_PRESSURE for record in model.victims)
+    assert model.counter_read(engine.STAT_FREE_COUNT) & 0xFFFFFF == 192
+    model.check()
+
+    # a write holds until the next reset
+    model.config_write(engine.CFG_LOW_THRESHOLD, 0)
+    model.config_write(engine.CFG_HIGH_THRESHOLD, 0)
+    model.reset()
+    assert model.config.low_threshold == 96 and model.config.high_threshold == 192
+
+
 def check_eviction_order():
     generator = random.Random(2)
     model = Engine()
@@ -193,8 +225,8 @@ def check_random_traffic():
 
 
 def main():
-    checks = [check_hash, check_key_order, check_refusals, check_ceiling, check_eviction_order, check_quota_boundary,
-              check_pressure_extra, check_random_traffic]
+    checks = [check_hash, check_key_order, check_refusals, check_ceiling, check_specification_1_2, check_eviction_order,
+              check_quota_boundary, check_pressure_extra, check_random_traffic]
     for check in checks:
         check()
         print(f"{check.__name__}: pass")
