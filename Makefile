@@ -33,6 +33,7 @@ include mk/owncheck.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/gradecheck.mk
+include mk/metal.mk
 include mk/spares_check.mk
 include mk/spare.mk
 
@@ -50,6 +51,10 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 $(foreach level,$(eco_level) $(top),eco-signoff-$(level)): eco-signoff-%:
 	@$(call level_signoff,$*$(grade_suffix)_eco,$(BUILD)/signoff-eco/$*)
 
+# release 1.2 (VARIANT=spare) signs off its base and its metal-only change instead, by spare-signoff
+ifeq ($(VARIANT),spare)
+signoff: spare-signoff
+else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \
 	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
@@ -58,6 +63,7 @@ signoff: final views sabarmati_ree-final eco
 	  $(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; $(MAKE) eco-equivalence || status=1; \
 	  $(if $(GRADE),$(MAKE) grade-pins-check || status=1;) \
 	  exit $$status
+endif
 
 clean:
 	rm -rf $(BUILD)/*

@@ -117,8 +117,8 @@ doc/images/$(eco_level)_metal_islands.png: $(metal_gm_dir)/final/$(eco_level).de
 spare-pictures: $(spare_pictures) doc/images/$(top)_spare_routed.png
 
 # sign-off
-# each configuration's whole run: the two base partitions side by side, then the base top beside the changed
-# granule manager, whose runs their tops' levels checks read, then the changed top
+# each configuration's whole run: the two base partitions beside the changed granule manager, whose runs the
+# tops' levels checks read, then the base top beside the changed top
 .PHONY: $(foreach level,$(metal_levels),metal-signoff-$(level)) spare-signoff
 $(foreach level,$(metal_levels),metal-signoff-$(level)): metal-signoff-%:
 	@$(call level_signoff,$*_metal,$(BUILD)/signoff-metal/$*)
@@ -126,10 +126,11 @@ $(foreach level,$(metal_levels),metal-signoff-$(level)): metal-signoff-%:
 # the release's final layouts, which the base's frozen checks take as their start, come from release-databases
 spare-signoff: final views $(top)-final metal release-databases
 	@status=0; \
-	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
-	  $(MAKE) -k -j 2 signoff-$(top) metal-signoff-$(eco_level) || status=1; \
-	  $(MAKE) metal-signoff-$(top) || status=1; \
-	  $(MAKE) own-checks || status=1; $(MAKE) metal-own-checks || status=1; $(MAKE) metal-equivalence || status=1; \
+	  $(MAKE) -k -j 3 $(foreach level,$(PARTITIONS),signoff-$(level)) metal-signoff-$(eco_level) || status=1; \
+	  $(MAKE) -k -j 2 signoff-$(top) metal-signoff-$(top) || status=1; \
+	  $(MAKE) own-checks || status=1; $(MAKE) spares-check-all || status=1; \
+	  $(MAKE) metal-own-checks || status=1; $(MAKE) metal-spares-check || status=1; \
+	  $(MAKE) metal-equivalence || status=1; \
 	  exit $$status
 
 # the project's own checks on the change: scan shift, reset, SLVT share, bench figures, clock-path slew and flat
