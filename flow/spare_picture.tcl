@@ -4,8 +4,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MEMORY_LEFS)] {
 }
 read_def $::env(DEF)
 
-# cells without the wires, every spare island in the first highlight colour and the spares that a change
-# took, listed in USED, in the second
+# cells without the wires, every spare island highlighted, and the spares that a change took, listed in USED,
+# in a colour of their own
 set used {}
 if {[info exists ::env(USED)] && $::env(USED) ne ""} {
   set listing [open $::env(USED)]
@@ -22,9 +22,9 @@ proc draw {} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  select -type Inst -name spare_* -highlight 0
+  select -type Inst -name spare_* -highlight 4
   foreach name $used {
-    select -type Inst -name $name -highlight 1
+    select -type Inst -name $name -highlight 0
   }
   save_image -width 1600 $::env(IMAGE)
 }

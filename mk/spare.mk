@@ -92,6 +92,23 @@ $(foreach corner,$(view_corners),$(eval $(call metal_view_rules,$(corner))))
 
 metal_views := $(metal_gm_dir)/views/$(eco_level).lef $(foreach corner,$(view_corners),$(metal_gm_dir)/views/$(eco_level)_$(corner).lib)
 
+# the new paths: the worst through each spare that the change took, on the final layout and its extraction,
+# setup at SS and hold at FF, one corner a session
+metal_paths_libs = $(call cell_libs,$(2)) $(if $(filter $(top),$(1)),$(call metal_partition_views,$(2)),$(call memory_libs,$(1)))
+metal_paths_command = $(call pin_cpus,$(1)) env CORNER=$(2) LIBS="$(call metal_paths_libs,$(1),$(2))" \
+  INPUT_DB=$(metal_dir)/$(1)/final/$(1).odb SDC=$(call level_sdc,$(1)) SPEF=$(metal_dir)/$(1)/final/$(1).spef \
+  USED=$(metal_dir)/$(1)/route/spares_used.tsv OUTPUT=$(metal_dir)/$(1)/paths_$(2).tsv $(run_layout) flow/metal/paths.tcl
+
+define metal_paths_rule
+$(metal_dir)/$(1)/paths_$(2).tsv: $(metal_dir)/$(1)/final/$(1).odb flow/metal/paths.tcl $(metal_inputs_$(1))
+	$$(call logged,$$(call metal_paths_command,$(1),$(2)),$(metal_dir)/$(1)/paths_$(2).log,$(1) metal)
+endef
+$(foreach level,$(metal_levels),$(foreach corner,SS FF,$(eval $(call metal_paths_rule,$(level),$(corner)))))
+
+.PHONY: metal-paths
+metal-paths: $(foreach level,$(metal_levels),$(foreach corner,SS FF,$(metal_dir)/$(level)/paths_$(corner).tsv))
+	@for file in $^; do echo "== $$file"; cat $$file; done
+
 .PHONY: metal metal-synth metal-granule-manager metal-top
 metal-synth: $(foreach level,$(metal_levels),$(metal_dir)/$(level)/synth/$(level).v)
 metal-granule-manager: $(metal_gm_dir)/final/$(eco_level).odb $(metal_views)
