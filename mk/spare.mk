@@ -261,6 +261,7 @@ $(call spare_list_file,$(1)): $(spare_list_def_$(1)) flow/spare_list.py checks/s
 endef
 $(foreach level,$(LEVELS),$(eval $(call spare_list_rule,$(level))))
 $(foreach level,$(LEVELS),$(eval handoff_files_$(level) += $(call spare_list_file,$(level))))
+handoff-variant: $(foreach level,$(LEVELS),$(call spare_list_file,$(level)))
 
 .PHONY: handoff
 handoff:
