@@ -39,6 +39,26 @@ context_slice_1ghz,setup_slack_ns,0.022434
 context_slice_1ghz,synth_cells,13427
 context_slice_1ghz,timed_endpoints,17530
 context_slice_1ghz,wire_length_um,106538
+context_slice_spare,bench_cycles,10985
+context_slice_spare,bench_descriptor_interval,1.55
+context_slice_spare,bench_grant_latency,11
+context_slice_spare,bench_single_slice_descriptor_interval,3.1
+context_slice_spare,bench_single_slice_victim_interval,14.66
+context_slice_spare,bench_victim_interval,3.7
+context_slice_spare,bench_workload_end_ns,11798
+context_slice_spare,bench_workload_start_ns,348
+context_slice_spare,cell_area_um2,2928.68
+context_slice_spare,core_area_um2,5687.34
+context_slice_spare,die_area_um2,6367.81
+context_slice_spare,excepted_endpoints,0
+context_slice_spare,exceptions,2
+context_slice_spare,hold_slack_ns,0.014464
+context_slice_spare,period_ns,1.12
+context_slice_spare,power_mw,25.3888
+context_slice_spare,setup_slack_ns,0.049394
+context_slice_spare,synth_cells,13309
+context_slice_spare,timed_endpoints,17588
+context_slice_spare,wire_length_um,108381
 granule_manager,bench_cycles,10985
 granule_manager,bench_descriptor_interval,1.55
 granule_manager,bench_grant_latency,11
@@ -119,6 +139,46 @@ granule_manager_eco,setup_slack_ns,0.02979
 granule_manager_eco,synth_cells,7131
 granule_manager_eco,timed_endpoints,11188
 granule_manager_eco,wire_length_um,97122.3
+granule_manager_metal,bench_cycles,10985
+granule_manager_metal,bench_descriptor_interval,1.55
+granule_manager_metal,bench_grant_latency,11
+granule_manager_metal,bench_single_slice_descriptor_interval,3.1
+granule_manager_metal,bench_single_slice_victim_interval,14.66
+granule_manager_metal,bench_victim_interval,3.7
+granule_manager_metal,bench_workload_end_ns,11798
+granule_manager_metal,bench_workload_start_ns,348
+granule_manager_metal,cell_area_um2,1774.01
+granule_manager_metal,core_area_um2,3499.29
+granule_manager_metal,die_area_um2,9967.95
+granule_manager_metal,excepted_endpoints,0
+granule_manager_metal,exceptions,2
+granule_manager_metal,hold_slack_ns,0.011675
+granule_manager_metal,period_ns,1.12
+granule_manager_metal,power_mw,62.9385
+granule_manager_metal,setup_slack_ns,0.032386
+granule_manager_metal,synth_cells,7116
+granule_manager_metal,timed_endpoints,11224
+granule_manager_metal,wire_length_um,91778.3
+granule_manager_spare,bench_cycles,10985
+granule_manager_spare,bench_descriptor_interval,1.55
+granule_manager_spare,bench_grant_latency,11
+granule_manager_spare,bench_single_slice_descriptor_interval,3.1
+granule_manager_spare,bench_single_slice_victim_interval,14.66
+granule_manager_spare,bench_victim_interval,3.7
+granule_manager_spare,bench_workload_end_ns,11798
+granule_manager_spare,bench_workload_start_ns,348
+granule_manager_spare,cell_area_um2,1774.01
+granule_manager_spare,core_area_um2,3499.29
+granule_manager_spare,die_area_um2,9967.95
+granule_manager_spare,excepted_endpoints,0
+granule_manager_spare,exceptions,2
+granule_manager_spare,hold_slack_ns,0.011444
+granule_manager_spare,period_ns,1.12
+granule_manager_spare,power_mw,62.9375
+granule_manager_spare,setup_slack_ns,0.034073
+granule_manager_spare,synth_cells,7131
+granule_manager_spare,timed_endpoints,11224
+granule_manager_spare,wire_length_um,91056.9
 sabarmati_ree,bench_cycles,10985
 sabarmati_ree,bench_descriptor_interval,1.55
 sabarmati_ree,bench_grant_latency,11
