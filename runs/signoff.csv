@@ -259,3 +259,43 @@ sabarmati_ree_eco,setup_slack_ns,0.125143
 sabarmati_ree_eco,synth_cells,3305
 sabarmati_ree_eco,timed_endpoints,7178
 sabarmati_ree_eco,wire_length_um,136199
+sabarmati_ree_metal,bench_cycles,10985
+sabarmati_ree_metal,bench_descriptor_interval,1.55
+sabarmati_ree_metal,bench_grant_latency,11
+sabarmati_ree_metal,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_metal,bench_single_slice_victim_interval,14.66
+sabarmati_ree_metal,bench_victim_interval,3.7
+sabarmati_ree_metal,bench_workload_end_ns,11798
+sabarmati_ree_metal,bench_workload_start_ns,348
+sabarmati_ree_metal,cell_area_um2,1135.99
+sabarmati_ree_metal,core_area_um2,65057.1
+sabarmati_ree_metal,die_area_um2,67417.9
+sabarmati_ree_metal,excepted_endpoints,0
+sabarmati_ree_metal,exceptions,2
+sabarmati_ree_metal,hold_slack_ns,0.016988
+sabarmati_ree_metal,period_ns,1.12
+sabarmati_ree_metal,power_mw,166.266
+sabarmati_ree_metal,setup_slack_ns,0.077609
+sabarmati_ree_metal,synth_cells,3306
+sabarmati_ree_metal,timed_endpoints,7214
+sabarmati_ree_metal,wire_length_um,136293
+sabarmati_ree_spare,bench_cycles,10985
+sabarmati_ree_spare,bench_descriptor_interval,1.55
+sabarmati_ree_spare,bench_grant_latency,11
+sabarmati_ree_spare,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_spare,bench_single_slice_victim_interval,14.66
+sabarmati_ree_spare,bench_victim_interval,3.7
+sabarmati_ree_spare,bench_workload_end_ns,11798
+sabarmati_ree_spare,bench_workload_start_ns,348
+sabarmati_ree_spare,cell_area_um2,1135.99
+sabarmati_ree_spare,core_area_um2,65057.1
+sabarmati_ree_spare,die_area_um2,67417.9
+sabarmati_ree_spare,excepted_endpoints,0
+sabarmati_ree_spare,exceptions,2
+sabarmati_ree_spare,hold_slack_ns,0.01699
+sabarmati_ree_spare,period_ns,1.12
+sabarmati_ree_spare,power_mw,166.264
+sabarmati_ree_spare,setup_slack_ns,0.07384
+sabarmati_ree_spare,synth_cells,3305
+sabarmati_ree_spare,timed_endpoints,7214
+sabarmati_ree_spare,wire_length_um,136255
