@@ -99,3 +99,47 @@ and the grant pipeline, where the quota and ceiling rules sit. At the top they a
 the configuration registers (descriptor decode and register fields), the status stream (record formats) and
 the spine, where the dispatcher and victim select carry the eviction rules. The slice's focus is its context
 pipeline and victim unit.
+
+Base layouts
+------------
+
+The base levels were synthesized whole from the ECO design's source (``make VARIANT=spare``) and laid out from the
+release's floorplans and outlines, with the release's settings and the islands above.
+The first layout of each level met its targets, and no setting was changed for it.
+At the top the 14 planned islands left registers in the ingress column and the long channels more than 24 um
+from an island centre, and the placement added four, so the top holds 18 islands.
+
+``make VARIANT=spare spares-check-all`` on the final layouts (``checks/spares.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Share of the level's cells
+     - Farthest register from an island
+   * - context_slice
+     - 29
+     - 348
+     - 1.96% of 17,786
+     - 13.8 um
+   * - granule_manager
+     - 18
+     - 216
+     - 1.92% of 11,262
+     - 15.8 um
+   * - sabarmati_ree
+     - 18
+     - 216
+     - 2.53% of 8,528
+     - 22.8 um
+
+Every island holds the planned mix and is one abutted run in one row.
+The check failed, as it must, on copies of the granule manager's DEF with one island taken out, with the islands
+around one island taken out (154 registers then lay up to 62.8 um from an island), with one NAND2 turned into a
+NOR2, and with one inverter taken out (``make VARIANT=spare spares-check-all-fault``).
+
+The spare flops are in the chains: the scan shift check flushed every chain of every level with them in place.
+The sign-off command's frozen check found the pins, the pin order and the outline of each base level equal to
+those of the release's final layout.
