@@ -348,3 +348,53 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - final DEFs byte for byte as recorded
      - unchanged
      - `Release 1.1 sign-off from clean checkouts <release_1_1.rst>`_
+   * - 1e1c0eb
+     - context_slice, 1.2 base
+     - routed with 29 spare islands, GDS, whole sign-off run: SIGNOFF PASS
+     - +49.4 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 94.34 x 67.50 um, pins and outline as 1.0's
+     - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/context_slice_spare.txt``
+   * - 1e1c0eb
+     - granule_manager, 1.2 base
+     - routed with 18 spare islands, GDS, whole sign-off run: SIGNOFF PASS
+     - +34.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, pins and outline as 1.0's
+     - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/granule_manager_spare.txt``
+   * - 1e1c0eb
+     - granule_manager, 1.2 metal-only change
+     - metal-only stage on the base's routed database, whole sign-off run: SIGNOFF PASS, 0 cells added, removed, resized or moved, 74 nets rerouted
+     - +32.4 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - unchanged, base layers kept
+     - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/granule_manager_metal.txt``
+   * - cfa6c56
+     - sabarmati_ree, 1.2 base
+     - routed with 18 spare islands, GDS, whole sign-off run: DRC rule M4.W.3 alone fails, before its tool row was listed
+     - +73.8 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     - 
+     - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
+     - L 367.2 x 183.6 um, pins and pin order as 1.0's
+     - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/sabarmati_ree_spare.txt``
+   * - cfa6c56
+     - sabarmati_ree, 1.2 metal-only change
+     - metal-only stage on the base top over the changed granule manager, whole sign-off run: DRC rule M4.W.3 alone fails, before its tool row was listed; 0 cells added, removed, resized or moved, 10 nets rerouted
+     - +77.6 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     - 
+     - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
+     - unchanged, base layers kept
+     - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/sabarmati_ree_metal.txt``
