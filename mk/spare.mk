@@ -140,8 +140,12 @@ spare-pictures: $(spare_pictures) doc/images/$(top)_spare_routed.png
 $(foreach level,$(metal_levels),metal-signoff-$(level)): metal-signoff-%:
 	@$(call level_signoff,$*_metal,$(BUILD)/signoff-metal/$*)
 
+# the patched copies that the configurations name: the base's RTL and bench, and the change's
+spare_sources := $(BUILD)/eco/rtl/patched $(BUILD)/eco/bench/patched $(metal_dir)/rtl/patched $(metal_dir)/bench/patched
+function-check: $(spare_sources)
+
 # the release's final layouts, which the base's frozen checks take as their start, come from release-databases
-spare-signoff: final views $(top)-final metal release-databases
+spare-signoff: final views $(top)-final metal release-databases $(spare_sources)
 	@status=0; \
 	  $(MAKE) -k -j 3 $(foreach level,$(PARTITIONS),signoff-$(level)) metal-signoff-$(eco_level) || status=1; \
 	  $(MAKE) -k -j 2 signoff-$(top) metal-signoff-$(top) || status=1; \
@@ -287,7 +291,7 @@ spare-cost:
 
 # CI: the metal-only configurations' sources, bench and reference programs after their stage
 .PHONY: metal-function-check
-metal-function-check: metal
+metal-function-check: metal $(spare_sources)
 	@failed=0; $(foreach level,$(metal_levels),$(SIGNOFF) run signoff/$(level)_metal.toml -j $(THREADS) \
 	  --only lock,design,bench --out $(BUILD)/signoff-function/$(level)_metal || failed=1;) exit $$failed
 
