@@ -104,7 +104,7 @@ The three registers had been hung on the nearest ``clknet_leaf_*`` net, which wa
 so they were clocked under that gate's enable.
 A simulation of the next states cannot see that, and the equivalence check did.
 New registers now take only leaves that the clock port reaches through buffers, and the same check passes, as does
-``eqcheck`` of the final netlist against the patched RTL.
+the project's equivalence proof of the final netlist against the patched RTL.
 
 The own clock-slew check then read 108.8 ps at the typical corner on the new gate's output, which drove a wire to
 its buffer among the registers.
