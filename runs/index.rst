@@ -398,3 +398,23 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
      - unchanged, base layers kept
      - `Spare cells and the metal-only change <spares.rst>`_, ``signoff/sabarmati_ree_metal.txt``
+   * - 5e13229
+     - all five configurations of 1.2
+     - clean checkout, ``make VARIANT=spare signoff``: base partitions and changed granule manager SIGNOFF PASS, both tops OPEN on the drc tool rows, own and spare checks and the change's equivalence passing, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - final DEFs byte for byte as recorded, 1.0's too
+     - unchanged
+     - `Release 1.2 sign-off from clean checkouts <release_1_2.rst>`_
+   * - a87a8bb
+     - all five configurations of the 1 GHz grade
+     - clean checkout, ``make GRADE=1ghz signoff``: partitions and ECO granule manager SIGNOFF PASS, both tops OPEN on the drc tool rows, own checks, abstract check and ECO equivalence passing, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - final DEFs byte for byte as recorded
+     - unchanged
+     - `Release 1.2 sign-off from clean checkouts <release_1_2.rst>`_

@@ -6,6 +6,66 @@ records of 1.0 and 1.1 as they were.
 Both runs below started from clean clones with an empty build folder and an empty home, each rebuilding every
 level from its sources, four threads a sign-off run.
 
+Release 1.2 at 5e13229
+----------------------
+
+``make VARIANT=spare THREADS=4 signoff`` in a clean clone of 5e13229 built the release's final layouts (the start of
+the base's frozen checks), the base at every level, the patched RTL and bench of specification 1.2, the reference
+synthesis, and the metal-only stage of the granule manager and then of the top.
+It then ran the sign-off command on the two base partitions beside the changed granule manager and on both tops,
+the own checks and spare checks of both designs, and the changed granule manager's equivalence proof.
+A first clean run of 228d69e stopped at the sign-off runs, since no rule made the base's and the change's patched
+bench copies that the configurations name; 5e13229 adds those rules, and this run started again from an empty
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - IR drop
+   * - ``context_slice_spare``
+     - SIGNOFF PASS
+     - +49.4 ps
+     - +14.5 ps
+     - 0.56%
+   * - ``granule_manager_spare``
+     - SIGNOFF PASS
+     - +34.1 ps
+     - +11.4 ps
+     - 0.17%
+   * - ``sabarmati_ree_spare``
+     - SIGNOFF OPEN on ``drc:rule/M4.W.3`` (``tool:`` row), 3,784 markers
+     - +73.8 ps
+     - +17.0 ps
+     - 1.57%
+   * - ``granule_manager_metal``
+     - SIGNOFF PASS; 0 cells added, removed, resized or moved, 74 nets rerouted
+     - +32.4 ps
+     - +11.7 ps
+     - 0.17%
+   * - ``sabarmati_ree_metal``
+     - SIGNOFF OPEN on ``drc:rule/M4.W.3`` (``tool:`` row), 3,784 markers; 0 cells added, removed, resized or
+       moved, 10 nets rerouted
+     - +77.6 ps
+     - +17.0 ps
+     - 1.57%
+
+Sign-off's record check passed in all five runs, so every recorded figure came out again.
+The final DEFs of the three base levels and of the changed granule manager and top are byte for byte those of the
+recorded build, and so are the release 1.0 final DEFs that the run built for the frozen checks.
+The own checks, the spare checks and the metal-only design's own checks gave 166 lines ending in PASS and none in
+FAIL, and the changed granule manager's final netlist was proved equivalent to the patched RTL.
+``make VARIANT=spare signoff`` ended with exit status 0 after 71 minutes.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of 5e13229, with an empty home, passed in 54 minutes while the machine ran the
+sign-off of 1.2 beside it.
+
 1 GHz grade at a87a8bb
 ----------------------
 
