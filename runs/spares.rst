@@ -505,7 +505,11 @@ Open
 
 * The ``tool:`` rows of both tops of 1.2, as at 1.0 and 1.1. The recorded runs of the two tops read FAIL on that rule
   because they ran before the rows were listed.
-* The top's DRC ran on one draw of 141 of its 703 windows in each design.
+* The top's DRC ran on one draw of 141 of its 703 windows in each design's whole run. A second draw on the changed
+  top (``signoff run signoff/sabarmati_ree_metal.toml --only drc --seed 1``, excerpt
+  ``runs/signoff/sabarmati_ree_metal_drc_seed1.txt``) found 4,017 markers, all M4.W.3, which the nested-pins check
+  finds on memory supply bars inside the partitions; it reads OPEN on the tool row. At most 282 windows of the
+  changed top have been checked by the deck.
 * The eviction program of the testbench is the ECO design's. Under the 1.2 model one drain in its pressure case comes
   earlier, with the same victims, so the program was not generated again.
 * The bounds of the 0x00 read under load are wide in the random runs (tens of granules); its low bits are tested by
