@@ -2,19 +2,29 @@ LEVELS := context_slice granule_manager sabarmati_ree
 THREADS ?= 4
 # GRADE names a speed grade other than the release's: its constraints, settings, sign-off configurations and
 # build folder carry the grade's name, and its RTL, bench and floorplans are the release's. VARIANT names any
-# build variant, a grade or release 1.2's base with spare cells (spare), which keeps the release's clock,
-# limits and constraints and builds the ECO design's source.
+# build variant, a grade, release 1.2's base with spare cells (spare), which keeps the release's clock,
+# limits and constraints and builds the ECO design's source, or release 1.3's compact outline (compact), which
+# builds release 1.2's function whole with release 1.2's spare plan, under limits of its own and the release's
+# constraints.
 GRADE ?=
 VARIANT ?= $(GRADE)
 grade_suffix := $(if $(VARIANT),_$(VARIANT))
-BUILD := build$(if $(VARIANT),/$(VARIANT))
+# COMPACT_SHAPE names another shape of the compact outline's floorplan, tried beside the chosen one
+# (flow/compact/shape_NAME.tcl), in a build folder of its own
+COMPACT_SHAPE ?=
+export COMPACT_SHAPE
+BUILD := build$(if $(VARIANT),/$(VARIANT))$(if $(COMPACT_SHAPE),-$(COMPACT_SHAPE))
 # the variant's clock period in ns, as its limits give it, and the suffix of its limits and constraints
 period_ns_ := 1.12
 period_ns_1ghz := 1.0
 period_ns_spare := 1.12
+period_ns_compact := 1.12
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
 limits_suffix := $(if $(filter spare,$(VARIANT)),,$(grade_suffix))
+sdc_suffix := $(if $(filter spare compact,$(VARIANT)),,$(grade_suffix))
+# variants whose levels carry spare islands
+spare_variants := spare compact
 
 .PHONY: all signoff
 
@@ -36,6 +46,8 @@ include mk/gradecheck.mk
 include mk/metal.mk
 include mk/spares_check.mk
 include mk/spare.mk
+include mk/compact.mk
+include mk/compact_abstract.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
@@ -54,6 +66,8 @@ $(foreach level,$(eco_level) $(top),eco-signoff-$(level)): eco-signoff-%:
 # release 1.2 (VARIANT=spare) signs off its base and its metal-only change instead, by spare-signoff
 ifeq ($(VARIANT),spare)
 signoff: spare-signoff
+else ifeq ($(VARIANT),compact)
+signoff: compact-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

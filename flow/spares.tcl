@@ -132,6 +132,19 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# where the settings give a pin clearance, islands keep out of the rows beside the pins, where the port buffers
+# are placed later
+if {[info exists spare_pin_clearance]} {
+  set clearance [expr {round($spare_pin_clearance * $unit)}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend taken [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
 
 proc clear {x0 y0 x1 y1} {
   global taken

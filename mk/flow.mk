@@ -52,11 +52,19 @@ ifeq ($(VARIANT),spare)
 base_rtl = $(patsubst rtl/%,$(BUILD)/eco/rtl/rtl/%,$(1))
 $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call base_rtl,$(rtl_$(level)))))
 endif
+# release 1.3's compact outline is built from release 1.2's source, both patches applied to a copy by mk/metal.mk
+ifeq ($(VARIANT),compact)
+compact_rtl = $(patsubst rtl/%,$(BUILD)/metal/rtl/rtl/%,$(1))
+$(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call compact_rtl,$(rtl_$(level)))))
+endif
+
+compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).tcl)
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
-level_sdc = constraints/$(1)$(limits_suffix).$(or $(2),func).sdc
+level_sdc = constraints/$(1)$(sdc_suffix).$(or $(2),func).sdc
 level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
-level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl))
+level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
+  $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file))
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \
@@ -131,7 +139,7 @@ inputs_macros = $(BUILD)/$(1)/floorplan/$(1).odb
 inputs_pins = $(BUILD)/$(1)/macros/$(1).odb flow/pins.py flow/settings.py
 inputs_grid = $(BUILD)/$(1)/pins/$(1).odb
 inputs_scan = $(BUILD)/$(1)/grid/$(1).odb
-inputs_place = $(BUILD)/$(1)/scan/$(1).odb flow/scan_chains.tcl $(if $(filter spare,$(VARIANT)),flow/spares.tcl)
+inputs_place = $(BUILD)/$(1)/scan/$(1).odb flow/scan_chains.tcl $(if $(filter $(spare_variants),$(VARIANT)),flow/spares.tcl)
 
 define stage_rules
 $(BUILD)/$(1)/$(2)/digest: $(call inputs_$(2),$(1)) flow/$(2).tcl flow/common.tcl $(call level_settings_files,$(1)) $(call level_sdc,$(1)) FORCE

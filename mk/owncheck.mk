@@ -53,9 +53,11 @@ reset_files := $(own_dir)/reset/files.f
 figures_files := $(own_dir)/figures/files.f
 
 # release 1.2's base is the ECO design, whose patched copies its design file names
-own_design := $(if $(filter spare,$(VARIANT)),designs/$(top)_spare.json,design.json)
-own_copies := $(if $(filter spare,$(VARIANT)),$(BUILD)/eco/rtl/patched $(BUILD)/eco/bench/patched)
-own_source = $(if $(filter spare,$(VARIANT)),$(BUILD)/eco/$(if $(filter tb/%,$(1)),bench,rtl)/)$(1)
+# and release 1.3's compact outline is release 1.2's function, whose copies are made by mk/metal.mk
+own_copy_dir := $(if $(filter spare,$(VARIANT)),$(BUILD)/eco,$(if $(filter compact,$(VARIANT)),$(BUILD)/metal))
+own_design := $(if $(own_copy_dir),designs/$(top)_$(VARIANT).json,design.json)
+own_copies := $(if $(own_copy_dir),$(own_copy_dir)/rtl/patched $(own_copy_dir)/bench/patched)
+own_source = $(if $(own_copy_dir),$(own_copy_dir)/$(if $(filter tb/%,$(1)),bench,rtl)/)$(1)
 
 $(reset_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
@@ -86,7 +88,9 @@ floorplan_layout_check = echo "ran flow/layout_check.tcl on $(if $(filter $(top)
   $(own_pin) $(call layout_check_command,$(1),$(3)) > $(2) 2>&1;
 
 # the partitions' outlines are fixed since RTL freeze, where the floorplan check at 74c573c read these figures
-utilization_at_freeze := context_slice=53.8 granule_manager=53.4
+utilization_at_freeze := $(if $(filter compact,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
+# release 1.3's compact outline sizes its partitions again from its own netlists at 54%, so no freeze figure
+# stands for them there
 
 floorplan_judge = $(PYTHON) checks/floorplan_targets.py --utilization $(planned_utilization_pct) \
   --below $(utilization_below_pct) $(foreach entry,$(utilization_at_freeze),--freeze $(entry)) $(1)

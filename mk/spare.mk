@@ -225,6 +225,11 @@ metal-equivalence: $(metal_gm_dir)/final/$(eco_level).odb $(metal_dir)/$(eco_lev
 	$(call logged,$(metal_equivalence_command),$(metal_dir)/equivalence.log,$(eco_level) metal)
 	@tail -n 1 $(metal_dir)/equivalence.log
 
+endif
+
+# spare islands of release 1.2's base and of release 1.3's compact outline
+ifneq ($(filter $(VARIANT),$(spare_variants)),)
+
 # spare distribution of each level's final layout against the plan: the mix of every island, every register
 # within 30 um of an island, and a share of about 2% (1.5 to 3%, since islands are added where registers lie
 # out of reach)
@@ -245,14 +250,8 @@ spares-check-all: $(foreach level,$(LEVELS),$(call spares_final_def,$(level)))
 spares-check-all-fault: $(call spares_final_def,$(eco_level))
 	@$(call spares_level_check,$(eco_level),,spares-check-fault)
 
-# the changed levels keep every island; their spare reports say which spares the change took
-metal-spares-check: $(metal_gm_dir)/final/$(eco_level).def $(metal_top_dir)/final/$(top).def
-	@failed=0; \
-	  $(call spares_level_check,$(eco_level),$(metal_gm_dir)/final/$(eco_level).def) || failed=1; \
-	  $(call spares_level_check,$(top),$(metal_top_dir)/final/$(top).def) || failed=1; exit $$failed
-
-# hand-off: the base's views in build/spare/handoff/base and the change's in build/spare/handoff/metal, each with
-# the list of every spare cell of each level, its kind, place and state
+# hand-off lists: every spare cell of each level, its kind, place and state, beside each hand-off's views (release
+# 1.2's base and change in build/spare/handoff/base and metal, the compact outline's in build/compact/handoff/compact)
 spare_list_file = $(BUILD)/spare-lists/$(handoff_variant)/$(1)_spares.tsv
 spare_list_def_context_slice = $(handoff_final_context_slice)/context_slice.def
 spare_list_def_$(eco_level) = $(handoff_granule_final)/$(eco_level).def
@@ -266,6 +265,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call spare_list_rule,$(level))))
 $(foreach level,$(LEVELS),$(eval handoff_files_$(level) += $(call spare_list_file,$(level))))
 handoff-variant: $(foreach level,$(LEVELS),$(call spare_list_file,$(level)))
+
+endif
+
+ifeq ($(VARIANT),spare)
+
+# the changed levels keep every island; their spare reports say which spares the change took
+metal-spares-check: $(metal_gm_dir)/final/$(eco_level).def $(metal_top_dir)/final/$(top).def
+	@failed=0; \
+	  $(call spares_level_check,$(eco_level),$(metal_gm_dir)/final/$(eco_level).def) || failed=1; \
+	  $(call spares_level_check,$(top),$(metal_top_dir)/final/$(top).def) || failed=1; exit $$failed
 
 .PHONY: handoff
 handoff:

@@ -5,7 +5,8 @@ top_dir := $(BUILD)/$(top)
 top_flow := flow/$(top)
 top_sdc ?= $(call level_sdc,$(top))
 top_settings := $(if $(VARIANT),flow/$(VARIANT)/$(top).tcl,$(top_flow)/settings.tcl)
-top_settings_files := $(top_settings) $(if $(VARIANT),$(top_flow)/settings.tcl $(wildcard flow/$(VARIANT)/common.tcl))
+top_settings_files := $(top_settings) $(if $(VARIANT),$(top_flow)/settings.tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
+  $(if $(filter compact,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl $(compact_shape_file))
 
 .PHONY: top
 
@@ -51,7 +52,7 @@ top_inputs_pins = $(top_dir)/partitions/$(top).odb $(top_flow)/pin_places.py $(t
 top_inputs_grid = $(top_dir)/pins/$(top).odb
 top_inputs_scan = $(top_dir)/grid/$(top).odb
 top_inputs_place = $(top_dir)/scan/$(top).odb $(call partition_views,SS) $(top_flow)/scan_chains.tcl $(top_sdc) \
-  $(if $(filter spare,$(VARIANT)),flow/spares.tcl)
+  $(if $(filter $(spare_variants),$(VARIANT)),flow/spares.tcl)
 
 define top_stage_rules
 $(top_dir)/$(1)/digest: $(top_inputs_$(1)) $(top_script_$(1)) flow/common.tcl $(top_settings_files) FORCE
@@ -100,7 +101,7 @@ top: $(top)-place $(top)-picture
 
 # bump pads as the sign-off's power sources, written from the grid stage and committed
 .PHONY: bump-sources bump-check
-bump_sources = signoff/$(top).bumps.toml
+bump_sources = signoff/$(top)$(if $(filter compact,$(VARIANT)),_compact).bumps.toml
 
 bump-sources: $(top_dir)/grid/$(top).odb
 	$(PYTHON) $(top_flow)/bump_sources.py $(top_dir)/grid/bump_points.txt $(bump_sources)
@@ -109,3 +110,38 @@ bump-check: $(top_dir)/grid/$(top).odb
 	@$(PYTHON) $(top_flow)/bump_sources.py $(top_dir)/grid/bump_points.txt - | diff -q - $(bump_sources) > /dev/null \
 	  || { echo "$(bump_sources) differs from the bump pads of the grid: run make bump-sources"; false; }
 	@echo "bump sources PASS"
+
+# global-route congestion of the top after its clock tree, drawn over the spine and channels, and the
+# congestion of the spine and of the channels that the slice lanes and the status stream take
+congestion_name := $(top)$(grade_suffix)$(if $(COMPACT_SHAPE),_$(COMPACT_SHAPE))
+top_congestion_command = QT_QPA_PLATFORM=offscreen $(call pin_cpus,$(top)) env SETTINGS=$(top_settings) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PARTITION_LEFS="$(partition_lefs)" DEF=$(top_dir)/cts/$(top).def \
+  OUT_DIR=$(top_dir)/congestion IMAGE=doc/images/$(congestion_name)_congestion.png \
+  openroad -exit -no_splash $(top_flow)/congestion.tcl
+
+$(top_dir)/congestion/digest: $(top_dir)/cts/$(top).odb $(partition_lefs) $(top_flow)/congestion.tcl $(top_settings_files) FORCE
+	$(call digest,$(top_congestion_command))
+
+$(top_dir)/congestion/congestion.csv doc/images/$(congestion_name)_congestion.png &: $(top_dir)/congestion/digest
+	@mkdir -p $(top_dir)/congestion doc/images
+	$(call logged,$(top_congestion_command),$(top_dir)/congestion/congestion.log,$(top))
+
+$(top_dir)/congestion/regions.txt: $(top_dir)/congestion/congestion.csv $(top_dir)/floorplan/outline.txt flow/congestion_regions.py
+	$(PYTHON) flow/congestion_regions.py --table $< --outline $(top_dir)/floorplan/outline.txt \
+	  --name $(congestion_name) > $@.new && mv $@.new $@
+
+.PHONY: $(top)-congestion
+$(top)-congestion: $(top_dir)/congestion/regions.txt
+	@cat $<
+
+# the worst path of each kind of crossing at the placed top, with ideal clocks
+top_crossings_command = $(call pin_cpus,$(top)) env $(top_env) STAGE_DIR=$(top_dir)/congestion \
+  INPUT_DB=$(top_dir)/place/$(top).odb OUTPUT=$(top_dir)/congestion/crossings.tsv $(run_layout) $(top_flow)/crossings.tcl
+
+$(top_dir)/congestion/crossings.tsv: $(top_dir)/place/$(top).odb $(top_flow)/crossings.tcl $(top_sdc) $(call partition_views,SS)
+	@mkdir -p $(@D)
+	$(call logged,$(top_crossings_command),$(top_dir)/congestion/crossings.log,$(top))
+
+.PHONY: $(top)-crossings
+$(top)-crossings: $(top_dir)/congestion/crossings.tsv
+	@column -t -s '	' $<
