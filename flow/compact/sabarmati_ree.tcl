@@ -20,6 +20,15 @@ set pin_groups {
 # islands keep this far from every pin, out of the rows where the port buffers stand
 set spare_pin_clearance 6.0
 
+# The compact L keeps every VDD bump site but loses the VSS column at x = 359 um, beside the granule manager, and
+# with the release's mesh the VSS drop at the granule manager read 2.14% against 2.0%. Straps of 2 um need 1 um
+# to their neighbour, so no pitch of them covers more than a third of a layer for each rail. Straps under the
+# wide-metal rule's 0.5 um need only 0.04 um: at 0.49 um each rail covers 46% of M8 and of M9.
+set m8_width 0.49
+set m8_pitch 1.06
+set m9_width 0.49
+set m9_pitch 1.06
+
 # another shape of the floorplan, tried beside this one (make VARIANT=compact COMPACT_SHAPE=NAME)
 if {[info exists ::env(COMPACT_SHAPE)] && $::env(COMPACT_SHAPE) ne ""} {
   set shape_level sabarmati_ree
