@@ -6,8 +6,9 @@ order, and an outline of 2:1 with the notch of 0.35 of the width by 0.5 of the h
 The notch is read from the abstract's obstructions, whose union over all layers is the L, and not from the DEF.
 Its sides may miss 0.35 and 0.5 by 0.001 of the outline's width or height plus one site (0.054 um) or one row
 (0.27 um). Pin positions, the outline's size and the number and places of the supply stripes are not compared,
-since they follow the outline. Supply stripes are held to the release's layers, widths and distances from the
-edges and the notch."""
+since they follow the outline. Supply stripes are held to the release's layers and directions, and each must lie
+within the L; their widths are the compact mesh's own (Sabarmati-REE, section "Compact outline") and are
+printed, not compared."""
 
 import argparse
 import os
@@ -280,15 +281,22 @@ def main(arguments):
         release_stripes = stripes_of(release_pins, release_size, release_notch)
         compact_stripes = stripes_of(compact_pins, compact_size, compact_notch)
         count = sum(len(shapes) for _, use, shapes in compact_pins.values() if use in SUPPLY_USES)
-        if release_stripes != compact_stripes:
-            faults = [f"{stripe_text(stripe)} {where}" for stripes, where in
-                      ((compact_stripes - release_stripes, "here only"), (release_stripes - compact_stripes,
-                                                                        "in the release only"))
-                      for stripe in sorted(stripes)]
+
+        def kinds(stripes):
+            return {stripe[:3] for stripe in stripes}
+
+        faults = [f"{pin} {direction} on {layer} {where}" for stripes, where in
+                  ((kinds(compact_stripes) - kinds(release_stripes), "here only"),
+                   (kinds(release_stripes) - kinds(compact_stripes), "in the release only"))
+                  for pin, layer, direction in sorted(stripes)]
+        faults += [stripe_text(stripe) for stripe in sorted(compact_stripes)
+                   if len(stripe) == 3 or min(stripe[4], stripe[5]) < 0]
+        widths = sorted({stripe[3] for stripe in compact_stripes if len(stripe) > 3})
+        if faults:
             report("supply stripes", names_text(faults, 3), False)
         else:
-            report("supply stripes", f"{count} with the release's layers, widths and distances from the edges and "
-                   f"the notch", True)
+            report("supply stripes", f"{count} on the release's layers and in its directions, all within the L, "
+                   f"{'/'.join(f'{w:g}' for w in widths)} um wide", True)
 
     # edge of each signal pin
     if notches_fault:
