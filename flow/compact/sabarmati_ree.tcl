@@ -21,13 +21,13 @@ set pin_groups {
 set spare_pin_clearance 6.0
 
 # The compact L keeps every VDD bump site but loses the VSS column at x = 359 um, beside the granule manager, and
-# with the release's mesh the VSS drop at the granule manager read 2.14% against 2.0%. Straps of 2 um need 1 um
-# to their neighbour, so no pitch of them covers more than a third of a layer for each rail. Straps under the
-# wide-metal rule's 0.5 um need only 0.04 um: at 0.49 um each rail covers 46% of M8 and of M9.
-set m8_width 0.49
-set m8_pitch 1.06
-set m9_width 0.49
-set m9_pitch 1.06
+# with the release's grid the VSS drop at the granule manager read 2.14% against 2.0%. M8 and M9 keep their 2 um
+# straps on a 6.25 um pitch: the deck wants 1 um beside any long strap, so no pitch of them covers more of a
+# layer. Instead the M9 straps move so that a VSS strap centre falls on every VSS bump centre
+# (2.16 + 0.5895 + 6.25k = 9 + 50j um), and each VSS pad lands on three VSS straps instead of two; VDD pads
+# keep two. The M7 stripes widen from 0.544 to 0.76 um, still 1.04 um apart over the partitions.
+set m9_offset 0.5895
+set m7_width 0.76
 
 # another shape of the floorplan, tried beside this one (make VARIANT=compact COMPACT_SHAPE=NAME)
 if {[info exists ::env(COMPACT_SHAPE)] && $::env(COMPACT_SHAPE) ne ""} {

@@ -22,8 +22,12 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_p
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
   -offset [expr {$m8_pitch / 4}]
+# a settings file may place the M9 straps so that each bump pad of one rail lands on more of them
+if {![info exists m9_offset]} {
+  set m9_offset [expr {$m9_pitch / 4}]
+}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
-  -offset [expr {$m9_pitch / 4}]
+  -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
