@@ -25,9 +25,10 @@ set spare_pin_clearance 6.0
 # straps on a 6.25 um pitch: the deck wants 1 um beside any long strap, so no pitch of them covers more of a
 # layer. Instead the M9 straps move so that a VSS strap centre falls on every VSS bump centre
 # (2.16 + 0.5895 + 6.25k = 9 + 50j um), and each VSS pad lands on three VSS straps instead of two; VDD pads
-# keep two. The M7 stripes widen from 0.544 to 0.76 um, still 1.04 um apart over the partitions.
+# keep two. Over the partitions the M7 landing stripes come closer, on a 2.4 um pitch instead of 3.6 um: at
+# 0.544 um they are as wide as the router's width table and the deck allow.
 set m9_offset 0.5895
-set m7_width 0.76
+set m7_partition_pitch 2.4
 
 # another shape of the floorplan, tried beside this one (make VARIANT=compact COMPACT_SHAPE=NAME)
 if {[info exists ::env(COMPACT_SHAPE)] && $::env(COMPACT_SHAPE) ne ""} {
