@@ -50,10 +50,28 @@ compact-signoff: final views $(top)-final $(top)-views release-defs $(compact_so
 	  $(MAKE) release-defs-check || status=1; \
 	  exit $$status
 
-# each own check, the spare check and the abstract check fail on their planted faults in this build
+# the outline script at the compact height with the release's ingress column of 20.16 um, which the south row
+# cannot hold (DR12): the script must stop on it
+compact_outline_fault_dir := $(BUILD)/checks/compact-outline-fault
+.PHONY: compact-outline-fault
+compact-outline-fault: $(top_dir)/synth/cells.rpt $(partition_lefs)
+	@mkdir -p $(compact_outline_fault_dir)
+	@{ cat $(top_settings); echo "set ingress_width 20.16"; } > $(compact_outline_fault_dir)/settings.tcl
+	@if env $(top_env) SETTINGS=$(compact_outline_fault_dir)/settings.tcl $(PYTHON) $(top_flow)/outline.py \
+	  $(top_dir)/synth/cells.rpt $(compact_outline_fault_dir)/outline.tcl $(compact_outline_fault_dir)/outline.txt \
+	  > $(compact_outline_fault_dir)/outline.log 2>&1; then \
+	  echo "the outline script took the release's ingress column at the compact height FAIL"; exit 1; fi
+	@grep -E '^the south row across the box needs [0-9.]+ um, over the fixed height of 173.880 um$$' \
+	  $(compact_outline_fault_dir)/outline.log \
+	  || { echo "no line of $(compact_outline_fault_dir)/outline.log names the south row"; exit 1; }
+	@echo "outline with the release's ingress column at the compact height: the script stops on the south row PASS"
+
+# each own check, the spare check, the outline script and the abstract check fail on their planted faults in this
+# build
 compact-faults:
 	@status=0; \
 	  $(MAKE) own-checks-faults || status=1; \
+	  $(MAKE) compact-outline-fault || status=1; \
 	  $(MAKE) spares-check-all-fault || status=1; \
 	  $(MAKE) compact-abstract-check-fault || status=1; \
 	  exit $$status
@@ -94,6 +112,6 @@ endif
 .PHONY: ci-compact
 ci-compact:
 	$(MAKE) VARIANT=compact function-check early-check bump-check
-	$(MAKE) VARIANT=compact compact-abstract-check compact-abstract-check-fault
+	$(MAKE) VARIANT=compact compact-abstract-check compact-abstract-check-fault compact-outline-fault
 
 ci: ci-compact

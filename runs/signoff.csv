@@ -39,6 +39,26 @@ context_slice_1ghz,setup_slack_ns,0.022434
 context_slice_1ghz,synth_cells,13427
 context_slice_1ghz,timed_endpoints,17530
 context_slice_1ghz,wire_length_um,106538
+context_slice_compact,bench_cycles,10985
+context_slice_compact,bench_descriptor_interval,1.55
+context_slice_compact,bench_grant_latency,11
+context_slice_compact,bench_single_slice_descriptor_interval,3.1
+context_slice_compact,bench_single_slice_victim_interval,14.66
+context_slice_compact,bench_victim_interval,3.7
+context_slice_compact,bench_workload_end_ns,11798
+context_slice_compact,bench_workload_start_ns,348
+context_slice_compact,cell_area_um2,2940.1
+context_slice_compact,core_area_um2,5639.25
+context_slice_compact,die_area_um2,6316.93
+context_slice_compact,excepted_endpoints,0
+context_slice_compact,exceptions,2
+context_slice_compact,hold_slack_ns,0.016494
+context_slice_compact,period_ns,1.12
+context_slice_compact,power_mw,25.3669
+context_slice_compact,setup_slack_ns,0.05353
+context_slice_compact,synth_cells,13309
+context_slice_compact,timed_endpoints,17588
+context_slice_compact,wire_length_um,107728
 context_slice_spare,bench_cycles,10985
 context_slice_spare,bench_descriptor_interval,1.55
 context_slice_spare,bench_grant_latency,11
@@ -119,6 +139,26 @@ granule_manager_1ghz_eco,setup_slack_ns,0.019649
 granule_manager_1ghz_eco,synth_cells,7127
 granule_manager_1ghz_eco,timed_endpoints,11188
 granule_manager_1ghz_eco,wire_length_um,95466.1
+granule_manager_compact,bench_cycles,10985
+granule_manager_compact,bench_descriptor_interval,1.55
+granule_manager_compact,bench_grant_latency,11
+granule_manager_compact,bench_single_slice_descriptor_interval,3.1
+granule_manager_compact,bench_single_slice_victim_interval,14.66
+granule_manager_compact,bench_victim_interval,3.7
+granule_manager_compact,bench_workload_end_ns,11798
+granule_manager_compact,bench_workload_start_ns,348
+granule_manager_compact,cell_area_um2,1772.2
+granule_manager_compact,core_area_um2,3499.29
+granule_manager_compact,die_area_um2,9967.95
+granule_manager_compact,excepted_endpoints,0
+granule_manager_compact,exceptions,2
+granule_manager_compact,hold_slack_ns,0.006165
+granule_manager_compact,period_ns,1.12
+granule_manager_compact,power_mw,62.9943
+granule_manager_compact,setup_slack_ns,0.033912
+granule_manager_compact,synth_cells,7116
+granule_manager_compact,timed_endpoints,11224
+granule_manager_compact,wire_length_um,89508.9
 granule_manager_eco,bench_cycles,10985
 granule_manager_eco,bench_descriptor_interval,1.55
 granule_manager_eco,bench_grant_latency,11
@@ -239,6 +279,27 @@ sabarmati_ree_1ghz_eco,setup_slack_ns,0.086746
 sabarmati_ree_1ghz_eco,synth_cells,3303
 sabarmati_ree_1ghz_eco,timed_endpoints,7178
 sabarmati_ree_1ghz_eco,wire_length_um,133508
+sabarmati_ree_compact,bench_cycles,10985
+sabarmati_ree_compact,bench_descriptor_interval,1.55
+sabarmati_ree_compact,bench_grant_latency,11
+sabarmati_ree_compact,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_compact,bench_single_slice_victim_interval,14.66
+sabarmati_ree_compact,bench_victim_interval,3.7
+sabarmati_ree_compact,bench_workload_end_ns,11798
+sabarmati_ree_compact,bench_workload_start_ns,348
+sabarmati_ree_compact,bounding_box_ratio,2
+sabarmati_ree_compact,cell_area_um2,1139.51
+sabarmati_ree_compact,core_area_um2,34680.6
+sabarmati_ree_compact,die_area_um2,60468.5
+sabarmati_ree_compact,excepted_endpoints,0
+sabarmati_ree_compact,exceptions,2
+sabarmati_ree_compact,hold_slack_ns,0.017679
+sabarmati_ree_compact,period_ns,1.12
+sabarmati_ree_compact,power_mw,166.255
+sabarmati_ree_compact,setup_slack_ns,0.120609
+sabarmati_ree_compact,synth_cells,3306
+sabarmati_ree_compact,timed_endpoints,7206
+sabarmati_ree_compact,wire_length_um,122233
 sabarmati_ree_eco,bench_cycles,10985
 sabarmati_ree_eco,bench_descriptor_interval,1.55
 sabarmati_ree_eco,bench_grant_latency,11
