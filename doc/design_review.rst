@@ -220,3 +220,55 @@ Runs named are those of the top-level testbench, and results are those of the si
      - Each figure names the testbench run and the sign-off run that printed it.
      - *Sabarmati-REE*, section "Results"
      - the same five figures at 74c573c and 1bee942
+
+Compact outline
+---------------
+
+The plan of release 1.3, a derivative on a bounding box at most 0.9 of the release's, was reviewed before its layout work.
+The review found the faults below; their fixes are part of *Sabarmati-REE*, section "Compact outline", and of the compact outline's settings.
+Results are those of the whole sign-off runs and own checks of the compact build recorded in *Runs*, section "Compact outline".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 14 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR12
+     - high
+     - At 173.88 um of height the south row leaves about 212 um for the ingress column, both slices and both channels, against 231.5 um at the release.
+       Narrower and taller slices push the spine toward 24 um, and the floors of the ingress rows (about 15 um), the status pins between ``u_slice2`` and ``u_slice3`` (6.34 um) and the granule manager's channel then exceed what is left.
+     - The ingress column gives up its width: its logic stands in the west end of the spine, beside the descriptor pins, which are gathered on the west edge at the spine's mouth in their present order.
+       The slice keeps the release's shape, sized again at 54%, and both channels keep their least widths; the spine is 34.9 um.
+     - the outline's derivation in *Sabarmati-REE*; the outline script's faults at the chosen height; global-route congestion of the spine before detailed routing
+     - the outline script stops at 173.88 um with the release's column (south row 183.27 um) and passes without it (173.19 um); the compact top routed with no edge short of tracks, 0 router violations, and its spine at 53.2% mean congestion against 50.6% in the 1.2 base
+   * - DR13
+     - high
+     - About 390 wires come down the channel between ``u_slice3`` and ``u_granule`` at 69% of its tracks in 11.65 um.
+       Taller south slices or a narrower channel add wires or take tracks, past the 12 um limit at the same use.
+     - The channel keeps the release's least width of 11.52 um (11.59 um on the partition step).
+       The granule manager's other pins may move to its north edge, between its northwest corner and the notch wall, if the channel runs short.
+     - global-route overflow and the congestion picture of that channel
+     - channel 11.59 um; at global route 45.2% mean and 81.1% at the 95th percentile against 48.3% and 94.4% in the 1.2 base; no pin moved to the north edge
+   * - DR14
+     - medium
+     - A bounding box of 60,676 um2 that is not 2:1 meets the area goal.
+     - The top's limits hold the ratio of die width to die height between 1.999 and 2.001; the project's floorplan check holds each partition at 54%.
+     - sign-off's goals check; the floorplan own check; the abstract check
+     - goals pass at the top: 60,469 um2, ratio 2.000; floorplan check 53.8% and 53.6%; abstract check passes and fails on a stretched notch
+   * - DR15
+     - medium
+     - A shift constraint with a non-zero minimum delay on ``scan_in`` would hide hold at FF.
+     - No change: the specification's port delays are the functional interface's, and the compact top's configuration keeps the ``*`` port entry in ``shift`` with a minimum delay of 0 after the locked entries.
+     - the compact top's sign-off configuration; its sdc and slack checks
+     - the compact top's ``*`` entry in ``shift`` has input and output minimum 0; sdc and slack checks pass, hold in ``shift`` at FF +17.7 ps at the top
+   * - DR16
+     - low
+     - By the release's site rule every VDD bump site stays inside the compact L, while VSS loses its east column beside the granule manager; the plan named the wrong rail as the one at risk.
+     - The VSS drop is the one to watch.
+     - the top's IR-drop check on both rails
+     - VSS read 2.14% with the release's grid; with the compact grid (VSS straps under the pads' centres, closer M7 landing stripes) 1.54% VSS and 1.36% VDD

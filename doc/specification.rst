@@ -690,6 +690,162 @@ The slices lie in two rows, the north row mirrored, with channels of 10.93 um be
 The ingress column is 20.16 um wide and the spine 44.05 um high.
 The top's own cells fill 4.1% of its free rows.
 
+Compact outline
+---------------
+
+Release 1.3 lays the same function (specification 1.2, with its spare islands) on a die whose floorplan gives each engine a tile at most 0.9 of the release's.
+The bounding box may hold at most 60,676 um2, still 2:1, with the notch at 0.35W by 0.5H in the northeast and every pin on the edge, layer and shape it has at the release, in the same order.
+The area comes from the floorplan's shape, not from density: each partition still starts at 54% at the floorplan, and plain channels stay at most 12 um.
+The settings are in ``flow/compact``, over those of release 1.2's base, and the outline is checked by the same script as at the release.
+
+What binds the release's outline is its south row.
+Margin, ingress column, two slices, two channels, the granule manager and margin fill 366.7 um of the 367.2 um width, while the height has slack: the spine is 44.05 um against the 30 um it needs.
+A lower box therefore has to take its width from that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release
+     - Compact
+     - Reason
+   * - height H
+     - 183.60 um
+     - 173.88 um
+     - the largest height on the 0.54 um step (two rows, so that both sides of the notch fall on rows and sites) whose 2:1 box is within 60,676 um2: 2H\ :sup:`2` <= 60,676 gives H <= 174.18 um
+   * - width W
+     - 367.20 um
+     - 347.76 um
+     - 2H
+   * - bounding box
+     - 67,418 um2
+     - 60,468 um2
+     - 10.3% less; the L itself holds 49,887 um2
+   * - notch
+     - 128.52 x 91.80 um
+     - 121.72 x 86.94 um
+     - 0.35W by 0.5H
+   * - slice outline
+     - 94.34 x 67.50 um (core frozen at RTL freeze)
+     - 93.96 x 67.23 um
+     - core 89.64 x 62.91 um, sized again from this netlist at 54% and the release's aspect ratio of 0.70; 53.8% of the rows outside the macros and halos at the floorplan
+   * - granule manager outline
+     - 131.38 x 75.87 um
+     - 131.38 x 75.87 um
+     - the width is the macro row: twelve 351 um2 macros, back to back in pairs 0.54 um apart (the macro spacing record's least gap that clears the M4 spacing rule), and six pin channels of 4 um, each facing two macros' M4 pins with room for their hold buffers; the macros stay in one row, since two rows do not fit under the notch. The channels were not closed further, since the row fits at their least width. The height comes from the area at 54%: 53.6% at the floorplan
+   * - ingress column
+     - 20.16 um
+     - 1.44 um, no cells
+     - given up (see below); what is left is the south row's rounding
+   * - slice channels
+     - 10.93 um
+     - 10.87 um
+     - the release's 10.8 um least width on the partition step of 0.144 um: the status stream comes down the south one, and its 34 pins need about 6.4 um
+   * - granule manager channel
+     - 11.65 um
+     - 11.59 um
+     - the release's 11.52 um least width on the partition step, since about 390 slice-lane wires come down it at 69% of its tracks
+   * - spine
+     - 44.05 um
+     - 34.91 um
+     - H less two margins and two slice rows (173.88 - 4.32 - 134.46 = 35.10 um), less the north row's snap onto the 0.192 um step of the M4 and M6 tracks
+   * - room under the notch
+     - 13.63 um
+     - 8.77 um
+     - the granule manager's north edge to the notch, at least 4.32 um
+   * - south row
+     - 366.7 of 367.2 um
+     - 347.5 of 347.76 um
+     - margin 2.16, column 1.44, slices 2 x 93.96, channels 10.87 and 11.59, granule manager 131.38, margin fill to the east
+
+At 173.88 um the south row leaves 212.1 um for the ingress column, both slices and both channels, against 231.5 um at the release.
+Reshaping the slices alone does not close it: taller and narrower slices push the spine toward 24 um, below the floors of a row of ingress cells (about 15 um), the status pins between ``u_slice2`` and ``u_slice3`` (6.34 um) and the granule manager's channel.
+So the ingress column gives up its width.
+Its logic (input register, configuration registers and hash) stands in the west end of the spine, and the descriptor pins are gathered on the west edge along the spine's mouth, in their present order.
+The west edge keeps its groups in the release's order, bottom to top: scan from 0.100 to 0.385 of the height beside ``u_slice2``, reset at 0.41, the clock at 0.42, and the descriptor stream from 0.430 to 0.595, which is 74.8 to 103.5 um, inside the spine from 69.5 to 104.4 um.
+Each island of spares keeps 6 um from every pin, out of the rows where the port buffers stand.
+
+The row allows one other shape: a routing column of about 6 um with narrower slices of about 91.5 by 69 um and a spine near 31 um.
+Both shapes were laid out to the clock tree and judged by global-route congestion of the spine, the status channel and the granule manager's channel, and by the worst crossing paths at placement, beside release 1.2's base (*Runs*, section "Compact outline").
+The shape without a column is taken: its spine and granule manager channel are the less congested of the two, and both shapes meet timing at placement with margin.
+
+.. code-block:: text
+
+        H +---------------------+---------------------+. . . . . . . . . . . . . . . . .
+          | u_slice0 (MX)       | u_slice1 (MX)       |                                .
+          | pins south          | pins south          |  packet buffer controller      .
+     desc += ingress, dispatch, victim select, status =+--------------------------------+
+          | u_slice2 (R0)       | u_slice3 (R0)       | u_granule                      |
+          | pins north          | pins north          | slice pins west, bm pins north |
+        0 +---------------------+---------------------+--------------------------------+
+          0                                         0.65W                              W
+
+The bump sites keep the release's rule, so every VDD site lies inside the compact L, while VSS loses its column at the east end beside the granule manager (24 sites against 26).
+With the release's grid, the first whole sign-off run of the compact top read a VSS drop of 2.14% at the granule manager, over the 2.0% share.
+The mesh straps could not simply be packed closer: the deck wants 1 um beside any long M8 or M9 strap, so no pitch of 2 um straps covers more than a third of a layer for each rail, and straps under 0.5 um wide, which the router allows 0.04 um apart, break that rule.
+What the compact grid changes is where the current enters and how it reaches the partitions:
+
+* The M9 straps are shifted so that a VSS strap centre stands on every VSS bump centre (the pitch of 6.25 um divides the bump pitch of 50 um), and each VSS pad lands on three VSS straps instead of two; VDD pads keep two.
+* Over the partitions the M7 landing stripes stand on a 2.4 um pitch instead of 3.6 um. They stay 0.544 um wide, the widest in the router's width table for M7, since the deck also caps M7 at 640 nm and forbids even multiples of 32 nm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid of the compact top
+     - VDD drop
+     - VSS drop
+     - Deck and router
+   * - release's grid
+     - 1.59%
+     - 2.14%
+     - clean
+   * - 2 um straps on a 5.0 um pitch
+     - 1.31%
+     - 1.72%
+     - 203 router spacing markers on M8 and M9
+   * - 0.49 um straps on a 1.06 um pitch
+     - 1.36%
+     - 1.68%
+     - router clean, but 1,537 markers of M8 and M9 spacing rules in the deck's sampled windows
+   * - 2 um straps on a 6.0 um pitch
+     - 1.52%
+     - 1.98%
+     - clean by construction (1.0 um apart)
+   * - M7 stripes of 0.76 um
+     - 1.44%
+     - 2.04%
+     - clean by construction
+   * - 2 um straps on a 6.0 um pitch and M7 stripes of 0.76 um
+     - 1.40%
+     - 1.86%
+     - clean by construction
+   * - M9 straps on the VSS bump centres
+     - 1.62%
+     - 1.92%
+     - clean by construction
+   * - M9 straps on the VSS bump centres, M7 stripes of 0.76 um
+     - 1.45%
+     - 1.77%
+     - 266 markers of the deck's M7.W.2 (640 nm at most) in a whole run
+   * - M9 straps on the VSS bump centres, M7 stripes of 0.64 um on 3.6 um
+     - 1.51%
+     - 1.81%
+     - 640 nm is an even multiple of 32 nm (M7.W.3), and wider than the router's width table
+   * - M9 straps on the VSS bump centres, M7 stripes of 0.64 um on 3.28 um
+     - 1.26%
+     - 1.51%
+     - as above
+   * - M9 straps on the VSS bump centres, M7 stripes of 0.544 um on 2.88 um
+     - 1.49%
+     - 1.74%
+     - clean by construction
+   * - chosen: M9 straps on the VSS bump centres, M7 stripes of 0.544 um on 2.4 um
+     - 1.36%
+     - 1.54%
+     - router clean; the deck in the whole run
+
+The drops are those of sign-off's IR check on each layout (*Runs*, section "Compact outline").
+
 Results
 -------
 

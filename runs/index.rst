@@ -418,3 +418,73 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - final DEFs byte for byte as recorded
      - unchanged
      - `Release 1.2 sign-off from clean checkouts <release_1_2.rst>`_
+   * - 52c1416
+     - sabarmati_ree, compact, two shapes beside the 1.2 base
+     - placement and global route of the shape without an ingress column and of the 6.48 um column with narrower slices
+     - +93.4 and +90.2 at placement; +94.3 and +72.4 at global route
+     - 0
+     - +20.1 (after the tree)
+     - 1 and 4 edges over the adjusted capacity, with free tracks
+     - not run
+     - L 347.76 x 173.88 um, spine 34.91 and 31.10 um
+     - `Compact outline <compact.rst>`_, section "Attempts"
+   * - 52c1416
+     - context_slice, compact
+     - routed with 29 spare islands, GDS, whole sign-off run: SIGNOFF PASS (recorded again at 033424c with every figure the same)
+     - +53.5 (sign-off)
+     - 0
+     - +16.5 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 93.96 x 67.23 um, sized at 54%
+     - `Compact outline <compact.rst>`_, ``signoff/context_slice_compact.txt``
+   * - 52c1416
+     - granule_manager, compact
+     - routed with 18 spare islands, GDS, whole sign-off run: SIGNOFF PASS (recorded again at 033424c with every figure the same)
+     - +33.9 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, sized at 54%
+     - `Compact outline <compact.rst>`_, ``signoff/granule_manager_compact.txt``
+   * - 52c1416
+     - sabarmati_ree, compact, release's grid
+     - routed, GDS, whole sign-off run: IR drop on VSS 2.14% and M4.W.3 fail
+     - +107.3 (sign-off)
+     - 0
+     - +18.7 (sign-off)
+     - 
+     - 0 router; 2,942 deck markers, all M4.W.3
+     - L 347.76 x 173.88 um, 60,469 um2
+     - `Compact outline <compact.rst>`_, section "Power grid"
+   * - 94f4e9b
+     - sabarmati_ree, compact, 0.49 um mesh
+     - routed, GDS, whole sign-off run: M4.W.3 alone fails; 1,537 markers of M8 and M9 spacing rules that sign-off does not judge
+     - +107.7 (sign-off)
+     - 0
+     - +18.9 (sign-off)
+     - 
+     - 0 router; 2,711 M4.W.3
+     - unchanged
+     - `Compact outline <compact.rst>`_, section "Power grid"
+   * - 6965840
+     - sabarmati_ree, compact, M7 of 0.76 um
+     - routed, GDS, whole sign-off run: M7.W.2 (266 markers) and M4.W.3 fail
+     - +118.0 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - 
+     - 0 router; 266 M7.W.2, 2,711 M4.W.3
+     - unchanged
+     - `Compact outline <compact.rst>`_, section "Power grid"
+   * - 033424c
+     - sabarmati_ree, compact
+     - routed, GDS, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row alone
+     - +120.6 (sign-off)
+     - 0
+     - +17.7 (sign-off)
+     - 
+     - 0 router; 2,711 deck markers, all M4.W.3 on nested memory pins
+     - L 347.76 x 173.88 um, 60,469 um2, ratio 2.000, pin order as 1.0's
+     - `Compact outline <compact.rst>`_, ``signoff/sabarmati_ree_compact.txt``
