@@ -488,3 +488,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 2,711 deck markers, all M4.W.3 on nested memory pins
      - L 347.76 x 173.88 um, 60,469 um2, ratio 2.000, pin order as 1.0's
      - `Compact outline <compact.rst>`_, ``signoff/sabarmati_ree_compact.txt``
+   * - d44c7da
+     - all three compact levels
+     - clean checkout, ``make VARIANT=compact signoff``: partitions SIGNOFF PASS, top OPEN on the drc tool row, record checks, own, spare and abstract checks and every planted fault passing, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - compact final DEFs byte for byte as recorded; 1.0, 1.1 and 1.2 final DEFs as recorded
+     - unchanged
+     - `Release 1.3 sign-off from a clean checkout <release_1_3.rst>`_
