@@ -3,8 +3,10 @@ THREADS ?= 4
 # GRADE names a speed grade other than the release's: its constraints, settings, sign-off configurations and
 # build folder carry the grade's name, and its RTL, bench and floorplans are the release's. VARIANT names any
 # build variant, a grade, release 1.2's base with spare cells (spare), which keeps the release's clock,
-# limits and constraints and builds the ECO design's source, or release 1.3's compact outline (compact), which
+# limits and constraints and builds the ECO design's source, release 1.3's compact outline (compact), which
 # builds release 1.2's function whole with release 1.2's spare plan, under limits of its own and the release's
+# constraints, or release 1.4's deep-context derivative (deep), which builds release 1.2's function widened to
+# 511 contexts a slice (mk/deep.mk), with release 1.2's spare plan, under limits of its own and the release's
 # constraints.
 GRADE ?=
 VARIANT ?= $(GRADE)
@@ -19,12 +21,13 @@ period_ns_ := 1.12
 period_ns_1ghz := 1.0
 period_ns_spare := 1.12
 period_ns_compact := 1.12
+period_ns_deep := 1.12
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
 limits_suffix := $(if $(filter spare,$(VARIANT)),,$(grade_suffix))
-sdc_suffix := $(if $(filter spare compact,$(VARIANT)),,$(grade_suffix))
+sdc_suffix := $(if $(filter spare compact deep,$(VARIANT)),,$(grade_suffix))
 # variants whose levels carry spare islands
-spare_variants := spare compact
+spare_variants := spare compact deep
 
 .PHONY: all signoff
 
@@ -48,6 +51,7 @@ include mk/spares_check.mk
 include mk/spare.mk
 include mk/compact.mk
 include mk/compact_abstract.mk
+include mk/deep.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the

@@ -272,3 +272,40 @@ Results are those of the whole sign-off runs and own checks of the compact build
      - The VSS drop is the one to watch.
      - the top's IR-drop check on both rails
      - VSS read 2.14% with the release's grid; with the compact grid (VSS straps under the pads' centres, closer M7 landing stripes) 1.54% VSS and 1.36% VDD
+
+Deep-context derivative
+-----------------------
+
+The plan of release 1.4, a derivative with 511 contexts a slice, was given one reading on ordinary operation, limits and budgets before its RTL was written.
+The reading found the faults below; their fixes are part of *Sabarmati-REE*, section "Deep-context derivative", and of *Sabarmati-REE interface*, section "Deep-context derivative".
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR17
+     - high
+     - With the release's 8-bit crowd level and its reset value of 240, a slice whose live contexts reach it is crowded and evicts whenever pressure is off, so from reset each slice is trimmed to about 240 of its 511 contexts.
+       The largest value that can be written is 255, and 480 written to an 8-bit field sets 224.
+     - The crowd level is 10 bits in register 0x07, in the field to the slices and in the slice's compare, with a reset value of 480; a value above 511 turns crowding off.
+       The capacity test writes 512 before it opens contexts.
+     - the capacity run's ``slice_contexts`` figure, bound at 511 in the top's limits; the crowding run at the reset value
+     - pending
+   * - DR18
+     - medium
+     - Bump pads are 16 um on a 50 um pitch and a site is kept only where its pad lies wholly on the die.
+       At a width of 416 um the east VSS column (pads at 401 to 417 um) is lost, as at 1.3, where the first whole run read 2.14% of VSS drop at the granule manager against its 2.0% share, and the granule manager's east end stands farther from the next VSS column than at 1.3.
+     - Release 1.3's grid is carried over; the outline's derivation lists the bump columns each candidate width keeps and weighs the next height step that keeps the east VSS column against the VSS drop at the granule manager.
+     - the top's IR-drop check on both rails, and an IR estimate at the floorplan stage before detailed routing
+     - pending
+   * - DR19
+     - low
+     - The status record's kind field is bits 31 and 30, and bit 30 tells a victim record from a counter record, so index bit 8 in bit 30 would make a victim of an odd upper index read as a counter record.
+     - A victim record of the derivative carries index bit 8 in bit 31.
+     - the interface's record tables of the derivative; the bench's record checks on indexes 256 to 511
+     - pending

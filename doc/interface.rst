@@ -655,3 +655,131 @@ In that mode a counter read of 0x00 returns the model's free count, which betwee
 Without ``specification_1_2`` the model is the design of the sections above, and address 0x00 reads zero.
 The directed programs of the testbench come out of the model in this mode as they do for the ECO design, except that in the pressure case of the eviction program one drain, with the victims it expects and the release after it, comes earlier.
 Those victims are the same, so release 1.2 is tested with the ECO design's programs.
+
+Deep-context derivative
+-----------------------
+
+Release 1.4 is a derivative whose slices hold up to 511 contexts each.
+It has the ports, pins, streams, budgets and function of specification 1.2, with the differences below.
+Everything not named here is as in the sections above.
+
+Flow hash and refusals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hash ``h`` is computed as in section "Flow hash" and split as follows.
+
+.. code-block:: text
+
+   slice = h[1:0]
+   index = h[10:2]
+   tag   = h[25:11]
+
+A fragment that would open a context is refused for a full slice (cause 2) when the slice's live and reserved contexts number 511.
+The other refusal rules are unchanged.
+
+Buffer-manager records
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Grant
+     - Refusal
+   * - ``[63]``
+     - table index ``[8]``
+     - table index ``[8]``
+   * - ``[62]``
+     - 1
+     - 0
+   * - ``[61:59]``
+     - 0
+     - cause
+   * - ``[58:43]``
+     - fragment identifier
+     - fragment identifier
+   * - ``[42:41]``
+     - slice
+     - slice
+   * - ``[40:33]``
+     - table index ``[7:0]``
+     - table index ``[7:0]``
+   * - ``[32:23]``
+     - source
+     - source
+   * - ``[22]``
+     - 1 when the fragment opened its context
+     - 0
+   * - ``[21:11]``
+     - granules the source held before this grant
+     - granules the source held, for cause 4, else 0
+   * - ``[10:0]``
+     - granule
+     - 0
+
+Status records
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Victim record
+     - Counter record
+   * - ``[31]``
+     - table index ``[8]``
+     - 0
+   * - ``[30]``
+     - 0
+     - 1
+   * - ``[29:28]``
+     - slice
+     - counter address ``[5:4]``
+   * - ``[27:24]``
+     - table index ``[7:4]``
+     - counter address ``[3:0]``
+   * - ``[23:20]``
+     - table index ``[3:0]``
+     - counter value ``[23:20]``
+   * - ``[19:10]``
+     - source
+     - counter value ``[19:10]``
+   * - ``[9:2]``
+     - granule count
+     - counter value ``[9:2]``
+   * - ``[1:0]``
+     - cause: 0 free-count pressure, 1 age, 2 crowded slice
+     - counter value ``[1:0]``
+
+Bit 30 alone tells a victim record from a counter record.
+At release 1.0 a record with bit 31 set is never sent, so a decoder of the release that tests both kind bits takes a victim record of an index from 256 to 511 for an unknown kind.
+
+Crowd level
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Function
+   * - 0x07
+     - crowd level
+     - 10
+     - 480
+     - a slice with this many live contexts or more is crowded; 512 or more turns crowding off
+
+What the buffer manager and the policy block decode differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer manager tells a grant from a refusal by bit 62 alone and takes the table index from bits 63 and 40 to 33.
+The policy block tells a victim record from a counter record by bit 30 alone and takes the table index of a victim from bits 31 and 27 to 20.
+A flow is identified by its slice, its 9-bit index, its 15-bit tag and its source, so a record of the derivative names a flow that the release's 8-bit index cannot.
+Software that writes the crowd level writes 10 bits, and a write of 240 that suited the release crowds a slice at less than half of its contexts.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model describes the derivative when it is built as ``Engine(ceiling=True, specification_1_2=True, deep=True)``: 511 contexts a slice, the 9-bit index and 15-bit tag, the 10-bit crowd level with its reset value of 480, and both record formats above.

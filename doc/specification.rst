@@ -846,6 +846,153 @@ What the compact grid changes is where the current enters and how it reaches the
 
 The drops are those of sign-off's IR check on each layout (*Runs*, section "Compact outline").
 
+Deep-context derivative
+-----------------------
+
+Release 1.4 is a derivative for ports that face floods of small fragments from many flows.
+Each slice holds up to 511 live contexts instead of 255.
+The granule pool (2,048), the quota counters (1,024 sources), the clock, the ports, the budgets and every target of the requirements are those of release 1.0.
+The function is that of specification 1.2 (the per-source ceiling, counter 0x00 and the 1.2 thresholds) with the descriptor queue at 15 and release 1.2's spare plan, widened as described here.
+The levels are ``context_slice_deep``, ``granule_manager_deep`` and ``sabarmati_ree_deep``, built by ``make VARIANT=deep``.
+The derivative's source is release 1.2's, with the files of ``deep/rtl`` and ``deep/tb`` laid over a copy, so every earlier configuration elaborates as before.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Per slice
+     - Port use
+     - Power
+   * - context table 512x64
+     - two ``fakeram_256x64``, index bit 8 selects the macro
+     - 2
+     - one single-port table, one access per slot L, W or M, the other macro's enable low
+     - 2.5 mW each
+   * - heap level 7, 128 entries
+     - ``fakeregfile_64x64``, one child pair per word
+     - 1
+     - 1R1W, 16 bits of each word unused
+     - 4 mW
+   * - heap level 8, 256 entries
+     - ``fakeregfile_128x64``, one child pair per word
+     - 1
+     - 1R1W, 16 bits of each word unused
+     - 4 mW
+   * - link banks and quota counters
+     - twelve ``fakeram7_256x32`` in the granule manager, as at 1.0
+     - none
+     - as at 1.0
+     - 2.5 mW each
+
+The derivative holds 28 macros: four in each slice and twelve in the granule manager.
+A slice's memories draw 13 mW against 10.5 mW at the release.
+``fakeregfile_128x64`` has a model of the project's own, written as for the other register files.
+
+Widths
+~~~~~~
+
+The hash still gives 26 bits, split into the slice, a 9-bit table index and a 15-bit key tag, as given in *Sabarmati-REE interface*, section "Deep-context derivative".
+The table word stays 64 bits, and the heap entry grows to 24 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release
+     - Derivative
+   * - table index
+     - 8
+     - 9
+   * - key tag
+     - 16
+     - 15
+   * - table word: tag, source, chain head, chain tail, granule count, heap position
+     - 16, 10, 11, 11, 8, 8
+     - 15, 10, 11, 11, 8, 9
+   * - heap entry: valid, key, context index
+     - 1, 14, 8 (23 bits)
+     - 1, 14, 9 (24 bits)
+   * - live and reserved contexts of a slice
+     - 0 to 255
+     - 0 to 511
+   * - crowd level, register 0x07
+     - 8 bits, reset 240
+     - 10 bits, reset 480
+   * - ``alloc_`` and ``victim_`` streams
+     - 42 and 26 bits
+     - 43 and 27 bits
+
+The ``req_`` stream keeps its 54 bits, since the index gains the bit that the tag loses.
+
+Heap
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Entries
+     - Storage
+     - Word
+   * - 0 to 6
+     - 127
+     - flops
+     - one entry
+   * - 7
+     - 128
+     - ``fakeregfile_64x64``, 64 words
+     - one child pair, 2 x 24 = 48 of 64 bits used
+   * - 8
+     - 256
+     - ``fakeregfile_128x64``, 128 words
+     - one child pair, 48 of 64 bits used
+
+The heap holds 127 + 128 + 256 = 511 entries.
+A slice is full at 511 live and reserved contexts, with 512 valid flops, so the fragment that would open the 512th context is refused for a full slice (cause 2).
+The context-full rule (255 granules) is unchanged.
+
+A level step still takes one cycle: it reads one child pair, compares both children and the parent, and selects.
+The child pair of a level 5 node lies in level 6, in flops, so that step selects one of 64 flop pairs of 48 bits in the same cycle as the compares.
+The 127 entries held in flops are found by a parallel match on the 9-bit context index.
+Levels 7 and 8 keep exact table positions, so a sift still writes at most three table words.
+A sift takes up to nine level steps.
+The reset sweep still takes 256 cycles, because no swept memory has more than 256 words per macro, and the heap register files of 64 and 128 words are cleared within it.
+
+Context table
+~~~~~~~~~~~~~
+
+The two macros of the table share one address, data and write-enable path, and index bit 8 selects the macro whose enable is raised.
+The other macro stays idle, so the table still serves one access per slot and the slot frame of L, W and M is the release's.
+Read data is chosen by the registered index bit 8 in the cycle after the read.
+The macro select falls in cycle 6 of the grant path, with the table read, so the grant latency stays that of the release (11 cycles measured).
+
+Crowd level
+~~~~~~~~~~~
+
+A slice is crowded while its live contexts are at or above the crowd level.
+The level is 10 bits in the derivative, in register 0x07, in the configuration field to the slices and in each slice's compare, and it resets to 480, the release's 240 of 255 scaled to 511.
+A value of 512 or more turns crowding off, since no slice holds more than 511 contexts.
+An 8-bit level as at 1.0 would hold every slice near 240 contexts from reset, which is DR17 in *Sabarmati-REE design review*.
+
+Records
+~~~~~~~
+
+Both records that leave the block carry the table index and are packed to the bit.
+In each, the two-bit kind field holds only two values, so the derivative gives one of its bits to index bit 8 and keeps every other field at its place and width.
+In the buffer-manager record bit 63 carries index bit 8 and bit 62 tells a grant (1) from a refusal (0).
+In the status record bit 31 carries index bit 8 of a victim record, because bit 30 tells victim records from counter records (DR19).
+The pin count, names, edges, layers and order are the release's.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The plan, from the release's synthesis, gives a slice of about 20,000 cells (64 more heap entries in flops with their select and match, 256 more valid flops and a 64-pair select of 48 bits), a granule manager of about 7,100 and a top of about 3,300, so about 90,000 placed cells in all levels.
+Each partition is sized at 54% from its own netlist, and a slice grows from about 6,300 to about 10,000 um2.
+
 Results
 -------
 

@@ -58,13 +58,27 @@ compact_rtl = $(patsubst rtl/%,$(BUILD)/metal/rtl/rtl/%,$(1))
 $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call compact_rtl,$(rtl_$(level)))))
 endif
 
+# release 1.4's derivative is built from release 1.2's source with the files of deep/ laid over it (mk/deep.mk):
+# each level's list takes the derivative's new files and leaves out those it no longer instantiates
+ifeq ($(VARIANT),deep)
+deep_removed := rtl/common/register_file_32x46.sv rtl/models/fakeregfile_32x46.v
+deep_files = $(call packages_first,$(sort $(patsubst deep/rtl/%,$(BUILD)/src/rtl/%,$(wildcard deep/rtl/$(1)/*.sv)) \
+  $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(filter-out $(deep_removed),$(wildcard rtl/$(1)/*.sv)))))
+rtl_common := $(call deep_files,common)
+rtl_context_slice := $(rtl_common) $(call deep_files,slice)
+rtl_granule_manager := $(rtl_common) $(call deep_files,granule)
+rtl_sabarmati_ree := $(rtl_common) $(call packages_first,$(call deep_files,top) $(call deep_files,slice) $(call deep_files,granule))
+memories_context_slice := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+endif
+
 compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).tcl)
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
 level_sdc = constraints/$(1)$(sdc_suffix).$(or $(2),func).sdc
 level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
 level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
-  $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file))
+  $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file)) \
+  $(if $(filter deep,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl)
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \

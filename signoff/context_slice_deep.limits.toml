@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_128x64 = 4.0
+macro_mw.fakeregfile_64x64 = 4.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.12
+uncertainty_ns = [0.008, 0.034]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.034]
