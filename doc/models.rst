@@ -303,3 +303,74 @@ Each is also run on the RTL by the testbench run shown below.
    * - a refusal for a full slice, counting reserved contexts (DR5)
      - slice pipeline
      - ``refusals``
+
+Deep-context derivative
+-----------------------
+
+The reference model at the transaction level describes the deep-context derivative when it is built as ``Engine(ceiling=True, specification_1_2=True, deep=True)``.
+Its slices hold 511 contexts on 512 indexes, and its crowd level keeps 10 bits of a write and resets to 480.
+The flow hash is split and both records are packed as *Sabarmati-REE interface*, section "Deep-context derivative", gives.
+``Engine.locate`` returns the slice, index and tag of a key, and ``Engine.record`` packs an outcome as the buffer-manager record of its mode.
+``decode_status_record`` and ``decode_buffer_manager_record`` take a ``deep`` argument for the derivative's formats.
+Without ``deep`` the model is unchanged, and ``python3 -m model.cases --check`` still compares the release's programs byte for byte.
+The self-test (``python3 -m model.selftest``) runs its hash, refusal, heap, crowding, record and random-traffic checks at the derivative's sizes as well.
+
+Directed programs
+~~~~~~~~~~~~~~~~~
+
+``python3 -m model.cases --deep`` writes the derivative's programs to ``tests/cases/deep``, and ``--check --deep`` compares them instead.
+``make model-check`` runs the self-test and both comparisons.
+Each program is release 1.2's program of the same name, built in the derivative's mode with every key drawn again under the derivative's hash.
+The format is the release's, with two differences.
+The expect word of a send carries index bit 8 in bit 18, above the slice in bits 17 and 16 and index bits 7 to 0 in bits 15 to 8, so the release's fields keep their places.
+An expected victim is the derivative's victim record.
+Threshold writes that end an eviction case restore the reset values of 96 and 192.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Lines
+     - Difference from release 1.2's program
+   * - ``basic``
+     - 175
+     - the crowd level write of the configuration case is 400
+   * - ``refusals``
+     - 1,153
+     - the slice-full case fills slice 0 to 511 contexts with the crowd level at 511, and the refused openings fall on index 511
+   * - ``eviction_ceiling``
+     - 11,850
+     - The heap sifts open 300 contexts and then stay between 80 and 400, so sifts reach level 8. The flop release opens 136 contexts and places index 0x12C, which differs from the released 0x2C in bit 8 alone, at node 126. Half of the heap-delete pairs differ in bit 8, and some fixed indexes of the ordering cases move to the upper half.
+   * - ``freelist_ceiling``
+     - 11,307
+     - keys only
+   * - ``backpressure``
+     - 1,213
+     - the crowd level write of the status-hold case is 480
+   * - ``reset``
+     - 443
+     - keys only
+   * - ``ceiling``
+     - 2,708
+     - keys only
+   * - ``capacity``
+     - 1,092
+     - the derivative's own, below
+
+The capacity program runs the tick at one a cycle, with an age timeout of 8,000 ticks and a quota offset of 0, so keys rise with every opening and no context ages during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Descriptors
+     - Expected
+   * - ``slice full``
+     - crowd level 512, one opening on every index of slice 2 but 511 in random order, three openings of other flows on index 511, one more fragment of the first flow, counter reads 0x03 and 0x01
+     - 511 openings, three refusals for a full slice (cause 2), one grant, no victim
+   * - ``crowded at 480``
+     - crowd level 480, then one opening on index 511 and a counter read of 0x07
+     - 32 victims of a crowded slice in key order, leaving 479 contexts, then one more victim after the opening
+   * - ``crowd reset``
+     - a reset, then 490 openings on distinct indexes of slice 1 with the crowd level left at its reset value
+     - 11 victims of a crowded slice in key order, leaving 479 contexts

@@ -10,6 +10,7 @@ bench_runs := basic refusals eviction freelist backpressure reset latency worklo
 model-check:
 	$(PYTHON) -m model.selftest
 	$(PYTHON) -m model.cases --check
+	$(PYTHON) -m model.cases --check --deep
 
 # every bench run in the four-state simulator
 bench_file_list := $(BUILD)/bench/files.f

@@ -1,6 +1,9 @@
-"""Directed cases of the top-level testbench, written to tests/cases (--check compares instead)."""
+"""Directed cases of the top-level testbench, written to tests/cases (--check compares instead). With --deep,
+the programs of the deep-context derivative, written to tests/cases/deep."""
 
 import itertools
+import multiprocessing
+import os
 import random
 import sys
 from collections import Counter
@@ -11,6 +14,7 @@ from model.engine import (Engine, Variant, flow_hash, fragment_descriptor, relea
                           config_descriptor, counter_descriptor)
 
 CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+DEEP_FOLDER = CASE_FOLDER / "deep"
 
 # operation codes, as the bench decodes them
 OP_END = 0x00
@@ -58,6 +62,12 @@ ANY_GRANT = OUTCOME_OPEN | OUTCOME_CONTINUE
 ANY_OUTCOME = 0x3F
 
 
+def slot_fields(slice_number, index):
+    """Slice and index of a send's expect word. Index bit 8 of the derivative sits above the slice, so
+    that the release's fields keep their places."""
+    return ((index >> 8) << 18) | (slice_number << 16) | ((index & 0xFF) << 8)
+
+
 def outcome_bit(outcome):
     if outcome.kind == engine.GRANT:
         return OUTCOME_OPEN if outcome.opening else OUTCOME_CONTINUE
@@ -71,48 +81,63 @@ VARIANTS = [Variant(*choice) for choice in itertools.product(
 class KeySource:
     """Keys for chosen table slots, found by trial under the hash."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, index_bits=8):
         self.random = random.Random(seed)
+        self.index_bits = index_bits
         self.buckets = {}
         self.used = set()
+
+    def hash(self, key, seed_value):
+        return flow_hash(key, seed_value, self.index_bits)
 
     def _key_for(self, slot, seed_value):
         bucket = self.buckets.setdefault((slot, seed_value), [])
         while not bucket:
             key = self.random.getrandbits(96)
-            slice_number, index, _ = flow_hash(key, seed_value)
-            self.buckets.setdefault(((slice_number << 8) | index, seed_value), []).append(key)
+            slice_number, index, _ = self.hash(key, seed_value)
+            self.buckets.setdefault(((slice_number, index), seed_value), []).append(key)
         return bucket.pop()
 
     def at(self, slice_number, index, seed_value=0):
         self.used.add((slice_number, index, seed_value))
-        return self._key_for((slice_number << 8) | index, seed_value)
+        return self._key_for((slice_number, index), seed_value)
 
     def fresh(self, slice_number=None, seed_value=0):
         while True:
             number = self.random.randrange(4) if slice_number is None else slice_number
-            index = self.random.randrange(256)
+            index = self.random.randrange(1 << self.index_bits)
             if (number, index, seed_value) not in self.used:
                 return self.at(number, index, seed_value)
 
     def other_tag(self, key, seed_value=0):
-        slice_number, index, tag = flow_hash(key, seed_value)
+        slice_number, index, tag = self.hash(key, seed_value)
         while True:
-            other = self._key_for((slice_number << 8) | index, seed_value)
-            if flow_hash(other, seed_value)[2] != tag:
+            other = self._key_for((slice_number, index), seed_value)
+            if self.hash(other, seed_value)[2] != tag:
                 return other
 
 
 class Case:
     """A descriptor stream with the outcomes that every variant of the model agrees on."""
 
-    def __init__(self, name, seed, ceiling=False):
+    def __init__(self, name, seed, ceiling=False, deep=False):
         self.name = name
-        self.ceiling = ceiling
-        self.keys = KeySource(seed)
+        self.deep = deep
+        self.ceiling = ceiling or deep
+        if deep:
+            self.engines = [Engine(variant, True, True, True) for variant in VARIANTS]
+        else:
+            self.engines = [Engine(variant, ceiling) for variant in VARIANTS]
+        geometry = self.engines[0].geometry
+        self.index_bits = geometry.index_bits
+        self.indexes = geometry.indexes
+        self.contexts = geometry.contexts
+        self.crowd_reset = geometry.crowd_reset
+        reset_config = self.engines[0].config
+        self.thresholds = (reset_config.low_threshold, reset_config.high_threshold)
+        self.keys = KeySource(seed, self.index_bits)
         self.random = random.Random(seed + 1)
         self.lines = []
-        self.engines = [Engine(variant, ceiling) for variant in VARIANTS]
         self.fragment_id = 0
         self.unknown = False
         self.flood = False
@@ -139,6 +164,13 @@ class Case:
     def warn(self, text):
         self.warnings.append(f"{self.name}: {text}")
 
+    def hash(self, key, seed_value=0):
+        return flow_hash(key, seed_value, self.index_bits)
+
+    def upper(self, index):
+        """The index in the upper half of the derivative's table, so that its records carry index bit 8."""
+        return index | 0x100 if self.deep else index
+
     # descriptors
 
     def frag(self, key, source, traffic_class=0, gap=0, extra=0):
@@ -146,7 +178,7 @@ class Case:
         self.fragment_id = (self.fragment_id + 1) & 0xFFFF
         held = {min(model.held[source], HELD_LIMIT) for model in self.engines}
         seed = self.engines[0].config.seed
-        slice_number, index, tag = flow_hash(key, seed)
+        slice_number, index, tag = self.hash(key, seed)
         self.flow_keys[(slice_number, index, tag, source, seed)] = key
         outcomes = [model.fragment(key, source, traffic_class) for model in self.engines]
         mask = 0
@@ -156,7 +188,7 @@ class Case:
             mask = ANY_OUTCOME
         mask |= extra
         first = outcomes[0]
-        expect = (mask << 24) | (first.slice_number << 16) | (first.index << 8)
+        expect = (mask << 24) | slot_fields(first.slice_number, first.index)
         arg = gap | SEND_MODEL_FIELDS
         if self._held_known(source, first.slice_number) and len(held) == 1:
             arg |= SEND_HELD_VALID | (held.pop() << HELD_SHIFT)
@@ -186,8 +218,8 @@ class Case:
         self._forget_held(source)
         descriptor = release_descriptor(key, source)
         results = {model.release(key, source) for model in self.engines}
-        slice_number, index, _ = flow_hash(key, self.engines[0].config.seed)
-        self.emit(OP_SEND, gap | SEND_MODEL_FIELDS, (slice_number << 16) | (index << 8), descriptor)
+        slice_number, index, _ = self.hash(key, self.engines[0].config.seed)
+        self.emit(OP_SEND, gap | SEND_MODEL_FIELDS, slot_fields(slice_number, index), descriptor)
         self._after_descriptor()
         return results
 
@@ -280,7 +312,7 @@ class Case:
         if ordered:
             for slice_number in range(4):
                 orders = {tuple(record for record in victims
-                                if record in required and record >> 28 == slice_number) for victims in found}
+                                if record in required and (record >> 28) & 3 == slice_number) for victims in found}
                 if len(orders) > 1:
                     self.warn(f"victim order of slice {slice_number} left unchecked at drain {len(self.lines)}")
                     ordered = False
@@ -323,8 +355,8 @@ class Case:
         self.config(engine.CFG_LOW_THRESHOLD, 4095)
         self.flood = flood
         self.drain(ordered=ordered)
-        self.config(engine.CFG_LOW_THRESHOLD, 64)
-        self.config(engine.CFG_HIGH_THRESHOLD, 128)
+        self.config(engine.CFG_LOW_THRESHOLD, self.thresholds[0])
+        self.config(engine.CFG_HIGH_THRESHOLD, self.thresholds[1])
         self.drain()
 
     def finish(self):
@@ -338,8 +370,8 @@ class Case:
 
 # basic run
 
-def case_basic(ceiling=False):
-    case = Case("basic", 101, ceiling)
+def case_basic(ceiling=False, deep=False):
+    case = Case("basic", 101, ceiling, deep)
     keys = case.keys
 
     case.label("one flow")
@@ -389,7 +421,7 @@ def case_basic(ceiling=False):
     case.config(engine.CFG_LOW_THRESHOLD, 10)
     case.config(engine.CFG_HIGH_THRESHOLD, 20)
     case.config(engine.CFG_CLASS_LIMIT + 2, 1)
-    case.config(engine.CFG_CROWD_LEVEL, 200)
+    case.config(engine.CFG_CROWD_LEVEL, 400 if case.deep else 200)
     case.config(engine.CFG_TICK_PERIOD, 100)
     case.config(engine.CFG_AGE_TIMEOUT, 3100)
     case.config(engine.CFG_QUOTA_OFFSET, 900)
@@ -410,8 +442,8 @@ def case_basic(ceiling=False):
 
 # refusals run
 
-def case_refusals(ceiling=False):
-    case = Case("refusals", 202, ceiling)
+def case_refusals(ceiling=False, deep=False):
+    case = Case("refusals", 202, ceiling, deep)
     keys = case.keys
 
     case.label("same tag source")
@@ -463,16 +495,16 @@ def case_refusals(ceiling=False):
     case.config(engine.CFG_TICK_PERIOD, 1)
     case.config(engine.CFG_AGE_TIMEOUT, 300)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
-    case.config(engine.CFG_CROWD_LEVEL, 255)
+    case.config(engine.CFG_CROWD_LEVEL, case.contexts)
     case.stat(STAT_LOW)
     for _ in range(64):
         case.frag(keys.fresh(1), 300, gap=3)
     case.wait(700)
-    slots = [keys.at(0, index) for index in range(255)]
+    slots = [keys.at(0, index) for index in range(case.contexts)]
     for number, key in enumerate(slots):
         case.frag(key, 400 + number)
     for source in (501, 502, 503):
-        case.frag(keys.at(0, 255), source)
+        case.frag(keys.at(0, case.contexts), source)
     case.frag(slots[10], 410)
     case.frag(keys.other_tag(slots[7]), 407)
     case.free_running()
@@ -488,13 +520,17 @@ def heap_sifts(case, heap_slice):
     case.label(f"DR2 heap sifts {heap_slice}")
     case.reset()
     case.config(engine.CFG_TICK_PERIOD, 2)
-    case.config(engine.CFG_CROWD_LEVEL, 255)
+    case.config(engine.CFG_CROWD_LEVEL, case.contexts)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
     case.auto_tick = True
+
+    # 150 contexts open first and the count then stays between 40 and 200, twice as many in the
+    # derivative, so that sifts reach the last heap level
+    scale = case.indexes // 256
     live = {}
-    free_slots = list(range(256))
+    free_slots = list(range(case.indexes))
     case.random.shuffle(free_slots)
-    for _ in range(150):
+    for _ in range(150 * scale):
         index = free_slots.pop()
         live[index] = [keys.at(heap_slice, index), 100 + index, 1]
         case.frag(live[index][0], live[index][1])
@@ -505,12 +541,12 @@ def heap_sifts(case, heap_slice):
             if live[index][2] < 6:
                 live[index][2] += 1
                 case.frag(live[index][0], live[index][1])
-        elif choice < 0.78 and len(live) > 40:
+        elif choice < 0.78 and len(live) > 40 * scale:
             index = case.random.choice(list(live))
             case.release(live[index][0], live[index][1])
             del live[index]
             free_slots.insert(0, index)
-        elif len(live) < 200:
+        elif len(live) < 200 * scale:
             index = free_slots.pop()
             live[index] = [keys.at(heap_slice, index), 100 + index, 1]
             case.frag(live[index][0], live[index][1])
@@ -526,15 +562,23 @@ def flop_release(case, heap_slice):
     case.config(engine.CFG_TICK_PERIOD, 1)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
     case.config(engine.CFG_AGE_TIMEOUT, 8000)
-    order = [index for index in range(256) if index not in (0x24, 0x2C)]
+
+    # the upper levels hold 63 entries in flops, 127 in the derivative, and nine more contexts reach the
+    # memory levels
+    flop_entries = case.indexes // 4 - 1
+    nodes = {0x2C: 5, 0x24: 62}
+    if case.deep:
+        nodes[0x12C] = 126
+    order = [index for index in range(case.indexes) if index not in nodes]
     case.random.shuffle(order)
-    order = order[:70]
-    order.insert(4, 0x2C)
-    order.insert(61, 0x24)
-    flows = {index: (keys.at(heap_slice, index), 600 + index) for index in order}
+    order = order[:flop_entries + 9 - len(nodes)]
+    for index, node in sorted(nodes.items(), key=lambda item: item[1]):
+        order.insert(node - 1, index)
+    flows = {index: (keys.at(heap_slice, index), (600 + index) & 0x3FF) for index in order}
 
     # keys rise with every opening, so the heap fills in arrival order and node n holds the nth
-    # context: 0x2C at node 5, 0x24 at node 62
+    # context: 0x2C at node 5, 0x24 at node 62, and in the derivative 0x12C, which differs from
+    # 0x2C in index bit 8 alone, at node 126
     case.auto_tick = True
     for index in order:
         case.frag(*flows[index], gap=8)
@@ -552,7 +596,8 @@ def settle_window(case, pressure_slice):
     case.reset()
     case.config(engine.CFG_TICK_PERIOD, 16)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
-    flows = [(keys.at(pressure_slice, index), 650 + number) for number, index in enumerate((0x31, 0x72, 0xB5))]
+    indexes = (case.upper(0x31), 0x72, case.upper(0xB5))
+    flows = [(keys.at(pressure_slice, index), 650 + number) for number, index in enumerate(indexes)]
     for flow in flows:
         for _ in range(20):
             case.frag(*flow)
@@ -563,8 +608,8 @@ def settle_window(case, pressure_slice):
     case.config(engine.CFG_HIGH_THRESHOLD, 2002)
     case.config(engine.CFG_LOW_THRESHOLD, 2000)
     case.drain(ordered=True)
-    case.config(engine.CFG_LOW_THRESHOLD, 64)
-    case.config(engine.CFG_HIGH_THRESHOLD, 128)
+    case.config(engine.CFG_LOW_THRESHOLD, case.thresholds[0])
+    case.config(engine.CFG_HIGH_THRESHOLD, case.thresholds[1])
     case.evict_all()
     case.tally()
 
@@ -586,7 +631,7 @@ def limit_order(case):
 
     # all three in one slice, where the order of victims is checked: the last context opens with
     # its source over the written limit, is keyed 500 ticks back and goes first
-    heavy = keys.at(3, 0x40)
+    heavy = keys.at(3, case.upper(0x40))
     for _ in range(20):
         case.frag(heavy, 310, 6)
     case.ticks(2)
@@ -594,7 +639,7 @@ def limit_order(case):
     for _ in range(4):
         case.frag(plain, 311, 0)
     case.ticks(2)
-    late = keys.at(3, 0xC2)
+    late = keys.at(3, case.upper(0xC2))
     for _ in range(3):
         case.frag(late, 310, 6)
     case.ticks(1)
@@ -613,7 +658,7 @@ def quota_boundary(case):
 
     # source 320 holds exactly its limit of 6 when it opens its second context, which is keyed 500
     # ticks back and goes first; source 322 holds one less and its second context goes last
-    at_limit = keys.at(1, 0x18)
+    at_limit = keys.at(1, case.upper(0x18))
     for _ in range(6):
         case.frag(at_limit, 320, 4)
     case.ticks(2)
@@ -621,11 +666,11 @@ def quota_boundary(case):
     for _ in range(5):
         case.frag(below_limit, 322, 4)
     case.ticks(2)
-    case.frag(keys.at(1, 0x9A), 321, 0)
+    case.frag(keys.at(1, case.upper(0x9A)), 321, 0)
     case.ticks(2)
     case.frag(keys.at(1, 0xDB), 320, 4)
     case.ticks(2)
-    case.frag(keys.at(1, 0x3C), 322, 4)
+    case.frag(keys.at(1, case.upper(0x3C)), 322, 4)
     case.ticks(1)
     case.evict_all()
     case.tally()
@@ -643,8 +688,8 @@ def pressure_rounds(case, flows):
         case.config(engine.CFG_HIGH_THRESHOLD, free + 16)
         case.config(engine.CFG_LOW_THRESHOLD, free + 8)
         case.drain(ordered=True)
-        case.config(engine.CFG_LOW_THRESHOLD, 64)
-        case.config(engine.CFG_HIGH_THRESHOLD, 128)
+        case.config(engine.CFG_LOW_THRESHOLD, case.thresholds[0])
+        case.config(engine.CFG_HIGH_THRESHOLD, case.thresholds[1])
         case.drain()
 
 
@@ -657,7 +702,8 @@ def slice_order(case):
 
     # the oldest contexts lie in the higher slices, so a victim select that keeps the lower slice or the
     # younger key evicts the wrong one in the first round
-    flows = [(keys.at(slice_number, 0x47 + slice_number), 660 + slice_number) for slice_number in (3, 1, 2, 0)]
+    flows = [(keys.at(slice_number, case.upper(0x47 + slice_number)), 660 + slice_number)
+             for slice_number in (3, 1, 2, 0)]
     for flow in flows:
         for _ in range(20):
             case.frag(*flow)
@@ -675,7 +721,7 @@ def slice_ties(case):
     # one tick lasts 65,535 cycles, so all four contexts share a key and the lower slice goes first
     case.config(engine.CFG_TICK_PERIOD, 0xFFFF)
     case.config(engine.CFG_QUOTA_OFFSET, 0)
-    flows = [(keys.at(slice_number, 0x2B), 670 + slice_number) for slice_number in (3, 2, 1, 0)]
+    flows = [(keys.at(slice_number, case.upper(0x2B)), 670 + slice_number) for slice_number in (3, 2, 1, 0)]
     for flow in flows:
         for _ in range(20):
             case.frag(*flow)
@@ -687,8 +733,8 @@ def slice_ties(case):
 
 # eviction run
 
-def case_eviction(ceiling=False):
-    case = Case("eviction", 303, ceiling)
+def case_eviction(ceiling=False, deep=False):
+    case = Case("eviction", 303, ceiling, deep)
     keys = case.keys
 
     case.label("pressure")
@@ -745,7 +791,8 @@ def case_eviction(ceiling=False):
     case.config(engine.CFG_CROWD_LEVEL, 16)
     case.auto_tick = True
     case.flood = True
-    slots = [(slice_number, index) for slice_number in range(4) for index in case.random.sample(range(256), 30)]
+    slots = [(slice_number, index) for slice_number in range(4)
+             for index in case.random.sample(range(case.indexes), 30)]
     case.random.shuffle(slots)
     for number, (slice_number, index) in enumerate(slots):
         case.frag(keys.at(slice_number, index), 512 + number)
@@ -780,7 +827,7 @@ def case_eviction(ceiling=False):
     case.tally()
 
     # a release must remove exactly its own entry from the flop levels, also beside an index that
-    # differs from it in one bit
+    # differs from it in one bit. in the derivative the second half of the pairs differ in bit 8
     for heap_slice in range(4):
         case.label(f"heap deletes {heap_slice}")
         case.reset()
@@ -788,11 +835,12 @@ def case_eviction(ceiling=False):
         lows = [0x05, 0x12, 0x21, 0x33, 0x44, 0x50, 0x67, 0x71, 0x82, 0x96, 0xA3, 0xB4, 0xC0, 0xD6, 0xE1, 0xF7]
         pairs = []
         for number, low in enumerate(lows):
-            pair = [(keys.at(heap_slice, low), 200 + number), (keys.at(heap_slice, low | 0x08), 240 + number)]
+            bit = 0x100 if case.deep and number >= 8 else 0x08
+            pair = [(keys.at(heap_slice, low), 200 + number), (keys.at(heap_slice, low | bit), 240 + number)]
             if number % 2:
                 pair.reverse()
-            pairs.append(pair)
-        for first, second in pairs:
+            pairs.append((pair, bit))
+        for (first, second), _ in pairs:
             case.frag(*first)
             case.ticks(1)
             case.frag(*second)
@@ -802,9 +850,9 @@ def case_eviction(ceiling=False):
         for key, source in singles:
             case.frag(key, source)
             case.ticks(1)
-        for number, pair in enumerate(pairs):
-            high = [flow for flow in pair if flow_hash(flow[0], 0)[1] & 0x08][0]
-            low = [flow for flow in pair if not flow_hash(flow[0], 0)[1] & 0x08][0]
+        for number, (pair, bit) in enumerate(pairs):
+            high = [flow for flow in pair if case.hash(flow[0])[1] & bit][0]
+            low = [flow for flow in pair if not case.hash(flow[0])[1] & bit][0]
             case.release(*(high if number % 4 != 3 else low))
         for key, source in singles[::2]:
             case.release(key, source)
@@ -828,8 +876,8 @@ def case_eviction(ceiling=False):
 
 # free list run
 
-def case_freelist(ceiling=False):
-    case = Case("freelist", 404, ceiling)
+def case_freelist(ceiling=False, deep=False):
+    case = Case("freelist", 404, ceiling, deep)
     keys = case.keys
     models = case.engines
 
@@ -976,8 +1024,8 @@ def case_freelist(ceiling=False):
 
 # back-pressure run
 
-def case_backpressure(ceiling=False):
-    case = Case("backpressure", 505, ceiling)
+def case_backpressure(ceiling=False, deep=False):
+    case = Case("backpressure", 505, ceiling, deep)
     keys = case.keys
 
     case.label("DR6 status hold")
@@ -996,7 +1044,7 @@ def case_backpressure(ceiling=False):
     case.flood = True
     case.stat(STAT_LOW_FOR, 300)
     case.counter(engine.STAT_GRANTED)
-    case.config(engine.CFG_CROWD_LEVEL, 240, blocked=True)
+    case.config(engine.CFG_CROWD_LEVEL, case.crowd_reset, blocked=True)
     case.wait(400)
     for model in case.engines:
         model.advance(400)
@@ -1042,7 +1090,8 @@ def case_backpressure(ceiling=False):
     case.stat(STAT_RANDOM, 30)
     case.auto_tick = True
     case.flood = True
-    slots = [(slice_number, index) for slice_number in range(4) for index in case.random.sample(range(256), 30)]
+    slots = [(slice_number, index) for slice_number in range(4)
+             for index in case.random.sample(range(case.indexes), 30)]
     case.random.shuffle(slots)
     for number, (slice_number, index) in enumerate(slots):
         case.frag(keys.at(slice_number, index), 800 + number)
@@ -1056,8 +1105,8 @@ def case_backpressure(ceiling=False):
 
 # reset run
 
-def case_reset(ceiling=False):
-    case = Case("reset", 606, ceiling)
+def case_reset(ceiling=False, deep=False):
+    case = Case("reset", 606, ceiling, deep)
     keys = case.keys
 
     case.label("reset values")
@@ -1165,8 +1214,8 @@ def case_reset(ceiling=False):
 
 # ceiling run, for the ECO design
 
-def case_ceiling():
-    case = Case("ceiling", 707, ceiling=True)
+def case_ceiling(deep=False):
+    case = Case("ceiling", 707, ceiling=True, deep=deep)
     keys = case.keys
     refused = 1 << (engine.CAUSE_CEILING + 1)
 
@@ -1305,7 +1354,8 @@ def case_ceiling():
     case.config(engine.CFG_CLASS_LIMIT + 7, 0)
     case.auto_tick = True
     case.flood = True
-    slots = [(slice_number, index) for slice_number in range(4) for index in case.random.sample(range(256), 30)]
+    slots = [(slice_number, index) for slice_number in range(4)
+             for index in case.random.sample(range(case.indexes), 30)]
     case.random.shuffle(slots)
     for number, (slice_number, index) in enumerate(slots):
         case.frag(keys.at(slice_number, index), 512 + number, 7 if number % 3 == 2 else number % 7)
@@ -1313,6 +1363,71 @@ def case_ceiling():
     case.auto_tick = False
     case.drain()
     case.counter(engine.STAT_CEILING)
+    case.drain()
+    case.tally()
+    return case
+
+
+# capacity run, for the deep-context derivative
+
+def case_capacity():
+    case = Case("capacity", 808, deep=True)
+    keys = case.keys
+    refused = case.contexts
+
+    # keys rise with every opening at one tick a cycle, so the oldest contexts are the first opened; the
+    # age timeout of 8,000 ticks outlasts the fill. a crowd level of 512 turns crowding off
+    case.label("slice full")
+    case.config(engine.CFG_TICK_PERIOD, 1)
+    case.config(engine.CFG_AGE_TIMEOUT, 8000)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    case.config(engine.CFG_CROWD_LEVEL, case.indexes)
+
+    # every index of slice 2 but the last, in random order
+    order = list(range(case.contexts))
+    case.random.shuffle(order)
+    flows = {index: (keys.at(2, index), 100 + index) for index in order}
+    case.auto_tick = True
+    for index in order:
+        case.frag(*flows[index])
+    for source in (20, 21, 22):
+        case.frag(keys.at(2, refused), source)
+    case.frag(*flows[order[0]])
+    case.auto_tick = False
+    case.counter(engine.STAT_SLICE_FULL)
+    case.counter(engine.STAT_GRANTED)
+    case.drain()
+
+    # the slice is crowded at once and trimmed to one context below the level, oldest first
+    case.label("crowded at 480")
+    case.flood = True
+    case.config(engine.CFG_CROWD_LEVEL, case.crowd_reset)
+    case.flood = False
+    case.drain(ordered=True)
+    case.auto_tick = True
+    case.frag(keys.at(2, refused), 23)
+    case.auto_tick = False
+    case.counter(engine.STAT_EVICTED)
+    case.drain()
+    case.tally()
+
+    # from reset the level is 480, so openings past it evict one context each
+    case.label("crowd reset")
+    case.reset()
+    case.config(engine.CFG_TICK_PERIOD, 1)
+    case.config(engine.CFG_AGE_TIMEOUT, 8000)
+    case.config(engine.CFG_QUOTA_OFFSET, 0)
+    order = list(range(case.indexes))
+    case.random.shuffle(order)
+    order = order[:case.crowd_reset + 10]
+    case.auto_tick = True
+    case.flood = True
+    for index in order:
+        case.frag(keys.at(1, index), 100 + index)
+    case.flood = False
+    case.auto_tick = False
+    case.drain(ordered=True)
+    case.counter(engine.STAT_EVICTED)
     case.drain()
     case.tally()
     return case
@@ -1337,26 +1452,69 @@ CEILING_CASES = {
 }
 
 
+# programs of the deep-context derivative, one for each program that release 1.2 reads, and its capacity run
+DEEP_CASES = {
+    "basic": lambda: case_basic(deep=True),
+    "refusals": lambda: case_refusals(deep=True),
+    "eviction_ceiling": lambda: case_eviction(deep=True),
+    "freelist_ceiling": lambda: case_freelist(deep=True),
+    "backpressure": lambda: case_backpressure(deep=True),
+    "reset": lambda: case_reset(deep=True),
+    "ceiling": lambda: case_ceiling(deep=True),
+    "capacity": case_capacity,
+}
+
+
+TABLES = {"release": CASES, "ceiling": CEILING_CASES, "deep": DEEP_CASES}
+
+
+def program(request):
+    """Text, warnings and line count of the program that a (table, name, ceiling) request names."""
+    table, name, ceiling = request
+    build = TABLES[table][name]
+    case = build(True) if ceiling else build()
+    return case.finish(), case.warnings, len(case.lines)
+
+
+def programs(requests):
+    """Programs are independent and seeded, so they are built in parallel on the cores this process may use."""
+    workers = min(len(os.sched_getaffinity(0)), len(requests))
+    if workers < 2:
+        return [program(request) for request in requests]
+    with multiprocessing.Pool(workers) as pool:
+        return pool.map(program, requests, chunksize=1)
+
+
 def main(arguments):
     check_only = "--check" in arguments
     stale = []
-    for name, build in CASES.items():
-        if f"{name}_ceiling" not in CEILING_CASES and build(True).finish() != build().finish():
-            print(f"{name}: the per-source ceiling changes this program, so the ECO design needs its own")
-            stale.append(f"{name}_ceiling.hex")
-    for name, build in list(CASES.items()) + list(CEILING_CASES.items()):
-        case = build()
-        text = case.finish()
-        for warning in case.warnings:
+    if "--deep" in arguments:
+        folder = DEEP_FOLDER
+        requests = [("deep", name, False) for name in DEEP_CASES]
+        ceiling_checks = []
+    else:
+        folder = CASE_FOLDER
+        requests = [("release", name, False) for name in CASES] + [("ceiling", name, False) for name in CEILING_CASES]
+        ceiling_checks = [("release", name, True) for name in CASES if f"{name}_ceiling" not in CEILING_CASES]
+    results = dict(zip(requests + ceiling_checks, programs(requests + ceiling_checks)))
+
+    for request in ceiling_checks:
+        if results[request][0] != results[(request[0], request[1], False)][0]:
+            print(f"{request[1]}: the per-source ceiling changes this program, so the ECO design needs its own")
+            stale.append(f"{request[1]}_ceiling.hex")
+    for request in requests:
+        text, warnings, length = results[request]
+        for warning in warnings:
             print("warning:", warning)
-        path = CASE_FOLDER / f"{name}.hex"
+        path = folder / f"{request[1]}.hex"
+        name = str(path.relative_to(CASE_FOLDER))
         if check_only:
             if not path.exists() or path.read_text() != text:
-                stale.append(path.name)
+                stale.append(name)
             continue
-        CASE_FOLDER.mkdir(parents=True, exist_ok=True)
+        folder.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
-        print(f"{path.name}: {len(case.lines)} lines")
+        print(f"{name}: {length} lines")
     if stale:
         print("out of date:", " ".join(stale))
         return 1

@@ -1,15 +1,19 @@
 """Reference model of Sabarmati-REE at the transaction level, without cycles."""
 
 from dataclasses import dataclass, field
+from functools import lru_cache
 
 SLICES = 4
 INDEXES = 256
 CONTEXTS = 255
+DEEP_INDEXES = 512
+DEEP_CONTEXTS = 511
 GRANULES = 2048
 SOURCES = 1024
 MAX_COUNT = 255
 KEY_MASK = 0x3FFF
 COUNTER_MASK = 0xFFFFFF
+HELD_LIMIT = 2047
 
 KIND_FRAGMENT = 0
 KIND_RELEASE = 1
@@ -59,8 +63,10 @@ def mix(value):
     return value ^ (rotate_left(value, 5) & rotate_left(value, 11))
 
 
-def flow_hash(key, seed):
-    """Return (slice, index, tag) of a 96-bit key under a 64-bit seed."""
+@lru_cache(maxsize=1 << 16)
+def flow_hash(key, seed, index_bits=8):
+    """Return (slice, index, tag) of a 96-bit key under a 64-bit seed. The 24 bits above the slice are
+    split into the index and the tag."""
     seed_low = seed & 0xFFFFFFFF
     seed_high = (seed >> 32) & 0xFFFFFFFF
     first = (key & 0xFFFFFFFF) ^ seed_low
@@ -68,7 +74,8 @@ def flow_hash(key, seed):
     third = ((key >> 64) & 0xFFFFFFFF) ^ seed_low ^ seed_high
     folded = mix(first) ^ rotate_left(mix(second), 8) ^ rotate_left(mix(third), 16)
     hashed = mix(folded) ^ rotate_left(folded, 16)
-    return hashed & 0x3, (hashed >> 2) & 0xFF, (hashed >> 10) & 0xFFFF
+    tag_bits = 24 - index_bits
+    return hashed & 0x3, (hashed >> 2) & ((1 << index_bits) - 1), (hashed >> (2 + index_bits)) & ((1 << tag_bits) - 1)
 
 
 def older(a, b):
@@ -98,12 +105,56 @@ def counter_descriptor(address):
     return (KIND_COUNTER << 126) | ((address & 0xFF) << 32)
 
 
+# an index below 256 leaves bit 31 clear, so the release and the derivative share the victim record
 def victim_record(slice_number, index, source, count, cause):
-    return (slice_number << 28) | (index << 20) | (source << 10) | (count << 2) | cause
+    return ((index >> 8) << 31) | (slice_number << 28) | ((index & 0xFF) << 20) | (source << 10) | (count << 2) | cause
 
 
 def counter_record(address, value):
     return (1 << 30) | ((address & 0x3F) << 24) | (value & COUNTER_MASK)
+
+
+def decode_status_record(record, deep=False):
+    """Return the fields of a status record as a dict, with kind "victim", "counter" or "unknown"."""
+    kind_bits = (record >> 30) & (1 if deep else 3)
+    if kind_bits == 1:
+        return {"kind": "counter", "address": (record >> 24) & 0x3F, "value": record & COUNTER_MASK}
+    if kind_bits != 0:
+        return {"kind": "unknown"}
+    index = (record >> 20) & 0xFF
+    if deep:
+        index |= (record >> 31) << 8
+    return {"kind": "victim", "slice": (record >> 28) & 3, "index": index, "source": (record >> 10) & 0x3FF,
+            "count": (record >> 2) & 0xFF, "cause": record & 3}
+
+
+def buffer_manager_record(outcome, fragment_id, deep=False):
+    granted = outcome.kind == GRANT
+    if deep:
+        kind = ((outcome.index >> 8) << 1) | (1 if granted else 0)
+    else:
+        kind = 1 if granted else 2
+    held = outcome.held if granted or outcome.cause == CAUSE_FREE_EMPTY else 0
+    return (kind << 62) | ((0 if granted else outcome.cause) << 59) | ((fragment_id & 0xFFFF) << 43) \
+        | (outcome.slice_number << 41) | ((outcome.index & 0xFF) << 33) | (outcome.source << 23) \
+        | ((1 if granted and outcome.opening else 0) << 22) | (min(held, HELD_LIMIT) << 11) \
+        | (outcome.granule if granted else 0)
+
+
+def decode_buffer_manager_record(record, deep=False):
+    """Return (outcome, fragment identifier) of a buffer-manager record."""
+    index = (record >> 33) & 0xFF
+    if deep:
+        index |= (record >> 63) << 8
+        granted = (record >> 62) & 1 == 1
+    else:
+        kind = (record >> 62) & 3
+        assert kind in (1, 2), "record kind"
+        granted = kind == 1
+    outcome = Outcome(GRANT if granted else REFUSAL, 0 if granted else (record >> 59) & 7,
+                      (record >> 41) & 3, index, (record >> 23) & 0x3FF, (record >> 22) & 1 == 1,
+                      record & 0x7FF, (record >> 11) & 0x7FF)
+    return outcome, (record >> 43) & 0xFFFF
 
 
 # choices that the specification leaves open; a case keeps what every variant agrees on
@@ -125,6 +176,7 @@ class Outcome:
     source: int
     opening: bool
     granule: int = 0
+    held: int = 0
 
 
 @dataclass
@@ -138,11 +190,31 @@ class Context:
     position: int = 0
 
 
+# table and crowd level of the release and of the deep-context derivative
+@dataclass(frozen=True)
+class Geometry:
+    index_bits: int
+    crowd_bits: int
+    crowd_reset: int
+
+    @property
+    def indexes(self):
+        return 1 << self.index_bits
+
+    @property
+    def contexts(self):
+        return self.indexes - 1
+
+
+RELEASE_GEOMETRY = Geometry(8, 8, 240)
+DEEP_GEOMETRY = Geometry(9, 10, 480)
+
+
 class ContextSlice:
-    def __init__(self, number, variant):
+    def __init__(self, number, variant, indexes=INDEXES):
         self.number = number
         self.variant = variant
-        self.table = [None] * INDEXES
+        self.table = [None] * indexes
         self.heap = [None]
 
     @property
@@ -208,9 +280,7 @@ class ContextSlice:
         return context
 
     def oldest(self):
-        if self.live == 0:
-            return None
-        return self.heap[1]
+        return self.heap[1] if len(self.heap) > 1 else None
 
     def check_heap(self):
         for position in range(2, self.live + 1):
@@ -234,20 +304,25 @@ class Config:
 class Engine:
     """The frozen design by default; with ceiling set, the ECO design with its per-source ceiling. With
     specification_1_2 set as well, release 1.2: counter 0x00 reads the free count, and the pressure
-    thresholds reset to 96 and 192."""
+    thresholds reset to 96 and 192. With deep set as well, the deep-context derivative of release 1.2:
+    511 contexts a slice on a 9-bit index, a 15-bit tag, a 10-bit crowd level that resets to 480, and
+    index bit 8 in bit 63 of the buffer-manager record and bit 31 of the victim record."""
 
-    def __init__(self, variant=Variant(), ceiling=False, specification_1_2=False):
+    def __init__(self, variant=Variant(), ceiling=False, specification_1_2=False, deep=False):
         self.variant = variant
         self.ceiling = ceiling
         self.specification_1_2 = specification_1_2
+        self.deep = deep
+        self.geometry = DEEP_GEOMETRY if deep else RELEASE_GEOMETRY
         self.reset()
 
     def reset(self):
         self.config = Config()
+        self.config.crowd_level = self.geometry.crowd_reset
         if self.specification_1_2:
             self.config.low_threshold = 96
             self.config.high_threshold = 192
-        self.slices = [ContextSlice(number, self.variant) for number in range(SLICES)]
+        self.slices = [ContextSlice(number, self.variant, self.geometry.indexes) for number in range(SLICES)]
         self.next_granule = [(granule + 1) % GRANULES for granule in range(GRANULES)]
         self.free_head = 0
         self.free_tail = GRANULES - 1
@@ -259,6 +334,13 @@ class Engine:
         self.status_held = False
         self.victims = []
         self.records = []
+
+    def locate(self, key):
+        """Return (slice, index, tag) of a key under the current seed."""
+        return flow_hash(key, self.config.seed, self.geometry.index_bits)
+
+    def record(self, outcome, fragment_id):
+        return buffer_manager_record(outcome, fragment_id, self.deep)
 
     # granule manager
 
@@ -301,10 +383,10 @@ class Engine:
     # descriptors
 
     def fragment(self, key, source, traffic_class):
-        slice_number, index, tag = flow_hash(key, self.config.seed)
+        slice_number, index, tag = self.locate(key)
         context_slice = self.slices[slice_number]
         context = context_slice.table[index]
-        outcome = Outcome(GRANT, 0, slice_number, index, source, False)
+        outcome = Outcome(GRANT, 0, slice_number, index, source, False, held=self.held[source])
         if context is not None:
             if context.tag != tag or context.source != source:
                 return self._refuse(outcome, CAUSE_INDEX_CONFLICT, STAT_INDEX_CONFLICT)
@@ -319,7 +401,7 @@ class Engine:
             context.tail = granule
             context.count += 1
         else:
-            if context_slice.live >= CONTEXTS:
+            if context_slice.live >= self.geometry.contexts:
                 return self._refuse(outcome, CAUSE_SLICE_FULL, STAT_SLICE_FULL)
             if self._at_ceiling(source, traffic_class):
                 return self._refuse(outcome, CAUSE_CEILING, STAT_CEILING)
@@ -346,7 +428,7 @@ class Engine:
         return outcome
 
     def release(self, key, source):
-        slice_number, index, tag = flow_hash(key, self.config.seed)
+        slice_number, index, tag = self.locate(key)
         context_slice = self.slices[slice_number]
         context = context_slice.table[index]
         if context is None or context.tag != tag or context.source != source:
@@ -373,7 +455,7 @@ class Engine:
         elif address == CFG_QUOTA_OFFSET:
             config.quota_offset = data & 0x1FFF
         elif address == CFG_CROWD_LEVEL:
-            config.crowd_level = data & 0xFF
+            config.crowd_level = data & ((1 << self.geometry.crowd_bits) - 1)
         elif CFG_CLASS_LIMIT <= address < CFG_CLASS_LIMIT + 8:
             config.class_limits[address - CFG_CLASS_LIMIT] = data & 0xFFF
         self._after_change()
@@ -396,14 +478,11 @@ class Engine:
     def _oldest_of(self, candidates):
         best = None
         for slice_number in candidates:
-            index = self.slices[slice_number].oldest()
-            if index is None:
+            heap = self.slices[slice_number].heap
+            if len(heap) == 1:
                 continue
-            key = self.slices[slice_number].table[index].key
-            if best is None:
-                best = (slice_number, key)
-                continue
-            if older(key, best[1]):
+            key = self.slices[slice_number].table[heap[1]].key
+            if best is None or older(key, best[1]):
                 best = (slice_number, key)
         return best
 
@@ -418,8 +497,8 @@ class Engine:
         age = (self.tick - oldest[1]) & KEY_MASK
         if age < 1 << 13 and age >= self.config.age_timeout:
             return oldest[0], VICTIM_AGE
-        crowded = [number for number in range(SLICES)
-                   if self.slices[number].live >= self.config.crowd_level]
+        level = self.config.crowd_level
+        crowded = [number for number, context_slice in enumerate(self.slices) if len(context_slice.heap) > level]
         if crowded:
             return self._oldest_of(crowded)[0], VICTIM_CROWDED
         return None
@@ -471,9 +550,9 @@ class Engine:
     def contexts(self):
         found = set()
         for slice_number, context_slice in enumerate(self.slices):
-            for index, context in enumerate(context_slice.table):
-                if context is not None:
-                    found.add((slice_number, index, context.tag, context.source, context.count))
+            for index in context_slice.heap[1:]:
+                context = context_slice.table[index]
+                found.add((slice_number, index, context.tag, context.source, context.count))
         return found
 
     def summary(self):
@@ -491,7 +570,8 @@ class Engine:
         held = [0] * SOURCES
         for slice_number, context_slice in enumerate(self.slices):
             context_slice.check_heap()
-            assert context_slice.live <= CONTEXTS
+            assert context_slice.live <= self.geometry.contexts
+            assert sum(context is not None for context in context_slice.table) == context_slice.live, "table and heap"
             for index, context in enumerate(context_slice.table):
                 if context is None:
                     continue
