@@ -12,6 +12,7 @@ module status_fifo
   input  logic [1:0]                 evict_cause,
   input  logic                       read_issue,
   input  logic [5:0]                 read_addr,
+  input  logic                       read_evicted,
   output logic [SLICES-1:0]          outstanding,
   output logic [SLICES-1:0]          returned,
   output logic                       read_outstanding,
@@ -40,6 +41,9 @@ module status_fifo
   logic [SLICES-1:0]    victim_empty;
   logic                 read_arrived;
   logic [5:0]           read_addr_q;
+  logic                 read_evicted_q;
+  logic [COUNTER_W-1:0] evicted_count;
+  logic                 victim_push;
   logic [COUNTER_W-1:0] read_value;
 
   logic [SLICES-1:0]    victim_ask;
@@ -115,6 +119,7 @@ module status_fifo
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_addr_q <= read_addr;
+      read_evicted_q <= read_evicted;
     end
   end
 
@@ -158,7 +163,7 @@ module status_fifo
   // granted record
   // index bit 8 of a victim goes in bit 31, since bit 30 tells victim records from counter records
   always_comb begin
-    push_record = {32{read_grant}} & {2'b01, read_addr_q, read_value};
+    push_record = {32{read_grant}} & {2'b01, read_addr_q, read_evicted_q ? evicted_count : read_value};
     for (int s = 0; s < SLICES; s++) begin
       push_record |= {32{victim_grant[s]}}
                    & {victim_q[s][8], 1'b0, 2'(s), victim_q[s][7:0], victim_q[s][SOURCE_AT +: SOURCE_W],
@@ -166,8 +171,21 @@ module status_fifo
     end
   end
 
-  assign push = read_grant | (|(victim_grant & ~victim_empty));
+  assign victim_push = |(victim_grant & ~victim_empty);
+  assign push = read_grant | victim_push;
   assign dropped = |(victim_grant & victim_empty);
+
+  // contexts evicted
+  // counted here as each victim record enters the FIFO, ahead of any later counter record. The granule
+  // manager takes splices one at a time, so under a burst from four slices its count lagged records that
+  // had already left the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evicted_count <= '0;
+    end else if (victim_push) begin
+      evicted_count <= evicted_count + 1'b1;
+    end
+  end
 
   // staging register, so that the record mux does not drive every slot
   always_ff @(posedge clk) begin

@@ -81,6 +81,7 @@ module top_logic
   logic [SLICES-1:0]       returned;
   logic                    read_issue;
   logic [5:0]              read_addr;
+  logic                    read_evicted;
   logic                    read_outstanding;
   logic                    status_room;
   logic                    status_room_two;
@@ -130,7 +131,8 @@ module top_logic
     .status_room      (status_room),
     .read_outstanding (read_outstanding),
     .read_issue       (read_issue),
-    .read_addr        (read_addr)
+    .read_addr        (read_addr),
+    .read_evicted     (read_evicted)
   );
 
   config_registers u_config (
@@ -224,6 +226,7 @@ module top_logic
     .evict_cause      (evict_cause),
     .read_issue       (read_issue),
     .read_addr        (read_addr),
+    .read_evicted     (read_evicted),
     .outstanding      (outstanding),
     .returned         (returned),
     .read_outstanding (read_outstanding),
