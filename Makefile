@@ -15,7 +15,11 @@ grade_suffix := $(if $(VARIANT),_$(VARIANT))
 # (flow/compact/shape_NAME.tcl), in a build folder of its own
 COMPACT_SHAPE ?=
 export COMPACT_SHAPE
-BUILD := build$(if $(VARIANT),/$(VARIANT))$(if $(COMPACT_SHAPE),-$(COMPACT_SHAPE))
+# DEEP_HEIGHT lays the deep-context derivative's top on another die height, weighed beside the derived one, in
+# a build folder of its own
+DEEP_HEIGHT ?=
+export DEEP_HEIGHT
+BUILD := build$(if $(VARIANT),/$(VARIANT))$(if $(COMPACT_SHAPE),-$(COMPACT_SHAPE))$(if $(DEEP_HEIGHT),-$(DEEP_HEIGHT))
 # the variant's clock period in ns, as its limits give it, and the suffix of its limits and constraints
 period_ns_ := 1.12
 period_ns_1ghz := 1.0
@@ -52,6 +56,7 @@ include mk/spare.mk
 include mk/compact.mk
 include mk/compact_abstract.mk
 include mk/deep.mk
+include mk/deep_bench.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the

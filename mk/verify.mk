@@ -44,8 +44,9 @@ bench: $(bench_file_list) $(granule_bench_file_list)
 # and coverage of every module is measured there from RTL freeze on
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
-# mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out
-function_checks_sabarmati_ree := lock,design,bench$(if $(VARIANT),,$(comma)mutants$(comma)coverage)
+# mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out;
+# the deep-context derivative has RTL of its own, and its run draws them over that
+function_checks_sabarmati_ree := lock,design,bench$(if $(filter-out deep,$(VARIANT)),,$(comma)mutants$(comma)coverage)
 function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:

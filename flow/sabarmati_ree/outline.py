@@ -87,6 +87,10 @@ def main():
     south_y = snap(margin, step_y, math.ceil)
     north_y = snap(height - margin - slice_height, step_y, math.floor)
     granule_y = snap(margin, step_y, math.ceil)
+    # a settings file may raise the granule manager to the notch clearance, so that the upper slice lanes of its
+    # west edge reach the spine without going down the channel
+    if settings.eval("info exists granule_under_notch") == "1" and int(settings.getvar("granule_under_notch")):
+        granule_y = snap(notch_y - notch_clearance - granule_height, step_y, math.floor)
 
     places = {
         "u_slice0": (west_x, north_y),

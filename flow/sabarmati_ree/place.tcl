@@ -27,6 +27,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# A settings file may repair setup here too. Where port-to-partition wires cross the whole die, the buffers that
+# repair_design leaves on them are sized for slew alone.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 detailed_placement
 check_placement -verbose
 optimize_mirroring
