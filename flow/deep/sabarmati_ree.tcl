@@ -43,5 +43,14 @@ set place_setup_repair 1
 # centre on every VSS bump centre.
 set m9_offset 0.5895
 
+# The notch's south side stands at 98.55 um. With the release's M8 offset a VSS strap ended 0.65 um below it,
+# which the router reads as a spacing fault to the notch's blockage; from 0.54 um the strap below the notch ends
+# at 97.45 um, 1.1 um away, and the next one starts above it.
+set m8_offset 0.54
+
+# With the granule manager raised, a top M6 strap ended 0.12 um from its west edge across two lane pins, which
+# the router could reach only by touching it. A halo of 1 um stops the top's own straps clear of every partition.
+set partition_grid_halo 1.0
+
 # final layout
 set abstract_macros {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}

@@ -20,8 +20,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+# a settings file may move the M8 straps, so that none ends too close to the notch's south side
+if {![info exists m8_offset]} {
+  set m8_offset [expr {$m8_pitch / 4}]
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
-  -offset [expr {$m8_pitch / 4}]
+  -offset $m8_offset
 # a settings file may place the M9 straps so that each bump pad of one rail lands on more of them
 if {![info exists m9_offset]} {
   set m9_offset [expr {$m9_pitch / 4}]
@@ -39,7 +43,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Over each partition, M7 stripes at a finer pitch land on its M6 supply pins. Those pins run east to west,
 # so every stripe meets them whichever way the partition is mirrored. The stripes keep off the partition's
 # edges, where the top's wires reach its pins, and the channels keep the coarse pitch for the top's signals.
-define_pdn_grid -name partitions -macro -cells {context_slice granule_manager} -grid_over_boundary
+# A settings file may give the partitions a halo, which also stops the top's own M5 and M6 straps that far from
+# their edges, so that no strap ends beside a partition pin.
+set partition_grid [list -name partitions -macro -cells {context_slice granule_manager} -grid_over_boundary]
+if {[info exists partition_grid_halo]} {
+  lappend partition_grid -halo $partition_grid_halo
+}
+define_pdn_grid {*}$partition_grid
 add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $m7_partition_pitch -offset $m7_partition_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
