@@ -57,6 +57,7 @@ include mk/compact.mk
 include mk/compact_abstract.mk
 include mk/deep.mk
 include mk/deep_bench.mk
+include mk/deep_release.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
@@ -77,6 +78,8 @@ ifeq ($(VARIANT),spare)
 signoff: spare-signoff
 else ifeq ($(VARIANT),compact)
 signoff: compact-signoff
+else ifeq ($(VARIANT),deep)
+signoff: deep-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Release 1.3's compact outline against release 1.2's base, level by level, from both builds' whole sign-off runs
-and the files their flows and own checks wrote.
+"""Two builds of the block, level by level, from both builds' whole sign-off runs and the files their flows and
+own checks wrote: release 1.3's compact outline against release 1.2's base, and release 1.4's deep-context
+derivative against release 1.3.
 
 For each build the script reads each level's sign-off report (report.json) and final DEF (for its spare
 islands), each partition's floorplan log, the granule manager's hold table at FF, the top's outline summary and
-bump sites, the congestion session's log and summary, and the own checks' flat-timing logs. A missing file,
-figure or line stops the script."""
+bump sites, the congestion session's log and summary, and the own checks' flat-timing logs. With --macros it
+also counts each partition's memories in its final DEF, and with --conflict-rate it reads the index-conflict
+refusal rate from the top's workload run of the bench. A missing file, figure or line stops the script."""
 
 import argparse
 import json
@@ -87,6 +89,44 @@ def spares(build, level):
     return len(set(names)), len(names)
 
 
+def macros(build, level, data):
+    """Memories of a partition by kind, the kinds being those whose views its sign-off run compared."""
+    kinds = {item["name"].split("/", 1)[1] for item in data["checks"].get("macros", {}).get("items", [])
+             if item["name"].startswith("lef/")}
+    path = os.path.join(build, level, "final", f"{level}.def")
+    text = read_text(path)
+    counts = {kind: len(re.findall(rf"^\s*-\s+\S+\s+{re.escape(kind)}\s", text, re.MULTILINE)) for kind in kinds}
+    need(kinds and all(counts.values()), f"{path}: not every memory of the sign-off run is placed")
+    return counts
+
+
+def conflict_rate(build):
+    """Refusals for an index conflict over the fragments taken, in the top's workload run of the bench. A bench
+    that prints the rate must agree with its own counts."""
+    path = os.path.join(build, "signoff", TOP, "bench", "run.test=workload.log")
+    text = read_text(path)
+    fragments = int(search(r"^check records: (\d+) fragments", text, path))
+    conflicts = int(search(r"^check outcomes: .* refusals \(conflict (\d+),", text, path))
+    need(fragments > 0, f"{path}: no fragment taken")
+    rate = conflicts / fragments
+    printed = re.search(r"^FIGURE index_conflict_rate ([0-9.]+)$", text, re.MULTILINE)
+    if printed:
+        need(abs(float(printed.group(1)) - rate) <= 0.0005,
+             f"{path}: FIGURE index_conflict_rate {printed.group(1)} against {conflicts} of {fragments} fragments")
+        rate = float(printed.group(1))
+    return rate, conflicts, fragments
+
+
+def partition_copies(build):
+    """Instances of each partition in the top's final DEF."""
+    path = os.path.join(build, TOP, "final", f"{TOP}.def")
+    text = read_text(path)
+    copies = {level: len(re.findall(rf"^\s*-\s+\S+\s+{level}\s", text, re.MULTILINE)) for level in LEVELS
+              if level != TOP}
+    need(all(copies.values()), f"{path}: not every partition is placed")
+    return copies
+
+
 def flat(build):
     lines = {}
     for corner, check in (("SS", "setup"), ("FF", "hold")):
@@ -129,6 +169,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, metavar="NAME:BUILD")
     parser.add_argument("--after", required=True, metavar="NAME:BUILD")
+    parser.add_argument("--macros", action="store_true", help="count each partition's memories")
+    parser.add_argument("--conflict-rate", action="store_true", help="give the workload's index-conflict refusals")
     args = parser.parse_args()
     designs = [tuple(entry.split(":", 1)) for entry in (args.before, args.after)]
 
@@ -138,6 +180,7 @@ def main():
         rows.append((title, [form(v) for v in values]))
 
     reports = {name: {level: report(build, level) for level in LEVELS} for name, build in designs}
+    memories = {}
     verdicts = [", ".join(f"{level} {reports[name][level][0]['verdict']}" for level in LEVELS) for name, _ in designs]
 
     def per_design(function):
@@ -160,6 +203,12 @@ def main():
         row("  synthesized cells", per_design(lambda n, b: figure[n]("size", "synth_cells")), "{:,.0f}".format)
         row("  placed cells", per_design(lambda n, b: figure[n]("placement", "placed_cells")), "{:,.0f}".format)
         row("  cell area (um2)", per_design(lambda n, b: figure[n]("placement", "cell_area_um2")), "{:,.1f}".format)
+        if args.macros and level != TOP:
+            memories[level] = {name: macros(build, level, reports[name][level][0]) for name, build in designs}
+            for kind in sorted({kind for counts in memories[level].values() for kind in counts}):
+                row(f"  {kind} macros", per_design(lambda n, b: memories[level][n].get(kind, 0)), "{:d}".format)
+            row("  macro area (um2)", per_design(lambda n, b: figure[n]("placement", "macro_area_um2")),
+                "{:,.1f}".format)
         if level != TOP:
             row("  utilization at the floorplan (%)", per_design(lambda n, b: floorplan_utilization(b, level)),
                 "{:.1f}".format)
@@ -189,6 +238,12 @@ def main():
     flats = {name: flat(build) for name, build in designs}
     row("  flat setup at SS, both modes (ps)", per_design(lambda n, b: flats[n]["setup"]), "{:+.1f}".format)
     row("  flat hold at FF, both modes (ps)", per_design(lambda n, b: flats[n]["hold"]), "{:+.1f}".format)
+    if args.macros:
+        row("  macros in all levels", per_design(lambda n, b: sum(
+            count * sum(memories[level][n].values()) for level, count in partition_copies(b).items())), "{:d}".format)
+    if args.conflict_rate:
+        row("  workload index-conflict refusals", per_design(
+            lambda n, b: "{:.3f} ({:,} of {:,} fragments)".format(*conflict_rate(b))))
 
     names = [name for name, _ in designs]
     print(f"runs: {names[0]} ({verdicts[0]}); {names[1]} ({verdicts[1]})")

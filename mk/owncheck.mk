@@ -30,7 +30,7 @@ own_netlists := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call own_stage,$(l
 
 # cell models
 own_models_file := $(own_dir)/models/cells.v
-own_models = $(own_models_file) $(sort $(wildcard rtl/models/*.v))
+own_models = $(own_models_file) $(own_memory_models)
 
 $(own_models_file): tools/owncheck.mk mk/flow.mk
 	@mkdir -p $(@D)
@@ -58,17 +58,30 @@ own_copy_dir := $(if $(filter spare,$(VARIANT)),$(BUILD)/eco,$(if $(filter compa
 own_design := $(if $(own_copy_dir),designs/$(top)_$(VARIANT).json,design.json)
 own_copies := $(if $(own_copy_dir),$(own_copy_dir)/rtl/patched $(own_copy_dir)/bench/patched)
 own_source = $(if $(own_copy_dir),$(own_copy_dir)/$(if $(filter tb/%,$(1)),bench,rtl)/)$(1)
+own_memory_glob := rtl/models/*.v
+own_memory_models := $(sort $(wildcard $(own_memory_glob)))
+
+# release 1.4's derivative has one copy with rtl/ and tb/ side by side, assembled by mk/deep.mk. Its memory
+# models are named from the sources, since the copy may not exist yet when make reads this file.
+ifeq ($(VARIANT),deep)
+own_design := designs/$(top)_deep.json
+own_copies := $(BUILD)/src/assembled
+own_source = $(BUILD)/src/$(1)
+own_memory_models := $(sort $(patsubst deep/rtl/%,$(BUILD)/src/rtl/%,$(wildcard deep/rtl/models/*.v)) \
+  $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(filter-out $(deep_removed),$(wildcard rtl/models/*.v))))
+own_memory_glob := $(own_memory_models)
+endif
 
 $(reset_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(own_design)'))['files']))" > $@
-	@for model in rtl/models/*.v; do echo $$model; done >> $@
+	@for model in $(own_memory_glob); do echo $$model; done >> $@
 	@echo tests/reset_xcheck_tb.sv >> $@
 
 $(figures_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
 	@$(PYTHON) -c "import json; d = json.load(open('$(own_design)')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
-	@for model in rtl/models/*.v; do echo $$model; done >> $@
+	@for model in $(own_memory_glob); do echo $$model; done >> $@
 
 # reset
 reset_x_run = $(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/reset_xcheck.py --files $(or $(1),$(reset_files)) \
@@ -88,9 +101,9 @@ floorplan_layout_check = echo "ran flow/layout_check.tcl on $(if $(filter $(top)
   $(own_pin) $(call layout_check_command,$(1),$(3)) > $(2) 2>&1;
 
 # the partitions' outlines are fixed since RTL freeze, where the floorplan check at 74c573c read these figures
-utilization_at_freeze := $(if $(filter compact,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
-# release 1.3's compact outline sizes its partitions again from its own netlists at 54%, so no freeze figure
-# stands for them there
+utilization_at_freeze := $(if $(filter compact deep,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
+# release 1.3's compact outline and release 1.4's derivative size their partitions again from their own netlists
+# at 54%, so no freeze figure stands for them there
 
 floorplan_judge = $(PYTHON) checks/floorplan_targets.py --utilization $(planned_utilization_pct) \
   --below $(utilization_below_pct) $(foreach entry,$(utilization_at_freeze),--freeze $(entry)) $(1)
@@ -98,10 +111,13 @@ floorplan_judge = $(PYTHON) checks/floorplan_targets.py --utilization $(planned_
 floorplan_all = $(foreach level,$(LEVELS),$(call floorplan_layout_check,$(level),$(own_dir)/floorplan/$(level).log)) \
   $(call floorplan_judge,$(foreach level,$(LEVELS),$(level):$(floorplan_items_$(level)):$(own_dir)/floorplan/$(level).log))
 
-# latency and throughput figures of the testbench
+# latency and throughput figures of the testbench, and the derivative's slice capacity
+own_figures := $(strip latency:grant_latency workload:descriptor_interval workload:victim_interval \
+  $(if $(filter deep,$(VARIANT)),capacity:slice_contexts))
+
 figures_run = $(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/bench_figures.py --files $(or $(1),$(figures_files)) \
   --top sabarmati_tb --limits signoff/sabarmati_ree$(limits_suffix).limits.toml --period-ns $(period_ns) --work $(or $(2),$(own_dir)/figures) \
-  $(or $(3),latency:grant_latency workload:descriptor_interval workload:victim_interval)
+  $(or $(3),$(own_figures))
 
 # clock-path slew
 # every pin of each level's clock tree at every corner and mode, on the final layout and its extraction. The top

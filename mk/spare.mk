@@ -227,14 +227,15 @@ metal-equivalence: $(metal_gm_dir)/final/$(eco_level).odb $(metal_dir)/$(eco_lev
 
 endif
 
-# spare islands of release 1.2's base and of release 1.3's compact outline
+# spare islands of release 1.2's base, of release 1.3's compact outline and of release 1.4's derivative
 ifneq ($(filter $(VARIANT),$(spare_variants)),)
 
 # spare distribution of each level's final layout against the plan: the mix of every island, every register
 # within 30 um of an island, and a share of about 2% (1.5 to 3%, since islands are added where registers lie
 # out of reach)
 spares_share_plan := 1.5:3.0
-spares_islands_context_slice := 29
+# the derivative's slice has more registers and takes 42 islands (flow/deep/context_slice.tcl)
+spares_islands_context_slice := $(if $(filter deep,$(VARIANT)),42,29)
 spares_islands_granule_manager := 18
 spares_islands_$(top) := 14
 spares_final_def = $(if $(filter $(top),$(1)),$(top_dir),$(BUILD)/$(1))/final/$(1).def
@@ -251,7 +252,8 @@ spares-check-all-fault: $(call spares_final_def,$(eco_level))
 	@$(call spares_level_check,$(eco_level),,spares-check-fault)
 
 # hand-off lists: every spare cell of each level, its kind, place and state, beside each hand-off's views (release
-# 1.2's base and change in build/spare/handoff/base and metal, the compact outline's in build/compact/handoff/compact)
+# 1.2's base and change in build/spare/handoff/base and metal, the compact outline's in build/compact/handoff/compact,
+# the derivative's in build/deep/handoff/deep)
 spare_list_file = $(BUILD)/spare-lists/$(handoff_variant)/$(1)_spares.tsv
 spare_list_def_context_slice = $(handoff_final_context_slice)/context_slice.def
 spare_list_def_$(eco_level) = $(handoff_granule_final)/$(eco_level).def
