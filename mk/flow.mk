@@ -74,7 +74,7 @@ endif
 compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).tcl)
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
-# the derivative's slice has constraints of its own for its memories; its other levels take the release's
+# the derivative's slice and top have constraints of their own for its memories; its granule manager takes the release's
 level_sdc = $(or $(if $(filter deep,$(VARIANT)),$(wildcard constraints/$(1)_deep.$(or $(2),func).sdc)),constraints/$(1)$(sdc_suffix).$(or $(2),func).sdc)
 level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
 level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \

@@ -15,11 +15,11 @@ gds = "$build/sabarmati_ree/final/sabarmati_ree.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sabarmati_ree.func.sdc"]
+sdc = ["constraints/sabarmati_ree_deep.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sabarmati_ree.shift.sdc"]
+sdc = ["constraints/sabarmati_ree_deep.shift.sdc"]
 
 # reset and scan enter beside the descriptor stream and take its budget
 [[timing.port]]
