@@ -987,11 +987,109 @@ In the buffer-manager record bit 63 carries index bit 8 and bit 62 tells a grant
 In the status record bit 31 carries index bit 8 of a victim record, because bit 30 tells victim records from counter records (DR19).
 The pin count, names, edges, layers and order are the release's.
 
+Counter of evicted contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative counts evicted contexts (counter 0x07) at the top, as each victim record enters the status FIFO, and the top answers a read of 0x07 from that count.
+The granule manager counted an eviction when its splice slot took the splice, which under a burst from four slices could come up to 12 cycles after the victim record had left the port, below the lower bound of *Sabarmati-REE interface*, section "Counters".
+The earlier releases keep the granule manager's count.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 95c7fdd, after its bench, mutants and coverage passed and every level met timing at placement.
+A later change needs a reason from a report, a review or a failing test.
+
 Planned sizes
 ~~~~~~~~~~~~~
 
 The plan, from the release's synthesis, gives a slice of about 20,000 cells (64 more heap entries in flops with their select and match, 256 more valid flops and a 64-pair select of 48 bits), a granule manager of about 7,100 and a top of about 3,300, so about 90,000 placed cells in all levels.
 Each partition is sized at 54% from its own netlist, and a slice grows from about 6,300 to about 10,000 um2.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is sized at 54% from its own netlist, to a core of 113.13 x 76.68 um (a die of 117.45 x 81.0 um), with an aspect ratio of 0.678.
+Its pins keep the release's north edge and groups, which face the spine in both slice rows.
+The four macros stand in one row on the south edge, from the west.
+The two table macros share their address, write data and enables, so they face each other across one channel of 8 um (mirrored and unmirrored), where each shared net crosses straight on M4, and the word buffer stands at the channel's mouth.
+The level 8 register file stands back to back with the table and faces a channel of its own, and level 7 faces the heap logic to the east.
+The aspect ratio is chosen with the top's rows: at 0.70 the slices would raise the top to 199.26 um, at 0.67 the south row and the slice rows bind together.
+Release 1.2's spare plan gives 42 islands of 12 cells, 2% of the slice's placed cells, where the release's 29 islands would cover only 1.4%.
+
+Outline
+~~~~~~~
+
+The outline keeps release 1.3's arrangement: no ingress column, its logic in the west end of the spine, and the descriptor pins at the spine's mouth in the release's order.
+Its height is the least on the 0.54 um step at which every row fits, as the outline script derives it from the partitions' views (slice 117.45 x 81.0 um, granule manager 131.38 x 75.87 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Need
+     - Height
+   * - south row across the box: margins, two slices, both channels at their least widths, the granule manager, on the partition step
+     - 196.68 um, binding
+   * - both slice rows with the spine
+     - 196.32 um
+   * - north row beside the notch, within 0.65W
+     - 194.21 um
+   * - granule manager under the notch
+     - 164.70 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Derivative
+   * - height H and width W
+     - 173.88 x 347.76 um
+     - 197.10 x 394.20 um
+   * - bounding box
+     - 60,468 um2
+     - 77,697 um2 (the L holds 64,100 um2)
+   * - notch
+     - 121.72 x 86.94 um
+     - 137.97 x 98.55 um
+   * - channels
+     - 10.87 and 11.59 um
+     - 10.85 and 11.57 um
+   * - spine
+     - 34.91 um
+     - 30.55 um
+   * - granule manager
+     - on the south margin
+     - raised to 4.44 um under the notch, from 18.24 to 94.11 um
+
+The plan's estimate of about 416 x 208 um assumed slices of about 10,000 um2; they came to 9,513 um2.
+The spine lies wholly above the granule manager, so with the granule manager on the south margin every slice lane went down the channel beside it, whose 95th percentile of global-route congestion was then 94.6%.
+Raised to the notch, its upper lane pins face the spine, and that figure falls to 78.4% at the same height, for 0.10 points more VSS drop.
+The west edge keeps its groups in the release's order, bottom to top: scan from 0.100 to 0.405 of the height, reset at 0.43, the clock at 0.44, and the descriptor stream from 0.450 to 0.575, inside the spine's mouth.
+
+Bump sites keep the release's rule: 16 um pads on a 50 um pitch, a site kept only where its pad lies wholly on the die.
+At W = 394.20 um the sites keep 8 VDD columns (26 sites) and 8 VSS columns (26 sites), and the east VSS column, whose pads span 401 to 417 um, is lost.
+The next height step that keeps it, H = 208.98 um and W = 417.96 um, keeps 26 VDD and 30 VSS sites.
+Both candidates were weighed by an IR estimate at the grid stage with release 1.3's grid, the bump pads' feed points and the partitions' power (31.4 mW a slice, 63.0 mW for the granule manager), in an analysis that reads 1.36% VDD and 1.54% VSS on release 1.3's compact top, as sign-off did there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - VDD drop
+     - VSS drop
+   * - H = 197.10 um, derived
+     - 1.32%
+     - 1.49%, at the granule manager
+   * - H = 208.98 um, partitions as the outline script places them
+     - 1.60%
+     - 1.48%
+   * - H = 208.98 um, partitions at the derived outline's places
+     - 1.41%
+     - 1.59%
+
+The larger box gains no margin on the worse rail for 12.4% more area, so the derived height stands (DR18).
+Release 1.3's grid is carried over: the M9 straps start from the core's west edge at every width, so the release's offset still puts a VSS strap centre on every VSS bump centre, and the M7 landing stripes stand on 2.4 um over the partitions.
 
 Results
 -------
