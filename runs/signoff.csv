@@ -59,6 +59,28 @@ context_slice_compact,setup_slack_ns,0.05353
 context_slice_compact,synth_cells,13309
 context_slice_compact,timed_endpoints,17588
 context_slice_compact,wire_length_um,107728
+context_slice_deep,bench_cycles,12991
+context_slice_deep,bench_descriptor_interval,1.58
+context_slice_deep,bench_grant_latency,11
+context_slice_deep,bench_index_conflict_rate,0.067
+context_slice_deep,bench_single_slice_descriptor_interval,3.11
+context_slice_deep,bench_single_slice_victim_interval,15.29
+context_slice_deep,bench_slice_contexts,511
+context_slice_deep,bench_victim_interval,8.96
+context_slice_deep,bench_workload_end_ns,12517
+context_slice_deep,bench_workload_start_ns,348
+context_slice_deep,cell_area_um2,4251.79
+context_slice_deep,core_area_um2,8674.81
+context_slice_deep,die_area_um2,9513.45
+context_slice_deep,excepted_endpoints,0
+context_slice_deep,exceptions,2
+context_slice_deep,hold_slack_ns,0.016992
+context_slice_deep,period_ns,1.12
+context_slice_deep,power_mw,31.1795
+context_slice_deep,setup_slack_ns,0.028864
+context_slice_deep,synth_cells,18959
+context_slice_deep,timed_endpoints,25710
+context_slice_deep,wire_length_um,169655
 context_slice_spare,bench_cycles,10985
 context_slice_spare,bench_descriptor_interval,1.55
 context_slice_spare,bench_grant_latency,11
@@ -159,6 +181,28 @@ granule_manager_compact,setup_slack_ns,0.033912
 granule_manager_compact,synth_cells,7116
 granule_manager_compact,timed_endpoints,11224
 granule_manager_compact,wire_length_um,89508.9
+granule_manager_deep,bench_cycles,12991
+granule_manager_deep,bench_descriptor_interval,1.58
+granule_manager_deep,bench_grant_latency,11
+granule_manager_deep,bench_index_conflict_rate,0.067
+granule_manager_deep,bench_single_slice_descriptor_interval,3.11
+granule_manager_deep,bench_single_slice_victim_interval,15.29
+granule_manager_deep,bench_slice_contexts,511
+granule_manager_deep,bench_victim_interval,8.96
+granule_manager_deep,bench_workload_end_ns,12517
+granule_manager_deep,bench_workload_start_ns,348
+granule_manager_deep,cell_area_um2,1772.4
+granule_manager_deep,core_area_um2,3499.29
+granule_manager_deep,die_area_um2,9967.95
+granule_manager_deep,excepted_endpoints,0
+granule_manager_deep,exceptions,2
+granule_manager_deep,hold_slack_ns,0.009145
+granule_manager_deep,period_ns,1.12
+granule_manager_deep,power_mw,62.7534
+granule_manager_deep,setup_slack_ns,0.023784
+granule_manager_deep,synth_cells,7073
+granule_manager_deep,timed_endpoints,11210
+granule_manager_deep,wire_length_um,89826.3
 granule_manager_eco,bench_cycles,10985
 granule_manager_eco,bench_descriptor_interval,1.55
 granule_manager_eco,bench_grant_latency,11
@@ -300,6 +344,29 @@ sabarmati_ree_compact,setup_slack_ns,0.120609
 sabarmati_ree_compact,synth_cells,3306
 sabarmati_ree_compact,timed_endpoints,7206
 sabarmati_ree_compact,wire_length_um,122233
+sabarmati_ree_deep,bench_cycles,12991
+sabarmati_ree_deep,bench_descriptor_interval,1.58
+sabarmati_ree_deep,bench_grant_latency,11
+sabarmati_ree_deep,bench_index_conflict_rate,0.067
+sabarmati_ree_deep,bench_single_slice_descriptor_interval,3.11
+sabarmati_ree_deep,bench_single_slice_victim_interval,15.29
+sabarmati_ree_deep,bench_slice_contexts,511
+sabarmati_ree_deep,bench_victim_interval,8.96
+sabarmati_ree_deep,bench_workload_end_ns,12517
+sabarmati_ree_deep,bench_workload_start_ns,348
+sabarmati_ree_deep,bounding_box_ratio,2
+sabarmati_ree_deep,cell_area_um2,1204.25
+sabarmati_ree_deep,core_area_um2,43054.4
+sabarmati_ree_deep,die_area_um2,77696.8
+sabarmati_ree_deep,excepted_endpoints,0
+sabarmati_ree_deep,exceptions,2
+sabarmati_ree_deep,hold_slack_ns,0.018445
+sabarmati_ree_deep,period_ns,1.12
+sabarmati_ree_deep,power_mw,189.185
+sabarmati_ree_deep,setup_slack_ns,0.100713
+sabarmati_ree_deep,synth_cells,3416
+sabarmati_ree_deep,timed_endpoints,7362
+sabarmati_ree_deep,wire_length_um,147713
 sabarmati_ree_eco,bench_cycles,10985
 sabarmati_ree_eco,bench_descriptor_interval,1.55
 sabarmati_ree_eco,bench_grant_latency,11
