@@ -278,6 +278,7 @@ Deep-context derivative
 
 The plan of release 1.4, a derivative with 511 contexts a slice, was given one reading on ordinary operation, limits and budgets before its RTL was written.
 The reading found the faults below; their fixes are part of *Sabarmati-REE*, section "Deep-context derivative", and of *Sabarmati-REE interface*, section "Deep-context derivative".
+Results are those of the derivative's bench and whole sign-off runs recorded in *Runs*, section "Deep-context derivative".
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +296,17 @@ The reading found the faults below; their fixes are part of *Sabarmati-REE*, sec
      - The crowd level is 10 bits in register 0x07, in the field to the slices and in the slice's compare, with a reset value of 480; a value above 511 turns crowding off.
        The capacity test writes 512 before it opens contexts.
      - the capacity run's ``slice_contexts`` figure, bound at 511 in the top's limits; the crowding run at the reset value
-     - pending
+     - the capacity run prints ``slice_contexts`` 511 and refuses the 512th opening for a full slice; from reset, 500 openings in one slice evict exactly the first 21 contexts for crowding and leave 479; a copy with the release's reset value of 240 fails the capacity run
    * - DR18
      - medium
      - Bump pads are 16 um on a 50 um pitch and a site is kept only where its pad lies wholly on the die.
        At a width of 416 um the east VSS column (pads at 401 to 417 um) is lost, as at 1.3, where the first whole run read 2.14% of VSS drop at the granule manager against its 2.0% share, and the granule manager's east end stands farther from the next VSS column than at 1.3.
      - Release 1.3's grid is carried over; the outline's derivation lists the bump columns each candidate width keeps and weighs the next height step that keeps the east VSS column against the VSS drop at the granule manager.
      - the top's IR-drop check on both rails, and an IR estimate at the floorplan stage before detailed routing
-     - pending
+     - the derived outline is 394.20 x 197.10 um with 26 VSS sites; at the grid stage 1.32% VDD and 1.49% VSS against 1.60% and 1.48% (or 1.41% and 1.59%) at 208.98 um, so the derived height stands; the whole top run reads 1.41% VDD and 1.46% VSS, both at the granule manager
    * - DR19
      - low
      - The status record's kind field is bits 31 and 30, and bit 30 tells a victim record from a counter record, so index bit 8 in bit 30 would make a victim of an odd upper index read as a counter record.
      - A victim record of the derivative carries index bit 8 in bit 31.
      - the interface's record tables of the derivative; the bench's record checks on indexes 256 to 511
-     - pending
+     - the capacity run checks 1,010 grants, 6 refusals and 27 victims of indexes 256 to 511; copies with index bit 8 in bit 30 of a victim record, or bit 63 of the buffer-manager record held at 0, fail it

@@ -498,3 +498,53 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - compact final DEFs byte for byte as recorded; 1.0, 1.1 and 1.2 final DEFs as recorded
      - unchanged
      - `Release 1.3 sign-off from a clean checkout <release_1_3.rst>`_
+   * - 95c7fdd
+     - all three deep levels
+     - synthesis, placement and trial route with the clock at 1.12 ns
+     - +37.4, +64.7, +100.9 at placement; slice +30.0, granule manager +31.5 routed
+     - 0
+     - +17.7, +7.8 (routed partitions)
+     - 0 gcells over capacity; 8,487 tracks of first-route overflow at the top
+     - 0 router in the partitions, 2 at the top
+     - slice 117.45 x 81.0 um, granule manager 131.38 x 75.87 um, L 394.20 x 197.10 um
+     - `Deep-context derivative <deep.rst>`_, section "Trial layout"
+   * - 105fffe
+     - sabarmati_ree, deep
+     - routed: 2 router violations left, final stage stopped in extraction (RCX-0577)
+     - +85.1
+     - 0
+     - +19.7
+     - 
+     - 2 M6 shorts at the granule manager's lane pins, 5 M8 spacing faults under the notch
+     - unchanged
+     - `Deep-context derivative <deep.rst>`_, section "Layout and closure"
+   * - 7c4f9a7
+     - context_slice, deep
+     - routed with 42 spare islands, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +28.9 (sign-off)
+     - 0
+     - +17.0 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 117.45 x 81.0 um, sized at 54%
+     - `Deep-context derivative <deep.rst>`_, ``signoff/context_slice_deep.txt``
+   * - 7c4f9a7
+     - granule_manager, deep
+     - routed with 18 spare islands, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +23.8 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - 131.38 x 75.87 um, sized at 54%
+     - `Deep-context derivative <deep.rst>`_, ``signoff/granule_manager_deep.txt``
+   * - a840f3f
+     - sabarmati_ree, deep
+     - routed, GDS, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row alone, recorded
+     - +100.7 (sign-off)
+     - 0
+     - +18.4 (sign-off)
+     - 
+     - 0 router; 3,621 deck markers, all M4.W.3 on nested memory pins
+     - L 394.20 x 197.10 um, 77,697 um2, ratio 2.000, pin order as 1.0's
+     - `Deep-context derivative <deep.rst>`_, ``signoff/sabarmati_ree_deep.txt``
