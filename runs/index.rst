@@ -548,3 +548,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,621 deck markers, all M4.W.3 on nested memory pins
      - L 394.20 x 197.10 um, 77,697 um2, ratio 2.000, pin order as 1.0's
      - `Deep-context derivative <deep.rst>`_, ``signoff/sabarmati_ree_deep.txt``
+   * - 78607ed
+     - all three deep levels
+     - clean checkout, ``make VARIANT=deep signoff``: partitions SIGNOFF PASS, top OPEN on the drc tool row, record checks, own, spare and abstract checks and every planted fault passing, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - deep final DEFs byte for byte as recorded; 1.0 to 1.3 final DEFs as recorded
+     - unchanged
+     - `Release 1.4 sign-off from a clean checkout <release_1_4.rst>`_
