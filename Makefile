@@ -7,7 +7,9 @@ THREADS ?= 4
 # builds release 1.2's function whole with release 1.2's spare plan, under limits of its own and the release's
 # constraints, or release 1.4's deep-context derivative (deep), which builds release 1.2's function widened to
 # 511 contexts a slice (mk/deep.mk), with release 1.2's spare plan, under limits of its own and the release's
-# constraints.
+# constraints. Release 1.5's fixes of the count of evicted contexts (mk/evicted.mk) change the granule manager
+# of the compact outline (compact_fix) and of the ECO design (eco_fix) on their released layouts, under the
+# limits and constraints of those designs.
 GRADE ?=
 VARIANT ?= $(GRADE)
 grade_suffix := $(if $(VARIANT),_$(VARIANT))
@@ -26,10 +28,12 @@ period_ns_1ghz := 1.0
 period_ns_spare := 1.12
 period_ns_compact := 1.12
 period_ns_deep := 1.12
+period_ns_compact_fix := 1.12
+period_ns_eco_fix := 1.12
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
 limits_suffix := $(if $(filter spare,$(VARIANT)),,$(grade_suffix))
-sdc_suffix := $(if $(filter spare compact deep,$(VARIANT)),,$(grade_suffix))
+sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix,$(VARIANT)),,$(grade_suffix))
 # variants whose levels carry spare islands
 spare_variants := spare compact deep
 
@@ -58,6 +62,7 @@ include mk/compact_abstract.mk
 include mk/deep.mk
 include mk/deep_bench.mk
 include mk/deep_release.mk
+include mk/evicted.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the

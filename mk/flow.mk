@@ -71,6 +71,12 @@ rtl_sabarmati_ree := $(rtl_common) $(call packages_first,$(call deep_files,top) 
 memories_context_slice := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 endif
 
+# release 1.5's fixes are built from their released source with the fix applied to a copy (mk/evicted.mk)
+ifneq ($(filter compact_fix eco_fix,$(VARIANT)),)
+evicted_rtl_files = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(1))
+$(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call evicted_rtl_files,$(rtl_$(level)))))
+endif
+
 compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).tcl)
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
