@@ -306,7 +306,10 @@ class Engine:
     specification_1_2 set as well, release 1.2: counter 0x00 reads the free count, and the pressure
     thresholds reset to 96 and 192. With deep set as well, the deep-context derivative of release 1.2:
     511 contexts a slice on a 9-bit index, a 15-bit tag, a 10-bit crowd level that resets to 480, and
-    index bit 8 in bit 63 of the buffer-manager record and bit 31 of the victim record."""
+    index bit 8 in bit 63 of the buffer-manager record and bit 31 of the victim record.
+
+    The model has no cycles, so a counter read counts every event ahead of it, the lower end of the counters'
+    bound. Release 1.5's fix of counter 0x07 makes the RTL meet that end, and changes no read of the model."""
 
     def __init__(self, variant=Variant(), ceiling=False, specification_1_2=False, deep=False):
         self.variant = variant
