@@ -63,6 +63,9 @@ include mk/deep.mk
 include mk/deep_bench.mk
 include mk/deep_release.mk
 include mk/evicted.mk
+include mk/evicted_bench.mk
+include mk/evicted_flow.mk
+include mk/evicted_release.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
@@ -85,6 +88,8 @@ else ifeq ($(VARIANT),compact)
 signoff: compact-signoff
 else ifeq ($(VARIANT),deep)
 signoff: deep-signoff
+else ifneq ($(filter compact_fix eco_fix,$(VARIANT)),)
+signoff: evicted-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

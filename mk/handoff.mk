@@ -126,8 +126,8 @@ handoff-variant: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
 	@echo "hand-off in $(handoff_dir), listed with their digests in $(handoff_dir)/manifest.sha256"
 
 # the frozen design's hand-off, and the ECO's beside it; release 1.2's is in mk/spare.mk, release 1.3's in
-# mk/compact.mk, release 1.4's in mk/deep_release.mk
-ifeq ($(filter spare compact deep,$(VARIANT)),)
+# mk/compact.mk, release 1.4's in mk/deep_release.mk, release 1.5's in mk/evicted_flow.mk
+ifeq ($(filter spare compact deep compact_fix eco_fix,$(VARIANT)),)
 handoff:
 	@$(MAKE) handoff-variant
 	@$(MAKE) eco

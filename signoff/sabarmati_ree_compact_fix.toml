@@ -1,0 +1,83 @@
+# release 1.3's compact top, finished again over the granule manager with the fix of the evicted-contexts count
+include = ["signoff/sabarmati_ree_compact.limits.toml", "signoff/sabarmati_ree_compact.bumps.toml"]
+design = "designs/sabarmati_ree_compact_fix.json"
+patience = 3
+
+[files]
+synth = "build/compact/sabarmati_ree/synth/sabarmati_ree.v"
+def = "build/compact_fix/evicted/sabarmati_ree/final/sabarmati_ree.def"
+gds = "build/compact_fix/evicted/sabarmati_ree/final/sabarmati_ree.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sabarmati_ree.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sabarmati_ree.shift.sdc"]
+
+# reset and scan enter beside the descriptor stream and take its budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.504]
+output_ns = [0.0, 0.504]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.448]
+output_ns = [0.0, 0.448]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[125]"]
+reason = "bit 125 is unassigned in every descriptor kind, and the interface specification has it ignored"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+[[macro]]
+name = "context_slice"
+lef = "build/compact/context_slice/views/context_slice.lef"
+gds = "build/compact/context_slice/final/context_slice.gds"
+lib = { slow = "build/compact/context_slice/views/context_slice_SS.lib", typical = "build/compact/context_slice/views/context_slice_TT.lib", fast = "build/compact/context_slice/views/context_slice_FF.lib" }
+report = "build/compact/signoff/context_slice/report.json"
+
+# the fixed granule manager, with the whole sign-off run of its own configuration
+[[macro]]
+name = "granule_manager"
+lef = "build/compact_fix/evicted/granule_manager/views/granule_manager.lef"
+gds = "build/compact_fix/evicted/granule_manager/final/granule_manager.gds"
+lib = { slow = "build/compact_fix/evicted/granule_manager/views/granule_manager_SS.lib", typical = "build/compact_fix/evicted/granule_manager/views/granule_manager_TT.lib", fast = "build/compact_fix/evicted/granule_manager/views/granule_manager_FF.lib" }
+report = "build/compact_fix/signoff/granule_manager/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# the top keeps the start's routed database, and only the granule manager's views and GDS under it are new. Its
+# final DEF is the start's byte for byte, which the sign-off refuses as a start, so the start is the start's
+# final netlist, and make VARIANT=compact_fix evicted-own-checks compares the two DEFs.
+[frozen]
+start = "build/compact/sabarmati_ree/final/sabarmati_ree.v"
+keep = ["ports", "netlist", "clock_tree"]
