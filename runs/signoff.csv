@@ -181,6 +181,26 @@ granule_manager_compact,setup_slack_ns,0.033912
 granule_manager_compact,synth_cells,7116
 granule_manager_compact,timed_endpoints,11224
 granule_manager_compact,wire_length_um,89508.9
+granule_manager_compact_fix,bench_cycles,10985
+granule_manager_compact_fix,bench_descriptor_interval,1.55
+granule_manager_compact_fix,bench_grant_latency,11
+granule_manager_compact_fix,bench_single_slice_descriptor_interval,3.1
+granule_manager_compact_fix,bench_single_slice_victim_interval,14.66
+granule_manager_compact_fix,bench_victim_interval,3.7
+granule_manager_compact_fix,bench_workload_end_ns,11798
+granule_manager_compact_fix,bench_workload_start_ns,348
+granule_manager_compact_fix,cell_area_um2,1794.7
+granule_manager_compact_fix,core_area_um2,3499.29
+granule_manager_compact_fix,die_area_um2,9967.95
+granule_manager_compact_fix,excepted_endpoints,0
+granule_manager_compact_fix,exceptions,2
+granule_manager_compact_fix,hold_slack_ns,0.007393
+granule_manager_compact_fix,period_ns,1.12
+granule_manager_compact_fix,power_mw,63.0195
+granule_manager_compact_fix,setup_slack_ns,0.033015
+granule_manager_compact_fix,synth_cells,7323
+granule_manager_compact_fix,timed_endpoints,11276
+granule_manager_compact_fix,wire_length_um,93442.6
 granule_manager_deep,bench_cycles,12991
 granule_manager_deep,bench_descriptor_interval,1.58
 granule_manager_deep,bench_grant_latency,11
@@ -223,6 +243,26 @@ granule_manager_eco,setup_slack_ns,0.02979
 granule_manager_eco,synth_cells,7131
 granule_manager_eco,timed_endpoints,11188
 granule_manager_eco,wire_length_um,97122.3
+granule_manager_eco_fix,bench_cycles,10985
+granule_manager_eco_fix,bench_descriptor_interval,1.55
+granule_manager_eco_fix,bench_grant_latency,11
+granule_manager_eco_fix,bench_single_slice_descriptor_interval,3.1
+granule_manager_eco_fix,bench_single_slice_victim_interval,14.66
+granule_manager_eco_fix,bench_victim_interval,3.7
+granule_manager_eco_fix,bench_workload_end_ns,11798
+granule_manager_eco_fix,bench_workload_start_ns,348
+granule_manager_eco_fix,cell_area_um2,1774.43
+granule_manager_eco_fix,core_area_um2,3499.29
+granule_manager_eco_fix,die_area_um2,9967.95
+granule_manager_eco_fix,excepted_endpoints,0
+granule_manager_eco_fix,exceptions,2
+granule_manager_eco_fix,hold_slack_ns,0.01001
+granule_manager_eco_fix,period_ns,1.12
+granule_manager_eco_fix,power_mw,62.9772
+granule_manager_eco_fix,setup_slack_ns,0.029369
+granule_manager_eco_fix,synth_cells,7308
+granule_manager_eco_fix,timed_endpoints,11240
+granule_manager_eco_fix,wire_length_um,99696.7
 granule_manager_metal,bench_cycles,10985
 granule_manager_metal,bench_descriptor_interval,1.55
 granule_manager_metal,bench_grant_latency,11
@@ -344,6 +384,27 @@ sabarmati_ree_compact,setup_slack_ns,0.120609
 sabarmati_ree_compact,synth_cells,3306
 sabarmati_ree_compact,timed_endpoints,7206
 sabarmati_ree_compact,wire_length_um,122233
+sabarmati_ree_compact_fix,bench_cycles,10985
+sabarmati_ree_compact_fix,bench_descriptor_interval,1.55
+sabarmati_ree_compact_fix,bench_grant_latency,11
+sabarmati_ree_compact_fix,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_compact_fix,bench_single_slice_victim_interval,14.66
+sabarmati_ree_compact_fix,bench_victim_interval,3.7
+sabarmati_ree_compact_fix,bench_workload_end_ns,11798
+sabarmati_ree_compact_fix,bench_workload_start_ns,348
+sabarmati_ree_compact_fix,bounding_box_ratio,2
+sabarmati_ree_compact_fix,cell_area_um2,1139.51
+sabarmati_ree_compact_fix,core_area_um2,34680.6
+sabarmati_ree_compact_fix,die_area_um2,60468.5
+sabarmati_ree_compact_fix,excepted_endpoints,0
+sabarmati_ree_compact_fix,exceptions,2
+sabarmati_ree_compact_fix,hold_slack_ns,0.017679
+sabarmati_ree_compact_fix,period_ns,1.12
+sabarmati_ree_compact_fix,power_mw,166.28
+sabarmati_ree_compact_fix,setup_slack_ns,0.120609
+sabarmati_ree_compact_fix,synth_cells,3306
+sabarmati_ree_compact_fix,timed_endpoints,7206
+sabarmati_ree_compact_fix,wire_length_um,122233
 sabarmati_ree_deep,bench_cycles,12991
 sabarmati_ree_deep,bench_descriptor_interval,1.58
 sabarmati_ree_deep,bench_grant_latency,11
@@ -387,6 +448,26 @@ sabarmati_ree_eco,setup_slack_ns,0.125143
 sabarmati_ree_eco,synth_cells,3305
 sabarmati_ree_eco,timed_endpoints,7178
 sabarmati_ree_eco,wire_length_um,136199
+sabarmati_ree_eco_fix,bench_cycles,10985
+sabarmati_ree_eco_fix,bench_descriptor_interval,1.55
+sabarmati_ree_eco_fix,bench_grant_latency,11
+sabarmati_ree_eco_fix,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_eco_fix,bench_single_slice_victim_interval,14.66
+sabarmati_ree_eco_fix,bench_victim_interval,3.7
+sabarmati_ree_eco_fix,bench_workload_end_ns,11798
+sabarmati_ree_eco_fix,bench_workload_start_ns,348
+sabarmati_ree_eco_fix,cell_area_um2,1110.84
+sabarmati_ree_eco_fix,core_area_um2,65057.1
+sabarmati_ree_eco_fix,die_area_um2,67417.9
+sabarmati_ree_eco_fix,excepted_endpoints,0
+sabarmati_ree_eco_fix,exceptions,2
+sabarmati_ree_eco_fix,hold_slack_ns,0.016618
+sabarmati_ree_eco_fix,period_ns,1.12
+sabarmati_ree_eco_fix,power_mw,166.25
+sabarmati_ree_eco_fix,setup_slack_ns,0.125552
+sabarmati_ree_eco_fix,synth_cells,3305
+sabarmati_ree_eco_fix,timed_endpoints,7178
+sabarmati_ree_eco_fix,wire_length_um,136199
 sabarmati_ree_metal,bench_cycles,10985
 sabarmati_ree_metal,bench_descriptor_interval,1.55
 sabarmati_ree_metal,bench_grant_latency,11
