@@ -310,3 +310,50 @@ Results are those of the derivative's bench and whole sign-off runs recorded in 
      - A victim record of the derivative carries index bit 8 in bit 31.
      - the interface's record tables of the derivative; the bench's record checks on indexes 256 to 511
      - the capacity run checks 1,010 grants, 6 refusals and 27 victims of indexes 256 to 511; copies with index bit 8 in bit 30 of a victim record, or bit 63 of the buffer-manager record held at 0, fail it
+
+Count of evicted contexts
+-------------------------
+
+The plan of release 1.5, which fixes the count of evicted contexts inside the granule manager of two released designs, was given one reading before its RTL change was written.
+The reading found the faults below; their fixes are part of *Sabarmati-REE*, section "Count of evicted contexts".
+Results are those of the fixed designs' benches and whole sign-off runs recorded in *Runs*, section "Count of evicted contexts".
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR20
+     - high
+     - The planned tests pass on the released RTL.
+       Four slices that have their eviction splices accepted in cycle c put them in the lanes at c+2, and the slot, free two cycles after each take, has counted all four by c+9, while their records leave the status port from c+6 to c+9 and a read taken at c+10 reads the counter at c+13.
+       The released RTL passes that test, and so would a fix whose wait is too short.
+     - A directed test queues release splices ahead of an eviction splice in all four lanes, so that the slot falls behind, and a sweep of seeds on the released bench looks for failing seeds; both must fail on the released RTL of both designs before the fix is judged.
+     - the backlog run and the failing seeds, with their first errors on the released RTL
+     - on both released RTLs the backlog run reads 0 where at least 4 evictions had left, and seed 322 of seeds 1 to 400 of the release's bench reads 239 where 240 had left; both pass with the fix, as do seeds 1 to 400 of the fixed designs' bench
+   * - DR21
+     - high
+     - A read of 0x07 taken at t0 reaches the granule manager at t0+3, and the ingress takes the next descriptor at t0+2, so a class-limit write can reach the granule manager during the hold.
+       The request register reloads every cycle, so a held read answered through it would read the write's address; freezing the register would lose the write.
+     - Writes may overtake a held read, since the counter bounds allow later events.
+       The held read keeps its selection of counter 0x07 in a flag of its own, and class-limit writes take effect as they arrive.
+     - reads of 0x07 behind class-limit writes, with the limits read back through their effect on grants
+     - the held read's answer comes from counter 0x07 with class-limit writes arriving during the hold, whose limits then act on the next grants; copies that answer from the address register or lose the writes fail the run
+   * - DR22
+     - medium
+     - If the compact's change falls back to the ECO stage, cells are added and fill is moved, so the metal-only frozen list on the base layers fails by construction.
+       The plan also overstated the spares: the granule manager's 18 islands hold one flop and nine gates each, six of them around the statistics bank and none at the lanes or the splice slot, where a snapshot needs about 13 flops.
+     - The spare count is corrected.
+       The cells needed are counted against the spares in reach before the stage is chosen, and a fallback starts from the compact's final database under the ceiling ECO's frozen list (ports, outline, pins, pin order, placement of the start's cells, clock tree).
+     - the count recorded before the stage was chosen; the frozen check of the chosen list in the fixed granule manager's whole run
+     - 13 registers and 314 logic cells against 17 flops and 153 gates of the compact's islands within 30 um, so both changes are laid by the ECO stage; the frozen check passes at both granule managers with no cell of the start moved or resized
+   * - DR23
+     - low
+     - A wait of the lag bound on every read of 0x07 holds later descriptors in the input register, so intake stops even with empty lanes, and reads of other counters lose their timing.
+     - A snapshot of the queued eviction splices; a read waits only while one is queued.
+     - the descriptor interval of a workload with periodic reads of 0x07, beside the release's
+     - descriptor interval 1.53 with a read of 0x07 every 16 descriptors on the fixed and the released RTL, 1.55 without reads; plain reads of other counters are answered 9 cycles after their descriptor, as before

@@ -783,3 +783,15 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The reference model describes the derivative when it is built as ``Engine(ceiling=True, specification_1_2=True, deep=True)``: 511 contexts a slice, the 9-bit index and 15-bit tag, the 10-bit crowd level with its reset value of 480, and both record formats above.
+
+Count of evicted contexts
+-------------------------
+
+Release 1.5 fixes counter 0x07 in the granule manager of two released designs, the compact outline and the ECO design with its per-source ceiling.
+Every port, record format, register and counter bound of those designs is as above.
+Releases 1.0 to 1.3 can answer a read of 0x07 with fewer evictions than section Counters allows, when release splices hold the granule manager's splice slot behind the victim records.
+
+In the fixed designs a read of 0x07 that meets eviction splices still queued in the granule manager is answered once they have been counted.
+Its counter record can then leave up to 80 cycles later than the 9 cycles after the read descriptor that a plain read takes, and the next counter read waits in the input register behind it as before.
+Configuration writes that follow the read take effect during the wait.
+Reads of other counters, and reads of 0x07 with no eviction splice queued, are answered with the timing of releases 1.0 to 1.3.

@@ -1095,6 +1095,113 @@ Both candidates were weighed by an IR estimate at the grid stage with release 1.
 The larger box gains no margin on the worse rail for 12.4% more area, so the derived height stands (DR18).
 Release 1.3's grid is carried over: the M9 straps start from the core's west edge at every width, so the release's offset still puts a VSS strap centre on every VSS bump centre, and the M7 landing stripes stand on 2.4 um over the partitions.
 
+Count of evicted contexts
+-------------------------
+
+Counter 0x07 counts an eviction when the granule manager's splice slot takes the eviction splice.
+The slot takes one splice at a time, release splices and eviction splices alike, and each takes it two cycles or more.
+In releases 1.0 to 1.3 a read of 0x07 was answered from the counter as it stood when the read reached the granule manager.
+When release splices are queued ahead of eviction splices in the link lanes, the slot falls behind the victim records, and such a read can miss evictions whose records have already left the status port.
+That breaks the lower bound of *Sabarmati-REE interface*, section "Counters".
+A burst of evictions alone does not show it, because four eviction splices taken two cycles apart are all counted before a read taken after their last record reaches the counter.
+Release 1.4 counts evictions at its top, which the released designs cannot take without changing the top's netlist.
+Release 1.5 fixes the count inside the granule manager of two released designs, the compact outline (``compact_fix``) and the ECO design with its per-source ceiling (``eco_fix``), and leaves every pin, outline and the slice netlist as released.
+
+The fault on the released RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault was shown on the released RTL of both designs before the fix was judged, with the release's bench and with the fixed designs' bench.
+Both designs gave the same first error in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - First error on the released RTL
+   * - random, seed 322
+     - release's
+     - counter 7 read at cycle 13404 and answered at cycle 13413 reads 239, outside 240 to 247
+   * - backlog (release splices ahead of an eviction splice in all four lanes, read in the cycle after the last victim record)
+     - fixed designs'
+     - counter 7 read at cycle 1754 and answered at cycle 1763 reads 0, outside 4 to 8
+   * - seeds 1 to 400
+     - release's
+     - seed 322 as above; seed 260 fails the bench's own tick bound after a period write, which the derivative's bench corrected and the fixed designs' bench carries
+
+With the fix, seeds 1 to 400 of the fixed designs' bench pass on both designs.
+
+Read path against the lag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice sends its victim record only in the cycle after its link stream has accepted the eviction splice, and the splice reaches the granule manager's lane two cycles after that acceptance.
+The record then passes the top's status FIFO and leaves the status port four cycles or more after the splice entered the lane.
+A read descriptor taken after the record has left reaches the granule manager's request register three cycles later.
+By then the splice has been in its lane for seven cycles or more, so it has either been taken by the slot, and counted, or it is still queued.
+A read therefore meets the bound when it counts every eviction splice that is queued in the lanes on its arrival.
+
+Held read
+~~~~~~~~~
+
+Each link lane reports the number of eviction splices in its queue and its pin register (0 to 4, since a lane holds at most its four credits).
+A read of 0x07 that finds none is answered at once from the counter, with the timing of every other counter read.
+A read that finds any is held.
+Its snapshot is the lanes' counts, less the splice that the slot takes in the same cycle, one 3-bit count per lane.
+Each eviction splice that the slot takes from a lane afterwards counts that lane's snapshot down until it reaches zero.
+The read is answered from counter 0x07 in the cycle after the last snapshot count reaches zero, so the counter already holds those evictions.
+
+Because the lanes are first-in, first-out, the splices taken from a lane while its count is above zero are exactly those of the snapshot.
+Splices that arrive during the hold queue behind them and do not lengthen it, so the hold is bounded under a flood of evictions from all four slices.
+The slot takes a splice at least every four cycles, since the quota bank can make it wait two cycles and the free list one, and it is free a cycle after both parts are done.
+Up to the last splice of the snapshot the slot takes at most 16 splices, three ahead of it in its own lane and, round-robin, three of each other lane between its takes.
+The hold is therefore at most 64 cycles of slot time, plus the link writes ahead of that splice in its lane.
+The bench holds every answer of 0x07 to 80 cycles more than a plain read's 9 cycles from the port.
+A wait for the lanes to empty would not be bounded in that way, and a fixed wait on every read of 0x07 would stall intake behind the read even with empty lanes (DR23).
+
+The held read keeps its selection of counter 0x07 in a flag of its own.
+The request register reloads every cycle, and configuration writes leave the ingress without waiting for an outstanding read, so a class-limit write can reach the granule manager during the hold.
+That write takes effect as it arrives, and the held read is still answered from counter 0x07 (DR21).
+The top keeps one read outstanding and holds the next read in its input register, so reads stay in order and no second read reaches the granule manager during a hold.
+The status FIFO keeps a slot for the counter record while the read is outstanding, and the hold depends only on the slot's progress through splices already in the lanes, so it cannot wait on the status port.
+
+Reset clears the held flag and the read's answer, so no stale record follows a reset.
+The snapshot counts have no reset and follow the lanes, which reset empty.
+The 13 new registers are scan flops, threaded into one of the granule manager's chains by the layout's ECO stage, and the project's scan-shift check shifts through them.
+They sit on the free-running clock with no gate, so the scan enable reaches them as it reaches every other register, and a test ends in a reset that clears the held read.
+Reads of counters other than 0x07 keep their timing, and the counters count the same events as before.
+
+The reference model has no cycles and answers each read with the count of the evictions ahead of it, the lower end of the bound.
+The fix makes the RTL meet that end, so the model's counter reads do not change.
+
+Both designs
+~~~~~~~~~~~~
+
+The RTL change is one patch (``eco/evicted/rtl.patch``) of three granule manager files, applied after the released patches of each design.
+``make VARIANT=compact_fix`` applies it to release 1.3's source and ``make VARIANT=eco_fix`` to the ECO design's source, each to a copy, so every earlier configuration elaborates as before.
+Before a stage was chosen, the change was counted against the spares in reach of its logic, from the patch of each fixed netlist against its start's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Change
+     - Spares within 30 um of the lanes, the splice slot or the counter read
+     - Stage
+   * - ``granule_manager_compact_fix``
+     - 13 registers, 314 logic cells (220 of kinds that the islands lack)
+     - 17 of the 18 islands: 17 flops, 153 gates; 11 registers find a spare flop within 30 um of their own places
+     - ECO stage
+   * - ``granule_manager_eco_fix``
+     - 13 registers, 302 logic cells (217 of kinds that the islands lack)
+     - none, since the ECO design has no spare cells
+     - ECO stage
+
+Most of the logic is the counter read's 24-bit select, which the patch lays again whole because the fan-in of its registers changed, and the snapshot's count of each lane's four entries and pin register.
+The change therefore does not fit the compact's spares, and a metal-only change is ruled out.
+Both changes are laid by the project's ECO stage on the released final database of each granule manager, as the per-source ceiling was, and are judged by the ceiling ECO's frozen list (ports, outline, pins, pin order, placement of the start's cells, clock tree).
+The slice netlist and layout, both partitions' outlines and pins, and each top's routed database stay as released, and each top is finished again over its new granule manager's views and GDS.
+The layouts, new paths and sign-off runs are recorded in ``runs/evicted.rst``.
+
 Results
 -------
 

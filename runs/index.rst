@@ -558,3 +558,43 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - deep final DEFs byte for byte as recorded; 1.0 to 1.3 final DEFs as recorded
      - unchanged
      - `Release 1.4 sign-off from a clean checkout <release_1_4.rst>`_
+   * - 5eb0a61
+     - granule_manager, compact_fix
+     - ECO stage on release 1.3's final database (343 cells added, 150 swept, none of the start moved), GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +33.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the compact's outline and pins, unchanged
+     - `Count of evicted contexts <evicted.rst>`_, ``signoff/granule_manager_compact_fix.txt``
+   * - 5eb0a61
+     - sabarmati_ree, compact_fix
+     - release 1.3's routed top finished over the fixed granule manager, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row alone, recorded
+     - +120.6 (sign-off)
+     - 0
+     - +17.7 (sign-off)
+     - 
+     - 0 router; 2,711 deck markers, all M4.W.3 on nested memory pins; final DEF equal to 1.3's
+     - unchanged
+     - `Count of evicted contexts <evicted.rst>`_, ``signoff/sabarmati_ree_compact_fix.txt``
+   * - 5eb0a61
+     - granule_manager, eco_fix
+     - ECO stage on the ECO design's final database (341 cells added, 141 swept, none of the start moved), GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +29.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the release's outline and pins, unchanged
+     - `Count of evicted contexts <evicted.rst>`_, ``signoff/granule_manager_eco_fix.txt``
+   * - 5eb0a61
+     - sabarmati_ree, eco_fix
+     - the ECO design's routed top finished over the fixed granule manager, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row alone, recorded
+     - +125.6 (sign-off)
+     - 0
+     - +16.6 (sign-off)
+     - 
+     - 0 router; 3,892 deck markers, all M4.W.3 on nested memory pins; final DEF equal to the ECO top's
+     - unchanged
+     - `Count of evicted contexts <evicted.rst>`_, ``signoff/sabarmati_ree_eco_fix.txt``
