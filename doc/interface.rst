@@ -792,6 +792,7 @@ Every port, record format, register and counter bound of those designs is as abo
 Releases 1.0 to 1.3 can answer a read of 0x07 with fewer evictions than section Counters allows, when release splices hold the granule manager's splice slot behind the victim records.
 
 In the fixed designs a read of 0x07 that meets eviction splices still queued in the granule manager is answered once they have been counted.
-Its counter record can then leave up to 80 cycles later than the 9 cycles after the read descriptor that a plain read takes, and the next counter read waits in the input register behind it as before.
+Its counter record can then leave up to 80 cycles later than the 9 cycles after the read descriptor that a plain read takes, not counting cycles in which ``stat_ready`` holds the status port.
+A counter read that follows waits in the input register behind it, as before, and its own time counts from that answer.
 Configuration writes that follow the read take effect during the wait.
 Reads of other counters, and reads of 0x07 with no eviction splice queued, are answered with the timing of releases 1.0 to 1.3.
