@@ -1156,7 +1156,7 @@ The slot takes a splice at least every four cycles, since the quota bank can mak
 Up to the last splice of the snapshot the slot takes at most 16 splices, three ahead of it in its own lane and, round-robin, three of each other lane between its takes.
 The hold is therefore at most 64 cycles of slot time, plus the link writes ahead of that splice in its lane.
 The bench holds every answer of 0x07 to 80 cycles more than a plain read's 9 cycles, counted from the read's descriptor or from the answer before it, whichever is later, over cycles in which ``stat_ready`` is high.
-The longest hold seen in its runs is 62 cycles so counted.
+The longest answer of 0x07 in its runs takes 62 cycles so counted.
 A wait for the lanes to empty would not be bounded in that way, and a fixed wait on every read of 0x07 would stall intake behind the read even with empty lanes (DR23).
 
 The held read keeps its selection of counter 0x07 in a flag of its own.
