@@ -393,8 +393,13 @@ evicted-signoff-$(top): $(fix_top_dir)/final/$(top).odb $(fix_views) $(fix_sourc
 	@$(call fix_signoff_run,$(top)_$(VARIANT),$(top))
 
 # the start's own slice run, by the start's own rule
+# the compact slice's configuration reads release 1.2's patched sources, which its own make builds
+fix_slice_sources_compact_fix := build/compact/metal/rtl/patched build/compact/metal/bench/patched
+fix_slice_sources_eco_fix :=
+
 evicted-signoff-slice:
-	$(call pin_cpus,context_slice) $(MAKE) $(firstword $(fix_start_make_$(VARIANT))) signoff-context_slice
+	$(call pin_cpus,context_slice) $(MAKE) $(firstword $(fix_start_make_$(VARIANT))) $(fix_slice_sources_$(VARIANT)) \
+	  signoff-context_slice
 
 evicted-signoff-runs: $(fix_views) $(fix_top_dir)/final/$(top).odb $(fix_sources)
 	@status=0; \
