@@ -247,3 +247,5 @@ Open
   and by the 2-bit copy being caught.
 * The patch matches nets by simulated value, which the equivalence proof of the final netlist covers and nothing
   else confirms.
+* A fixed design's sign-off on cores other than the default builds its start again, since a stage's digest holds its
+  cores; the DEFs come out the same, at the cost of minutes.

@@ -598,3 +598,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,892 deck markers, all M4.W.3 on nested memory pins; final DEF equal to the ECO top's
      - unchanged
      - `Count of evicted contexts <evicted.rst>`_, ``signoff/sabarmati_ree_eco_fix.txt``
+   * - ed1eb49
+     - every level of both fixed designs
+     - clean checkout, ``make evicted-release``: both fixed granule managers SIGNOFF PASS, both fixed tops OPEN on the drc tool row, both starts' slices PASS, record checks, own checks and every planted fault passing, equivalence proved, exit 0
+     - as recorded
+     - 0
+     - as recorded
+     - 
+     - fixed final DEFs byte for byte as recorded; 1.0 to 1.4 final DEFs as recorded
+     - unchanged
+     - `Release 1.5 sign-off from a clean checkout <release_1_5.rst>`_
