@@ -9,7 +9,9 @@ THREADS ?= 4
 # 511 contexts a slice (mk/deep.mk), with release 1.2's spare plan, under limits of its own and the release's
 # constraints. Release 1.5's fixes of the count of evicted contexts (mk/evicted.mk) change the granule manager
 # of the compact outline (compact_fix) and of the ECO design (eco_fix) on their released layouts, under the
-# limits and constraints of those designs.
+# limits and constraints of those designs. Release 1.6's mends of the eviction path (mk/mend.mk) lay both of
+# those designs out again at every level, the ECO design as release 1.2's base (eco_mend) and the compact outline
+# as release 1.3's (compact_mend).
 GRADE ?=
 VARIANT ?= $(GRADE)
 grade_suffix := $(if $(VARIANT),_$(VARIANT))
@@ -30,12 +32,14 @@ period_ns_compact := 1.12
 period_ns_deep := 1.12
 period_ns_compact_fix := 1.12
 period_ns_eco_fix := 1.12
+period_ns_eco_mend := 1.12
+period_ns_compact_mend := 1.12
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
-limits_suffix := $(if $(filter spare,$(VARIANT)),,$(grade_suffix))
-sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix,$(VARIANT)),,$(grade_suffix))
+limits_suffix := $(if $(filter spare eco_mend,$(VARIANT)),,$(if $(filter compact_mend,$(VARIANT)),_compact,$(grade_suffix)))
+sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix eco_mend compact_mend,$(VARIANT)),,$(grade_suffix))
 # variants whose levels carry spare islands
-spare_variants := spare compact deep
+spare_variants := spare compact deep eco_mend compact_mend
 
 .PHONY: all signoff
 
@@ -66,6 +70,8 @@ include mk/evicted.mk
 include mk/evicted_bench.mk
 include mk/evicted_flow.mk
 include mk/evicted_release.mk
+include mk/mend.mk
+include mk/mend_flow.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
@@ -90,6 +96,8 @@ else ifeq ($(VARIANT),deep)
 signoff: deep-signoff
 else ifneq ($(filter compact_fix eco_fix,$(VARIANT)),)
 signoff: evicted-signoff
+else ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
+signoff: mend-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

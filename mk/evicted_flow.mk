@@ -469,8 +469,9 @@ evicted-handoff: $(fix_views) $(fix_top_dir)/final/$(top).odb $(top_dir)/floorpl
 	  handoff_final_context_slice=$(fix_start_slice)/final handoff_views_context_slice=$(fix_start_slice)/views \
 	  handoff_gds_context_slice=$(fix_start_slice)/final/context_slice.gds
 
-# CI: the fix's sources and bench, and its ECO stage with the frozen check, from the start's final layouts. The
-# top's configuration shares the bench, so its run reads the sources alone.
+# the fix's sources and bench, and its ECO stage with the frozen check, from the start's final layouts. The top's
+# configuration shares the bench, so its run reads the sources alone. Release 1.6 lays both designs out again with
+# the fix in their RTL, so this stage is kept outside CI and the default build
 .PHONY: evicted-function-check
 evicted-function-check: evicted-starts
 	$(fix_make) $(fix_gm_dir)/final/$(eco_level).odb $(fix_gm_dir)/route/frozen.toml $(fix_sources)
@@ -485,5 +486,3 @@ endif
 ci-evicted:
 	$(fix_make) VARIANT=compact_fix evicted-function-check
 	$(fix_make) VARIANT=eco_fix evicted-function-check
-
-ci: ci-evicted

@@ -77,6 +77,12 @@ evicted_rtl_files = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(1))
 $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call evicted_rtl_files,$(rtl_$(level)))))
 endif
 
+# release 1.6's mended designs are built whole from their mended source (mk/mend.mk)
+ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
+mend_rtl_files = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(1))
+$(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call mend_rtl_files,$(rtl_$(level)))))
+endif
+
 compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).tcl)
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
@@ -85,7 +91,8 @@ level_sdc = $(or $(if $(filter deep,$(VARIANT)),$(wildcard constraints/$(1)_deep
 level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
 level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
   $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file)) \
-  $(if $(filter deep,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl)
+  $(if $(filter deep compact_mend,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl) \
+  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl)
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \

@@ -72,6 +72,15 @@ own_memory_models := $(sort $(patsubst deep/rtl/%,$(BUILD)/src/rtl/%,$(wildcard 
 own_memory_glob := $(own_memory_models)
 endif
 
+# release 1.6's mended designs have one copy with rtl/ and tb/ side by side, assembled by mk/mend.mk
+ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
+own_design := designs/$(top)_$(VARIANT).json
+own_copies := $(BUILD)/src/assembled
+own_source = $(BUILD)/src/$(1)
+own_memory_models := $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(sort $(wildcard rtl/models/*.v)))
+own_memory_glob := $(own_memory_models)
+endif
+
 $(reset_files): $(own_design) $(own_copies)
 	@mkdir -p $(@D)
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(own_design)'))['files']))" > $@
@@ -101,7 +110,7 @@ floorplan_layout_check = echo "ran flow/layout_check.tcl on $(if $(filter $(top)
   $(own_pin) $(call layout_check_command,$(1),$(3)) > $(2) 2>&1;
 
 # the partitions' outlines are fixed since RTL freeze, where the floorplan check at 74c573c read these figures
-utilization_at_freeze := $(if $(filter compact deep,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
+utilization_at_freeze := $(if $(filter compact deep compact_mend,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
 # release 1.3's compact outline and release 1.4's derivative size their partitions again from their own netlists
 # at 54%, so no freeze figure stands for them there
 

@@ -45,8 +45,9 @@ bench: $(bench_file_list) $(granule_bench_file_list)
 function_checks_context_slice := lock,design,bench
 function_checks_granule_manager := lock,design,bench
 # mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out;
-# the deep-context derivative has RTL of its own, and its run draws them over that
-function_checks_sabarmati_ree := lock,design,bench$(if $(filter-out deep,$(VARIANT)),,$(comma)mutants$(comma)coverage)
+# the deep-context derivative and release 1.6's mended designs have RTL of their own, and their runs draw them
+# over that
+function_checks_sabarmati_ree := lock,design,bench$(if $(filter-out deep eco_mend compact_mend,$(VARIANT)),,$(comma)mutants$(comma)coverage)
 function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:

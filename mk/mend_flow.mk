@@ -1,0 +1,43 @@
+# release 1.6's mended designs from a clean checkout (make VARIANT=eco_mend signoff, make VARIANT=compact_mend
+# signoff): every level laid out again from the mended source, the release's final layouts that the frozen checks
+# start from, the sign-off command on both partitions side by side and then on the top, whose levels check reads
+# their runs, the project's own checks and spare checks with their planted faults, and the check of the earlier
+# releases' final DEFs
+
+.PHONY: mend-signoff mend-faults ci-mend
+
+ifneq ($(filter $(VARIANT),$(mend_variants)),)
+
+function-check: $(mend_src)/assembled
+
+mend-signoff: $(mend_src)/assembled final views $(top)-final $(top)-views release-defs
+	@status=0; \
+	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
+	  $(MAKE) signoff-$(top) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) spares-check-all || status=1; \
+	  $(MAKE) mend-faults || status=1; \
+	  $(MAKE) release-defs-check || status=1; \
+	  exit $$status
+
+# each own check and the spare check fail on their planted faults in this build
+mend-faults:
+	@status=0; \
+	  $(MAKE) own-checks-faults || status=1; \
+	  $(MAKE) spares-check-all-fault || status=1; \
+	  exit $$status
+
+# hand-off: every level's views, netlists, extraction and GDS, with the spare lists, in $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	@$(MAKE) handoff-variant handoff_variant=$(VARIANT)
+
+endif
+
+# CI covers release 1.6 with its configurations' lock, design and bench checks, mutants and coverage at the top,
+# and every level through placement with the sign-off command's early checks, for both mended designs
+ci-mend:
+	$(MAKE) VARIANT=eco_mend function-check early-check
+	$(MAKE) VARIANT=compact_mend function-check early-check
+
+ci: ci-mend
