@@ -4,6 +4,8 @@ Sabarmati-REE interface
 Sabarmati-REE is seen from outside through one clock, one reset, three streams and the scan ports.
 Every stream is sampled on the rising edge of ``clk``.
 A transfer on a valid/ready stream takes place in a cycle in which both signals are high.
+A descriptor that has not been taken may be withdrawn or changed, since only what is offered in a cycle with ``desc_ready`` high is taken.
+Once ``stat_valid`` is high, it and ``stat_data`` stay unchanged until the record is taken.
 
 Ports
 -----
@@ -104,7 +106,7 @@ Bits not listed are ignored.
 A fragment descriptor announces one fragment that the buffer manager holds, and asks for one granule for it.
 A release names a flow whose datagram has been completed downstream.
 Configuration writes and counter reads are handled in stream order at the input, but they act on units that fragments reach later.
-A write takes effect within a few cycles, so a fragment taken just before it can still be judged under the new value, and one taken just after it under the old.
+A write acts on its unit a few cycles after its handshake, as section "Configuration registers" gives for each register, so a fragment taken just before it can still be judged under the new value, and one taken just after it under the old.
 A counter read is answered by the granule manager when the read reaches it (see Counters).
 
 Flow hash
@@ -286,12 +288,12 @@ Configuration registers
      - tick period
      - 16
      - 256
-     - cycles per tick, 0 counts as 1, taking effect when the running tick ends
+     - cycles per tick, 0 counts as 1, taking effect when the running tick ends (see below)
    * - 0x06
      - quota offset
      - 13
      - 1000
-     - ticks taken off the key of a context opened by an over-quota source
+     - ticks taken off the key of a context opened by an over-quota source, at most the age timeout
    * - 0x07
      - crowd level
      - 8
@@ -302,6 +304,36 @@ Configuration registers
      - 12
      - 256
      - a fragment of class 0 to 7 is over quota when its source already holds this many granules or more
+
+A write acts on its unit this many cycles after the cycle of its handshake at the port, and a fragment taken in the window before then can be judged under either value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Acts after
+     - Fragments judged under the new value
+   * - seed
+     - 2 cycles, at hash stage 1
+     - exactly those taken after the write
+   * - low and high threshold
+     - 2 cycles, in the pressure decision
+     - not applicable
+   * - age timeout
+     - 3 cycles in the age compare, 4 cycles in the offset that the slices take off
+     - not applicable
+   * - tick period
+     - at the first end of a period from 2 cycles on, so a period that ends 0 or 1 cycles after the write runs the old period once more
+     - not applicable
+   * - quota offset
+     - 4 cycles, in the slices; a key takes the offset when its opening grant returns, 11 cycles after the fragment's handshake uncontended
+     - those taken up to 7 cycles before the write, and every later one
+   * - crowd level
+     - 3 cycles in the slices, 6 cycles in victim select
+     - not applicable
+   * - class limit
+     - 4 cycles, in the granule manager; the quota comparison falls 9 cycles after the fragment's handshake uncontended
+     - those taken up to 5 cycles before the write, and every later one
 
 The free count that the thresholds are compared with includes the granules popped ahead into the granule manager's prefetch queue.
 A class limit is compared with the count that the source held before the fragment's own granule, which is the count that the grant record carries in bits 21 to 11.
@@ -315,6 +347,10 @@ Counters
 
 Counters are 24 bits wide, wrap, and are cleared by reset.
 A counter read sends one counter record.
+With the status FIFO empty and ``stat_ready`` high, the record is offered at ``stat_valid`` 9 cycles after the read's handshake.
+Each record ahead of it in the status FIFO adds a cycle, and so does each cycle in which ``stat_ready`` holds it or a record ahead of it at the port.
+A read waits in the input register, with ``desc_ready`` low, while no slot of the status FIFO is free and until the record of the read ahead of it has entered the FIFO, so back-to-back reads are answered 6 cycles apart.
+A read of 0x07 can also be held, as section "Count of evicted contexts" gives.
 The value counts at least every event whose record (buffer-manager or victim record) left the ports before the read descriptor was taken, and at most the events up to the cycle in which the counter record is written.
 So a read that closely follows fragments may not yet count them, and a settled count is read once the records of the earlier fragments have arrived.
 
@@ -349,7 +385,7 @@ Eviction
 
 Each slice reports the key of its oldest context.
 Keys are 14-bit ticks compared modulo 2^14: key ``a`` is older than ``b`` when bit 13 of ``a - b`` is set.
-A context's key is the tick at which its opening fragment was granted, less the quota offset when its source already held at least its class limit before that grant.
+A context's key is the tick at which its opening fragment was granted, less the quota offset, or the age timeout where that is smaller, when its source already held at least its class limit before that grant.
 
 An eviction is due when any of these holds.
 
@@ -361,18 +397,34 @@ An eviction is due when any of these holds.
   That slice's oldest context is evicted.
 
 Pressure and age take precedence over crowding, and age over pressure in the cause that the record gives.
+The cause is decided on the roots that the slices last reported, and the record gives the cause for which the eviction was started.
+The slice then evicts its root as it stands when the eviction starts.
+A slice's crowded flag counts a new context from its grant, some cycles before the context's heap insert reaches the root.
+So a context that opens with a key already past the timeout, in a slice that it makes crowded, can be evicted under the crowding cause, or under pressure with cause 0.
 The oldest context is chosen among the slices that have no eviction in flight, and ties go to the lower slice.
+For age and crowding an eviction is in flight until its victim record (or its empty answer) enters the status FIFO.
 An eviction is started only when the status FIFO has room for its record.
+The status FIFO holds 8 records besides the one offered at the port, and an eviction or a counter read takes its slot when it starts.
 Up to one eviction per slice can be in flight.
-Under pressure at most two slices have an eviction in flight, and for this limit and for the choice of the oldest an eviction counts as in flight until 8 cycles after its victim record (or its empty answer), by which time the free count includes the returned chain.
+Under pressure at most two slices have an eviction in flight, and for this limit and for the choice of the oldest an eviction counts as in flight until 8 cycles after its victim record (or its empty answer) reaches the top's status logic, two cycles before the record enters the status FIFO.
+The cycles count from there and not from the record's transfer at the port, which ``stat_ready`` can delay.
 Crowding evictions wait while pressure is on.
 So pressure can evict one context more than the high threshold needs.
 Victim records of one slice leave in the order of their evictions, and records of different slices in any order.
 An eviction whose reported root was released in the few cycles between the report and the command sends no record, whether or not the slice is empty, and victim select then chooses again from a fresh report.
-While a due eviction waits for that room, the tick does not advance.
+The tick does not advance while any slice's oldest context is at least the age timeout old, whether or not that slice has an eviction in flight.
+While a slice's report is withdrawn, for an eviction in flight or for up to 8 cycles after the report drops out, the last key that the slice reported counts in its place.
+Nor does the tick advance while a due eviction waits for room in the status FIFO.
+So a backlog of due contexts, or back-pressure on ``stat_ready``, stops the ages of the live contexts, and no live key grows older than the age timeout or the clamped offset.
 Fragment intake never waits for the status stream.
 
 The evicted context's chain is returned to the free list, its source's held count is reduced by its granule count, and a victim record is sent.
+The slice sends the record once the granule manager has taken the eviction's splice from its link lane.
+By the cycle in which the record leaves the slice, the free count includes the chain and the source's held count is reduced, so both do at least 5 cycles before the record can be offered at the port.
+An eviction has no bound on its time from the decision to its record at the port.
+It waits for the grants of its context's fragments that have been looked up, which wait for the buffer manager's credits, and its record waits for ``stat_ready``.
+While an eviction is pending, its slice looks up no release, so at most one release of the slice goes ahead of it.
+With no record waiting for a buffer-manager credit and ``stat_ready`` high, its record is at the port within 160 cycles of the decision.
 A release of a live flow does the same, without a record.
 A release that names no live flow does nothing.
 A release is handled in descriptor order, so every fragment of its flow taken before it is granted, refused or linked first, and the chain returned includes them.
@@ -418,7 +470,9 @@ Where two requests meet on one resource, the outcome is as follows.
 Granules are granted in the order of the free list.
 A returned chain is appended whole to its tail, in the order in which its granules were granted, so after the reset order each returned chain is granted as one run in that order.
 The chains of one slice's evictions reach the free list in the order of its victim records, and a pressure victim's chain is there by the time that section Eviction gives.
-The order in which other chains reach the free list, such as the releases of two slices, is free.
+The chains of one slice's releases reach the free list in descriptor order, since the slice hands its releases and evictions to its link lane one at a time and the lane is kept in order.
+While no record waits for a buffer-manager credit, a release's chain is on the free list within 352 cycles of its descriptor's handshake: up to 21 splices of its slice, its own included, and one eviction splice, each waiting at most 16 cycles for its lane's turn at the splice slot.
+The order between chains of different slices, such as the releases of two slices, is free.
 
 Granule manager streams
 -----------------------
@@ -521,7 +575,7 @@ Refusal at the ceiling
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A ceiling refusal changes no table, heap, chain or quota state, and it takes no granule.
-The granule that the refused fragment would have been given goes to the next grant, so until the first splice after a reset the granules are still granted in ascending order.
+The granule that the refused fragment would have been given goes to the next grant, which can be the request arbitrated in the cycle of the refusal, so until the first splice after a reset the granules are still granted in ascending order.
 Until that grant takes it, the granule is not counted in the free count, which can therefore read one low meanwhile, as it does for a granule in flight to a grant.
 It is counted in counter 0x08.
 
@@ -570,7 +624,7 @@ Grants, refusals and splices of one source meet on its quota word, and are appli
    * - a splice or fragment follows a ceiling refusal of the same source
      - it reads the unchanged count, because the refusal writes nothing back
    * - a release or eviction of the source precedes the fragment in descriptor order
-     - the fragment may be compared with the count from before the release's splice, because the splice reaches the granule manager on the slice's link stream some cycles later
+     - the fragment may be compared with the count from before the release's splice, because the splice reaches the granule manager on the slice's link stream later, within the time that section "Ordering" gives
 
 So a fragment that closely follows a release of its own source can still be refused at the ceiling, and one that follows the settled count after the release's records is compared with the lowered count.
 
@@ -614,8 +668,9 @@ A victim's chain can be back before its victim record has left the status port.
 A released chain can be back before the records of fragments of other flows that its slice took ahead of the release.
 
 In the bounds below, ``H`` is the number of granules of live contexts as the records show them: a grant adds its granule to its context, a victim record frees its context, and a release frees its context once every fragment of its slice taken before the release has its record.
-The streams are idle once no descriptor has been taken and neither ``bm_tx_valid`` nor ``stat_valid`` has been high for 64 cycles.
+The streams are idle once no descriptor has been taken for 332 cycles, in which no record has waited for a buffer-manager credit and ``stat_ready`` has been high.
 By then the chain of every context that ``H`` no longer counts is on the free list.
+The figure covers the 82 releases that the input and the slices can hold (15 in each slice's queue, one in its victim unit and 4 in its link lane), taken by the splice slot at its slowest rate of one every 4 cycles, and 4 cycles for the last to reach the free count.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +847,8 @@ Every port, record format, register and counter bound of those designs is as abo
 Releases 1.0 to 1.3 can answer a read of 0x07 with fewer evictions than section Counters allows, when release splices hold the granule manager's splice slot behind the victim records.
 
 In the fixed designs a read of 0x07 that meets eviction splices still queued in the granule manager is answered once they have been counted.
-Its counter record can then leave up to 80 cycles later than the 9 cycles after the read descriptor that a plain read takes, not counting cycles in which ``stat_ready`` holds the status port.
+Its counter record can then leave up to 80 cycles later than section "Counters" gives for a plain read.
 A counter read that follows waits in the input register behind it, as before, and its own time counts from that answer.
 Configuration writes that follow the read take effect during the wait.
 Reads of other counters, and reads of 0x07 with no eviction splice queued, are answered with the timing of releases 1.0 to 1.3.
+In the mended designs of release 1.6 a victim record leaves only after its splice has been taken, so the hold waits only for evictions whose records have not yet left, within the same bound.

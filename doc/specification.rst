@@ -154,37 +154,40 @@ Cycle 1 is the cycle in which ``desc_valid`` and ``desc_ready`` are both high.
      - Stage
    * - 1
      - top
-     - input register at the west edge, kind decode
+     - descriptor at the west edge pins, taken into the input register
    * - 2
      - top
-     - hash stage 1, key folded with the configured seed
+     - input register, kind decode, hash stage 1 (key folded with the configured seed)
    * - 3
      - top
-     - hash stage 2, slice select, dispatch register
+     - hash register, hash stage 2, slice select
    * - 4
-     - slice
-     - crossing into the slice, queue write
+     - top
+     - dispatch register, driving ``req_``
    * - 5
      - slice
-     - queue head, context table address
+     - crossing captured at the slice's pins, queue write
    * - 6
      - slice
-     - table read, tag and source compare, allocation request register
+     - queue head, context table address
    * - 7
-     - granule manager
-     - crossing into the granule manager, request register
+     - slice
+     - table read, tag and source compare
    * - 8
-     - granule manager
-     - arbitration, quota macro address
+     - slice
+     - allocation request register, driving ``alloc_``
    * - 9
      - granule manager
-     - quota read against the class limit, grant register
+     - crossing captured in the request lane, arbitration, quota macro address
    * - 10
-     - buffer manager
-     - ``bm_tx_valid`` high at the notch pins
+     - granule manager
+     - quota read against the class limit and the ceiling
+   * - 11
+     - granule manager
+     - grant register, ``bm_tx_valid`` high at the notch pins
 
 The grant latency is the cycle number in which ``bm_tx_valid`` carries the grant.
-It is 10 as planned and must not exceed 12.
+It is 11 and must not exceed 12.
 The quota read lies ahead of the grant so that a per-source ceiling can refuse there later without a new stage.
 
 Every crossing between levels is a single stage.
@@ -368,12 +371,20 @@ The heap position in the table word is kept exact only for entries in levels 6 a
 Each slice runs one heap operation at a time.
 
 A key is the tick at which the opening fragment was granted, less the quota offset when the grant found the source over its class limit.
+The top passes the slices the smaller of the quota offset and the age timeout as that offset.
 Keys are compared modulo 2^14, and key ``a`` is older than key ``b`` when bit 13 of ``a - b`` is set.
-This order holds only while every live key lies within 2^13 ticks of every other.
-The age timeout bounds how old a live key can grow, and the offset can place a new key that far behind the tick.
-The age timeout plus the quota offset must therefore stay under 2^13 ticks.
-The programming limit given in *Sabarmati-REE interface*, section "Configuration registers", lies inside this bound.
-The tick does not advance while a due eviction waits for room in the status FIFO, so back-pressure on ``stat_ready`` cannot widen the span.
+This order holds only while every live key lies within 2^13 ticks of every other, and since no key is newer than the tick, it holds while no live key is more than 8,191 ticks old.
+
+The tick does not advance while a key that the slices report is at least the age timeout old, as *Sabarmati-REE interface*, section "Eviction", states.
+The compare is made with the tick as it will stand after an increment already under way, and a withdrawn report keeps its last key, which is no younger than the root that follows it.
+A reported key therefore never grows older than the timeout.
+Two kinds of live key are not reported.
+A key behind a root is younger than the root.
+A key whose insert has not yet reached the root started at most the clamped offset behind the tick, plus 2 ticks by which the slices' copy of the tick can lag.
+An insert that has waited through a delete goes next, so an insert waits for at most the 7 inserts ahead of it in the insert queue and one delete before each of them and before itself.
+With its own, that is 16 heap operations, each of at most 10 cycles of steps and 6 M slots (18 cycles) of position writes, so a key reaches the root within 448 cycles, and the report's registers add 3 more, 451 ticks at most even at a tick a cycle.
+The programming limit of *Sabarmati-REE interface*, section "Configuration registers", keeps the age timeout plus the quota offset below 8,192 ticks, so the clamped offset is at most 4,095 ticks.
+No live key is then older than the larger of the timeout and 4,095 + 2 + 451 = 4,548 ticks, which is inside the bound.
 
 Slot budget
 ~~~~~~~~~~~
@@ -443,16 +454,16 @@ The per-source ceiling of *Sabarmati-REE interface*, section "Per-source ceiling
 The frozen RTL stays as it is, and the change is a patch that the build applies to a copy of it.
 Only the grant pipeline and the statistics bank of the granule manager change, and the slices and the top are not touched.
 
-At the quota read (cycle 9) the held count that the class-limit comparison uses is also compared as ``held[11:1] >= limit``.
+At the quota read (cycle 10) the held count that the class-limit comparison uses is also compared as ``held[11:1] >= limit``.
 For a whole count this is ``held >= 2 x limit``, with no doubled limit to form or to wrap.
 A request at its ceiling clears the stage's granted flag, so the record, the answer to the slice, the quota write-back, the bypass and the counters all see a refusal with cause 5.
 The comparison ends in the same grant register as the class-limit comparison, so the grant path keeps its cycles.
 
-A granule is popped into the stage at arbitration (cycle 8), one cycle ahead of the comparison, so a refused request gives its granule back.
-A request arbitrated in that same cycle takes the given-back granule in place of the prefetch queue's head.
+A granule is popped into the stage at arbitration (cycle 9), one cycle ahead of the comparison, so a refused request gives its granule back.
+A request arbitrated in that same cycle takes the given-back granule in place of the prefetch queue's head, and is granted it even when the prefetch queue is empty.
 Otherwise the granule waits in a one-entry register ahead of the prefetch queue for the next grant.
 Grants therefore keep the order of the free list.
-The new paths run from the quota macros' read data through the comparison to the stage's granule select and to the prefetch queue's read pointer.
+The new paths run from the quota macros' read data through the comparison to the stage's granule select and granted flag, to the one-entry register and to the prefetch queue's read pointer.
 
 Counter 8 joins the statistics bank with a clock gate of its own, as counters 1 to 7 have.
 The ECO's layout, cells and sign-off runs are recorded in ``runs/eco.rst``.
@@ -567,7 +578,8 @@ The ingress column on the west edge holds the input register, the configuration 
 The spine between the two slice rows carries dispatch east and the slice buses to the granule manager's northwest corner.
 It also holds victim select and the status FIFO, whose output runs south in the channel between ``u_slice2`` and ``u_slice3``.
 The north row is mirrored (MX) so that the pins of every slice face the spine.
-The granule manager takes the slice buses on the upper part of its west edge, faces its grant pins to the notch, and keeps the quota macros near its north edge beside the grant logic.
+The granule manager takes the slice buses on the upper part of its west edge and faces its grant pins to the notch.
+Its twelve macros stand in one row on its south edge, with the quota banks at the east end.
 Plain channels between partitions are at most 12 um wide.
 
 .. list-table::
@@ -595,10 +607,8 @@ Their tracks are taken from the top's signal budget.
      - 2 um on a 6.25 um pitch, fed at 16 um bump pads on a 50 um pitch for each rail
    * - M8
      - 2 um on a 6.25 um pitch
-   * - M7 over a slice
+   * - M7 over a partition
      - 0.544 um on a 3.6 um pitch
-   * - M7 over the granule manager
-     - 1.088 um on a 3.6 um pitch
    * - M7 elsewhere
      - 0.544 um on a 10.8 um pitch
 
@@ -968,7 +978,7 @@ Context table
 The two macros of the table share one address, data and write-enable path, and index bit 8 selects the macro whose enable is raised.
 The other macro stays idle, so the table still serves one access per slot and the slot frame of L, W and M is the release's.
 Read data is chosen by the registered index bit 8 in the cycle after the read.
-The macro select falls in cycle 6 of the grant path, with the table read, so the grant latency stays that of the release (11 cycles measured).
+The macro select falls in cycle 6 of the grant path, with the table address, so the grant latency stays that of the release (11 cycles).
 
 Crowd level
 ~~~~~~~~~~~
@@ -1202,6 +1212,64 @@ The change therefore does not fit the compact's spares, and a metal-only change 
 Both changes are laid by the project's ECO stage on the released final database of each granule manager, as the per-source ceiling was, and are judged by the ceiling ECO's frozen list (ports, outline, pins, pin order, placement of the start's cells, clock tree).
 The slice netlist and layout, both partitions' outlines and pins, and each top's routed database stay as released, and each top is finished again over its new granule manager's views and GDS.
 The layouts, new paths and sign-off runs are recorded in ``runs/evicted.rst``.
+
+Mended eviction path
+--------------------
+
+Release 1.6 mends three faults of the eviction path that the earlier releases share, and lays the two designs of release 1.5 out again with the mend in their RTL.
+``eco_mend`` is the ECO design with its per-source ceiling and the fixed count of evicted contexts, laid out as release 1.2's base (the release's floorplans, pins and limits, with spare islands).
+``compact_mend`` is release 1.3's function with the same fix, laid out as release 1.3's compact outline.
+The RTL change is one patch (``eco/mend/rtl.patch``) over release 1.5's source of each design, applied to a copy, so every earlier configuration elaborates as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Level
+     - Change
+   * - the request arbitrated in the cycle of a ceiling refusal is refused for an empty free list when the prefetch queue is empty, although the refusal gives a granule back
+     - granule manager
+     - the grant pipeline's take includes the given-back granule
+   * - live keys can grow older than 2^13 ticks while due contexts wait, since the tick held only for a due eviction without room in the status FIFO
+     - top, slice
+     - the tick holds while any reported key is due, a withdrawn report keeps its last key, the compare looks one increment ahead, the offset is clamped to the age timeout, and a queued insert goes next after a delete
+   * - a victim record leaves the slice when its link stream accepts the eviction splice, and the splice can then wait behind up to 16 splices at the slot, so pressure sees the freed chain late and evicts more contexts than needed
+     - slice
+     - the slice holds the record until the granule manager's lane has taken the splice
+
+Given-back granule
+~~~~~~~~~~~~~~~~~~
+
+A ceiling refusal gives its granule back in the cycle in which the next request is arbitrated, as section "Per-source ceiling" describes.
+The grant pipeline marked that request granted only if the prefetch queue or the one-entry register held a granule, so with both empty it was refused with cause 4 while the given-back granule went to the one-entry register.
+The take now includes the give-back, so the request is granted that granule.
+The new term lies on the path from the quota macros' read data through the ceiling comparison to the stage's granted flag and to the one-entry register, which sign-off times at every corner.
+
+Tick hold
+~~~~~~~~~
+
+An eviction takes several cycles, and a slice has at most one in flight, so when more contexts fall due than the slices can evict, the due contexts wait.
+The tick kept running meanwhile, so the waiting keys grew older without bound, and once one passed 2^13 ticks a newer key compared as older, became its slice's root and stopped age eviction there.
+The tick now waits while any key that the slices report is due, whether or not its slice has an eviction in flight, and the context slice's section "Heap" derives the bound on every live key.
+The compare that decides the hold is made in the cycle before the increment that it would stop, on the registered root keys and on limits kept in step with the tick, so no reported key passes the timeout by even one tick.
+When a report drops out, for an eviction in flight or for the heap's rewrite of its root (at most 2 cycles), the last key reported stands in for 7 cycles more or until the eviction's record arrives.
+The increment is registered as before, so the compare adds a 14-bit subtraction and a four-way OR ahead of the tick counter's enable.
+
+The offset that the slices take off an over-quota key is the smaller of the quota offset and the age timeout, registered at the top.
+A larger offset made a key that was due at once in any case, so the clamp changes only the order among such keys.
+The heap gave deletes the first turn, so a run of releases could hold a queued insert back for as long as the slice had contexts to delete.
+An insert that has waited through a delete now goes next, which bounds the wait to 16 heap operations.
+
+Victim record after the splice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The granule manager's link lane hands back a credit for each entry it lets go, in the order of its entries.
+When a slice's link stream accepts an eviction splice, it counts the credits owed up to and including the splice's own, and tells the victim unit once the last of them is back.
+The victim unit holds the record and its data until then.
+It goes on with releases meanwhile, and the top sends the slice no other eviction until the record arrives.
+The record therefore follows the slot's take of the splice, so the settle window of 8 cycles after the record covers the free count as section Eviction of the interface states, and the source's held count and counter 0x07 already include the eviction when the record leaves.
+A longer fixed settle window would also have covered the free count, at the cost of every pressure eviction, and the wait depends on the splices ahead in the lanes.
+Release 1.5's held read of 0x07 stays, and now finds eviction splices queued only for evictions whose records have not yet left.
 
 Results
 -------
