@@ -71,13 +71,16 @@ include mk/evicted_bench.mk
 include mk/evicted_flow.mk
 include mk/evicted_release.mk
 include mk/mend.mk
+include mk/mend_bench.mk
 include mk/mend_flow.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
 # two partitions are judged side by side, then the frozen top beside the ECO's granule manager, then the ECO's top.
 # With GRADE set, a speed grade is signed off the same way, and its abstracts are held to the release's.
-level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(2) > $(2).log 2>&1; \
+# SIGNOFF_RECORD=--record writes a new configuration's figures to runs/signoff.csv in its first whole runs
+SIGNOFF_RECORD ?=
+level_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(THREADS) --out $(2) > $(2).log 2>&1; \
   status=$$?; tail -n 1 $(2).log; exit $$status
 
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level) eco-signoff-$(level))
