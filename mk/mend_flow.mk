@@ -1,8 +1,8 @@
 # release 1.6's mended designs from a clean checkout (make VARIANT=eco_mend signoff, make VARIANT=compact_mend
 # signoff): every level laid out again from the mended source, the release's final layouts that the frozen checks
 # start from, the sign-off command on both partitions side by side and then on the top, whose levels check reads
-# their runs, the project's own checks and spare checks with their planted faults, and the check of the earlier
-# releases' final DEFs
+# their runs, and the project's own checks and spare checks with their planted faults. The earlier releases'
+# final DEFs are checked apart, by make release-defs-check
 
 .PHONY: mend-signoff mend-faults ci-mend
 
@@ -10,14 +10,13 @@ ifneq ($(filter $(VARIANT),$(mend_variants)),)
 
 function-check: $(mend_src)/assembled
 
-mend-signoff: $(mend_src)/assembled final views $(top)-final $(top)-views release-defs
+mend-signoff: $(mend_src)/assembled final views $(top)-final $(top)-views release-databases
 	@status=0; \
 	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
 	  $(MAKE) signoff-$(top) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) spares-check-all || status=1; \
 	  $(MAKE) mend-faults || status=1; \
-	  $(MAKE) release-defs-check || status=1; \
 	  exit $$status
 
 # each own check and the spare check fail on their planted faults in this build
