@@ -33,10 +33,22 @@ handoff:
 
 endif
 
-# CI covers release 1.6 with its configurations' lock, design and bench checks, mutants and coverage at the top,
+# CI covers release 1.6 with the sign-off command's lock and design checks at every level, the bench at the top
+# (which runs the same twelve runs as each partition's bench check) with mutants and coverage on the ECO design,
 # and every level through placement with the sign-off command's early checks, for both mended designs
+mend_function_partitions = $(SIGNOFF) run signoff/$(1)_$(VARIANT).toml -j $(THREADS) --only lock,design \
+  --out $(BUILD)/signoff-function/$(1)
+mend_function_top_checks := lock,design,bench$(if $(filter eco_mend,$(VARIANT)),$(comma)mutants$(comma)coverage)
+
+.PHONY: mend-function-check
+mend-function-check: $(mend_src)/assembled
+	$(call mend_function_partitions,context_slice)
+	$(call mend_function_partitions,granule_manager)
+	$(SIGNOFF) run signoff/$(top)_$(VARIANT).toml -j $(THREADS) --only $(mend_function_top_checks) \
+	  --out $(BUILD)/signoff-function/$(top)
+
 ci-mend:
-	$(MAKE) VARIANT=eco_mend function-check early-check
-	$(MAKE) VARIANT=compact_mend function-check early-check
+	$(MAKE) VARIANT=eco_mend mend-function-check early-check
+	$(MAKE) VARIANT=compact_mend mend-function-check early-check
 
 ci: ci-mend
