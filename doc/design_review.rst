@@ -357,3 +357,41 @@ Results are those of the fixed designs' benches and whole sign-off runs recorded
      - A snapshot of the queued eviction splices; a read waits only while one is queued.
      - the descriptor interval of a workload with periodic reads of 0x07, beside the release's
      - descriptor interval 1.53 with a read of 0x07 every 16 descriptors on the fixed and the released RTL, 1.55 without reads; plain reads of other counters are answered 9 cycles after their descriptor, as before
+
+Mended eviction path
+--------------------
+
+The mend of release 1.6 was worked through against the span bound and the timing of victim records before its layouts were judged.
+The cases below were found in that reading and in the first runs of the new bench; their fixes are part of *Sabarmati-REE*, section "Mended eviction path".
+Results are those of the mended designs' bench and whole sign-off runs recorded in *Runs*, section "Mended eviction path".
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR24
+     - high
+     - A hold on the reported due roots alone still lets the tick step.
+       The hold is registered and the compare reads a registered tick, so at a tick a cycle up to four increments are under way before the hold acts, and while a slice's report is withdrawn for an eviction or for the rewrite of its root, the root that follows is not compared.
+       With the age timeout at 8,191 and the offset at 0, a key can then pass 8,191 ticks by a few ticks.
+     - The hold is decided in the cycle before the increment that it stops, on limits kept in step with the tick and one increment ahead, and a withdrawn report keeps its last key for the eviction in flight or 7 cycles more.
+     - key_span at a tick a cycle and at 16 cycles; planted faults that compare with the registered tick or drop the stand-in key
+     - key_span passes at both tick periods on both mended designs and fails on release 1.5's RTL; the planted fault that drops the stand-in key is caught, while the one that compares with the tick before the increment under way lets one tick pass that the ports cannot place, and is listed
+   * - DR25
+     - high
+     - A new over-quota key is not reported until its insert reaches the root, and the heap gave deletes the first turn, so a run of releases in one slice could hold a queued insert back for thousands of cycles.
+       With the age timeout at 1 and the offset at 8,190, that key ages unseen past 8,191 ticks.
+     - The slices take off at most the age timeout as the offset, and an insert that has waited through a delete goes next, so a key reaches the root within 16 heap operations (448 cycles) and no live key passes 4,548 ticks or the timeout.
+     - key_span's section at timeout 1 and offset 8,190; a planted fault without the clamp
+     - the section at timeout 1 and offset 8,190 passes; a copy without the clamp leaves a context past the timeout at idle and is caught
+   * - DR26
+     - medium
+     - Stretching the settle window after a victim record to cover the splice slot's queue (80 cycles covers the reported case) slows every pressure eviction, and the queue ahead of an eviction splice depends on the other lanes.
+     - The slice holds the record until the granule manager's lane has taken the splice, which its link stream sees from the lane's credits, so the window of 8 cycles after the record covers the free count again.
+     - pressure_splices and the splice check of every run; planted faults that send the record at acceptance or miscount the credits owed
+     - pressure_splices passes with at most one victim more than needed and fails on release 1.5's RTL (6 victims of 64 granules); copies that send the record at acceptance or count one credit too few or too many are caught; the workload's victim interval is 4.72 cycles against 3.70 before (limit 12)

@@ -608,3 +608,63 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - fixed final DEFs byte for byte as recorded; 1.0 to 1.4 final DEFs as recorded
      - unchanged
      - `Release 1.5 sign-off from a clean checkout <release_1_5.rst>`_
+   * - fe201bb
+     - context_slice, eco_mend
+     - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +44.7 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the release's outline and pins, held by the frozen check
+     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_eco_mend.txt``
+   * - fe201bb
+     - granule_manager, eco_mend
+     - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +21.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the release's outline and pins, held by the frozen check; 54.7% at the floorplan
+     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_eco_mend.txt``
+   * - fe201bb
+     - sabarmati_ree, eco_mend
+     - every stage over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF FAIL on mutants (25 of 30), OPEN on the M4.W.3 tool row, recorded
+     - +138.3 (sign-off)
+     - 0
+     - +19.0 (sign-off)
+     - 
+     - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
+     - the release's outline, pins and pin order, held by the frozen check
+     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_eco_mend.txt``
+   * - fe201bb
+     - context_slice, compact_mend
+     - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +48.3 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the compact slice's, from the same settings
+     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_compact_mend.txt``
+   * - fe201bb
+     - granule_manager, compact_mend
+     - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +38.1 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the compact granule manager's, from the same settings
+     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_compact_mend.txt``
+   * - fe201bb
+     - sabarmati_ree, compact_mend
+     - every stage over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF FAIL on mutants (25 of 30), OPEN on the M4.W.3 tool row, recorded
+     - +101.7 (sign-off)
+     - 0
+     - +15.7 (sign-off)
+     - 
+     - 0 router; 2,933 deck markers, all M4.W.3 on nested memory pins
+     - the compact outline; pin order held to the release's
+     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_compact_mend.txt``

@@ -59,6 +59,26 @@ context_slice_compact,setup_slack_ns,0.05353
 context_slice_compact,synth_cells,13309
 context_slice_compact,timed_endpoints,17588
 context_slice_compact,wire_length_um,107728
+context_slice_compact_mend,bench_cycles,11070
+context_slice_compact_mend,bench_descriptor_interval,1.55
+context_slice_compact_mend,bench_grant_latency,11
+context_slice_compact_mend,bench_single_slice_descriptor_interval,3.1
+context_slice_compact_mend,bench_single_slice_victim_interval,18.6
+context_slice_compact_mend,bench_victim_interval,4.72
+context_slice_compact_mend,bench_workload_end_ns,11797
+context_slice_compact_mend,bench_workload_start_ns,348
+context_slice_compact_mend,cell_area_um2,2965.64
+context_slice_compact_mend,core_area_um2,5642.65
+context_slice_compact_mend,die_area_um2,6320.56
+context_slice_compact_mend,excepted_endpoints,0
+context_slice_compact_mend,exceptions,2
+context_slice_compact_mend,hold_slack_ns,0.011808
+context_slice_compact_mend,period_ns,1.12
+context_slice_compact_mend,power_mw,25.3507
+context_slice_compact_mend,setup_slack_ns,0.04833
+context_slice_compact_mend,synth_cells,13254
+context_slice_compact_mend,timed_endpoints,17612
+context_slice_compact_mend,wire_length_um,107231
 context_slice_deep,bench_cycles,12991
 context_slice_deep,bench_descriptor_interval,1.58
 context_slice_deep,bench_grant_latency,11
@@ -81,6 +101,26 @@ context_slice_deep,setup_slack_ns,0.028864
 context_slice_deep,synth_cells,18959
 context_slice_deep,timed_endpoints,25710
 context_slice_deep,wire_length_um,169655
+context_slice_eco_mend,bench_cycles,11070
+context_slice_eco_mend,bench_descriptor_interval,1.55
+context_slice_eco_mend,bench_grant_latency,11
+context_slice_eco_mend,bench_single_slice_descriptor_interval,3.1
+context_slice_eco_mend,bench_single_slice_victim_interval,18.6
+context_slice_eco_mend,bench_victim_interval,4.72
+context_slice_eco_mend,bench_workload_end_ns,11797
+context_slice_eco_mend,bench_workload_start_ns,348
+context_slice_eco_mend,cell_area_um2,2959.87
+context_slice_eco_mend,core_area_um2,5687.34
+context_slice_eco_mend,die_area_um2,6367.81
+context_slice_eco_mend,excepted_endpoints,0
+context_slice_eco_mend,exceptions,2
+context_slice_eco_mend,hold_slack_ns,0.017629
+context_slice_eco_mend,period_ns,1.12
+context_slice_eco_mend,power_mw,25.344
+context_slice_eco_mend,setup_slack_ns,0.044722
+context_slice_eco_mend,synth_cells,13254
+context_slice_eco_mend,timed_endpoints,17612
+context_slice_eco_mend,wire_length_um,110082
 context_slice_spare,bench_cycles,10985
 context_slice_spare,bench_descriptor_interval,1.55
 context_slice_spare,bench_grant_latency,11
@@ -201,6 +241,26 @@ granule_manager_compact_fix,setup_slack_ns,0.033015
 granule_manager_compact_fix,synth_cells,7323
 granule_manager_compact_fix,timed_endpoints,11276
 granule_manager_compact_fix,wire_length_um,93442.6
+granule_manager_compact_mend,bench_cycles,11070
+granule_manager_compact_mend,bench_descriptor_interval,1.55
+granule_manager_compact_mend,bench_grant_latency,11
+granule_manager_compact_mend,bench_single_slice_descriptor_interval,3.1
+granule_manager_compact_mend,bench_single_slice_victim_interval,18.6
+granule_manager_compact_mend,bench_victim_interval,4.72
+granule_manager_compact_mend,bench_workload_end_ns,11797
+granule_manager_compact_mend,bench_workload_start_ns,348
+granule_manager_compact_mend,cell_area_um2,1784.21
+granule_manager_compact_mend,core_area_um2,3533.59
+granule_manager_compact_mend,die_area_um2,10003.4
+granule_manager_compact_mend,excepted_endpoints,0
+granule_manager_compact_mend,exceptions,2
+granule_manager_compact_mend,hold_slack_ns,0.005926
+granule_manager_compact_mend,period_ns,1.12
+granule_manager_compact_mend,power_mw,62.9001
+granule_manager_compact_mend,setup_slack_ns,0.038107
+granule_manager_compact_mend,synth_cells,7346
+granule_manager_compact_mend,timed_endpoints,11276
+granule_manager_compact_mend,wire_length_um,90161
 granule_manager_deep,bench_cycles,12991
 granule_manager_deep,bench_descriptor_interval,1.58
 granule_manager_deep,bench_grant_latency,11
@@ -263,6 +323,26 @@ granule_manager_eco_fix,setup_slack_ns,0.029369
 granule_manager_eco_fix,synth_cells,7308
 granule_manager_eco_fix,timed_endpoints,11240
 granule_manager_eco_fix,wire_length_um,99696.7
+granule_manager_eco_mend,bench_cycles,11070
+granule_manager_eco_mend,bench_descriptor_interval,1.55
+granule_manager_eco_mend,bench_grant_latency,11
+granule_manager_eco_mend,bench_single_slice_descriptor_interval,3.1
+granule_manager_eco_mend,bench_single_slice_victim_interval,18.6
+granule_manager_eco_mend,bench_victim_interval,4.72
+granule_manager_eco_mend,bench_workload_end_ns,11797
+granule_manager_eco_mend,bench_workload_start_ns,348
+granule_manager_eco_mend,cell_area_um2,1779.82
+granule_manager_eco_mend,core_area_um2,3499.29
+granule_manager_eco_mend,die_area_um2,9967.95
+granule_manager_eco_mend,excepted_endpoints,0
+granule_manager_eco_mend,exceptions,2
+granule_manager_eco_mend,hold_slack_ns,0.01282
+granule_manager_eco_mend,period_ns,1.12
+granule_manager_eco_mend,power_mw,62.9087
+granule_manager_eco_mend,setup_slack_ns,0.021489
+granule_manager_eco_mend,synth_cells,7351
+granule_manager_eco_mend,timed_endpoints,11276
+granule_manager_eco_mend,wire_length_um,88391.6
 granule_manager_metal,bench_cycles,10985
 granule_manager_metal,bench_descriptor_interval,1.55
 granule_manager_metal,bench_grant_latency,11
@@ -405,6 +485,27 @@ sabarmati_ree_compact_fix,setup_slack_ns,0.120609
 sabarmati_ree_compact_fix,synth_cells,3306
 sabarmati_ree_compact_fix,timed_endpoints,7206
 sabarmati_ree_compact_fix,wire_length_um,122233
+sabarmati_ree_compact_mend,bench_cycles,11070
+sabarmati_ree_compact_mend,bench_descriptor_interval,1.55
+sabarmati_ree_compact_mend,bench_grant_latency,11
+sabarmati_ree_compact_mend,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_compact_mend,bench_single_slice_victim_interval,18.6
+sabarmati_ree_compact_mend,bench_victim_interval,4.72
+sabarmati_ree_compact_mend,bench_workload_end_ns,11797
+sabarmati_ree_compact_mend,bench_workload_start_ns,348
+sabarmati_ree_compact_mend,bounding_box_ratio,2
+sabarmati_ree_compact_mend,cell_area_um2,1227.71
+sabarmati_ree_compact_mend,core_area_um2,34680.6
+sabarmati_ree_compact_mend,die_area_um2,60468.5
+sabarmati_ree_compact_mend,excepted_endpoints,0
+sabarmati_ree_compact_mend,exceptions,2
+sabarmati_ree_compact_mend,hold_slack_ns,0.015654
+sabarmati_ree_compact_mend,period_ns,1.12
+sabarmati_ree_compact_mend,power_mw,166.242
+sabarmati_ree_compact_mend,setup_slack_ns,0.101659
+sabarmati_ree_compact_mend,synth_cells,3792
+sabarmati_ree_compact_mend,timed_endpoints,7642
+sabarmati_ree_compact_mend,wire_length_um,123734
 sabarmati_ree_deep,bench_cycles,12991
 sabarmati_ree_deep,bench_descriptor_interval,1.58
 sabarmati_ree_deep,bench_grant_latency,11
@@ -468,6 +569,26 @@ sabarmati_ree_eco_fix,setup_slack_ns,0.125552
 sabarmati_ree_eco_fix,synth_cells,3305
 sabarmati_ree_eco_fix,timed_endpoints,7178
 sabarmati_ree_eco_fix,wire_length_um,136199
+sabarmati_ree_eco_mend,bench_cycles,11070
+sabarmati_ree_eco_mend,bench_descriptor_interval,1.55
+sabarmati_ree_eco_mend,bench_grant_latency,11
+sabarmati_ree_eco_mend,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_eco_mend,bench_single_slice_victim_interval,18.6
+sabarmati_ree_eco_mend,bench_victim_interval,4.72
+sabarmati_ree_eco_mend,bench_workload_end_ns,11797
+sabarmati_ree_eco_mend,bench_workload_start_ns,348
+sabarmati_ree_eco_mend,cell_area_um2,1221.24
+sabarmati_ree_eco_mend,core_area_um2,65057.1
+sabarmati_ree_eco_mend,die_area_um2,67417.9
+sabarmati_ree_eco_mend,excepted_endpoints,0
+sabarmati_ree_eco_mend,exceptions,2
+sabarmati_ree_eco_mend,hold_slack_ns,0.018974
+sabarmati_ree_eco_mend,period_ns,1.12
+sabarmati_ree_eco_mend,power_mw,166.213
+sabarmati_ree_eco_mend,setup_slack_ns,0.138311
+sabarmati_ree_eco_mend,synth_cells,3804
+sabarmati_ree_eco_mend,timed_endpoints,7650
+sabarmati_ree_eco_mend,wire_length_um,137499
 sabarmati_ree_metal,bench_cycles,10985
 sabarmati_ree_metal,bench_descriptor_interval,1.55
 sabarmati_ree_metal,bench_grant_latency,11
