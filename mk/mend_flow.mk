@@ -34,11 +34,12 @@ handoff:
 endif
 
 # CI covers release 1.6 with the sign-off command's lock and design checks at every level, the bench at the top
-# (which runs the same twelve runs as each partition's bench check) with mutants and coverage on the ECO design,
-# and every level through placement with the sign-off command's early checks, for both mended designs
+# (which runs the same twelve runs as each partition's bench check), and every level through placement with the
+# sign-off command's early checks, for both mended designs. Mutants and coverage are left to the whole runs,
+# since with them CI would pass its time limit
 mend_function_partitions = $(SIGNOFF) run signoff/$(1)_$(VARIANT).toml -j $(THREADS) --only lock,design \
   --out $(BUILD)/signoff-function/$(1)
-mend_function_top_checks := lock,design,bench$(if $(filter eco_mend,$(VARIANT)),$(comma)mutants$(comma)coverage)
+mend_function_top_checks := lock,design,bench
 
 .PHONY: mend-function-check
 mend-function-check: $(mend_src)/assembled
