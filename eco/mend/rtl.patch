@@ -129,21 +129,42 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
  
    // context retired
    output logic               clear_valid,
-@@ -72,6 +73,7 @@
+@@ -72,10 +73,14 @@
    logic       root_release;
    logic [4:0] root_release_history;
    logic       evict_stale;
++  logic       stale;
 +  logic       record_held;
++  logic       answer_held;
++  logic [2:0] spacing;
  
    assign idle = state == STATE_IDLE;
-   assign start_evict = idle && !release_hit && evict_pending;
-@@ -114,8 +116,16 @@
+-  assign start_evict = idle && !release_hit && evict_pending;
+-  assign evict_waiting = evict_pending;
++  assign start_evict = idle && !release_hit && (evict_pending || evict_command) && !record_held && !answer_held;
++  assign evict_waiting = evict_pending || evict_command;
+   assign evict_busy = evict_pending || (!idle && evicting);
+ 
+   assign busy_valid = index_known;
+@@ -93,6 +98,9 @@
+   // root since then leaves a younger root behind, and the eviction is answered empty instead
+   assign root_release = state == STATE_HEAP && !evicting && delete_accept && root_index == busy_index;
+ 
++  // a command can start in the cycle it arrives, when no release has taken a root within the history
++  assign stale = evict_command ? (root_release || (|root_release_history)) : evict_stale;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       root_release_history <= '0;
+@@ -114,9 +122,24 @@
        index_known <= 1'b0;
        victim_hold <= 1'b0;
        victim_valid <= 1'b0;
 +      record_held <= 1'b0;
++      answer_held <= 1'b0;
      end else begin
        victim_valid <= 1'b0;
+-      if (evict_command) begin
 +
 +      // the record of an eviction waits until the granule manager has taken its splice
 +      if (record_held && splice_taken) begin
@@ -151,10 +172,39 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
 +        record_held <= 1'b0;
 +      end
 +
-       if (evict_command) begin
++      // an empty answer keeps its distance from the record before it
++      if (answer_held && spacing == '0 && !victim_valid) begin
++        victim_valid <= 1'b1;
++        answer_held <= 1'b0;
++      end
++
++      if (evict_command && !start_evict) begin
          evict_pending <= 1'b1;
        end else if (start_evict) begin
-@@ -164,7 +174,9 @@
+         evict_pending <= 1'b0;
+@@ -128,9 +151,9 @@
+             index_known <= 1'b1;
+             victim_hold <= 1'b1;
+             state <= STATE_HEAP;
+-          end else if (evict_pending && evict_stale) begin
+-            victim_valid <= 1'b1;
+-          end else if (evict_pending) begin
++          end else if (start_evict && stale) begin
++            answer_held <= 1'b1;
++          end else if (start_evict) begin
+             state <= STATE_HEAP;
+           end
+         end
+@@ -140,7 +163,7 @@
+             if (!evicting) begin
+               state <= STATE_DRAIN;
+             end else if (delete_empty) begin
+-              victim_valid <= 1'b1;
++              answer_held <= 1'b1;
+               state <= STATE_IDLE;
+             end else begin
+               index_known <= 1'b1;
+@@ -164,7 +187,9 @@
  
          STATE_SPLICE: begin
            if (splice_accept) begin
@@ -165,7 +215,26 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
              index_known <= 1'b0;
              victim_hold <= 1'b0;
              state <= STATE_IDLE;
-@@ -206,14 +218,16 @@
+@@ -192,6 +217,18 @@
+     end
+   end
+ 
++  // records of the slice at least 6 cycles apart, so that the top's status logic has taken each record
++  // before the next one replaces it at its input
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      spacing <= '0;
++    end else if (victim_valid) begin
++      spacing <= 3'd4;
++    end else if (spacing != '0) begin
++      spacing <= spacing - 3'd1;
++    end
++  end
++
+   // the context leaves the table with its splice
+   assign clear_valid = state == STATE_SPLICE && splice_accept;
+   assign clear_evicted = evicting;
+@@ -206,14 +243,16 @@
  
    // an eviction that finds the heap empty or its root released reports a count of zero
    always_ff @(posedge clk) begin
@@ -177,8 +246,8 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
 -      victim_data.count <= victim_word.count;
 -      victim_data.source <= victim_word.source;
 -      victim_data.index <= busy_index;
-+    if (!record_held) begin
-+      if (start_evict && evict_stale) begin
++    if (!record_held && !answer_held) begin
++      if (start_evict && stale) begin
 +        victim_data <= '0;
 +      end else if (state == STATE_HEAP && delete_accept) begin
 +        victim_data <= '0;
@@ -189,6 +258,56 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
 +      end
      end
    end
+ 
+diff -ruN a/rtl/top/status_fifo.sv b/rtl/top/status_fifo.sv
+--- a/rtl/top/status_fifo.sv
++++ b/rtl/top/status_fifo.sv
+@@ -13,6 +13,7 @@
+   input  logic                       read_issue,
+   input  logic [5:0]                 read_addr,
+   output logic [SLICES-1:0]          outstanding,
++  output logic [SLICES-1:0]          outstanding_two,
+   output logic [SLICES-1:0]          returned,
+   output logic                       read_outstanding,
+   output logic                       room,
+@@ -33,6 +34,7 @@
+   localparam int POINTER_W = $clog2(DEPTH);
+ 
+   logic [1:0]           cause [SLICES];
++  logic [1:0]           cause_two [SLICES];
+   logic [SLICES-1:0]    victim_arrived;
+   logic [VICTIM_W-1:0]  victim_q [SLICES];
+   logic [SLICES-1:0]    victim_empty;
+@@ -66,19 +68,28 @@
+   // victims owed by each slice
+   for (genvar s = 0; s < SLICES; s++) begin : slice_record
+ 
++    // a second eviction of the slice can be in flight behind the first, and its record comes second
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         outstanding[s] <= 1'b0;
++        outstanding_two[s] <= 1'b0;
+         victim_arrived[s] <= 1'b0;
+       end else begin
+-        outstanding[s] <= evict_pick[s] | (outstanding[s] & !victim_grant[s]);
++        outstanding[s] <= evict_pick[s] | outstanding_two[s] | (outstanding[s] & !victim_grant[s]);
++        outstanding_two[s] <= (evict_pick[s] & outstanding[s] & !victim_grant[s])
++                            | (outstanding_two[s] & !victim_grant[s]);
+         victim_arrived[s] <= victim_valid[s];
+       end
+     end
+ 
+     always_ff @(posedge clk) begin
+-      if (evict_pick[s]) begin
++      if (evict_pick[s] && outstanding[s] && !victim_grant[s]) begin
++        cause_two[s] <= evict_cause;
++      end
++      if (evict_pick[s] && !(outstanding[s] && !victim_grant[s])) begin
+         cause[s] <= evict_cause;
++      end else if (victim_grant[s] && outstanding_two[s]) begin
++        cause[s] <= cause_two[s];
+       end
+     end
  
 diff -ruN a/rtl/top/tick_counter.sv b/rtl/top/tick_counter.sv
 --- a/rtl/top/tick_counter.sv
@@ -211,7 +330,7 @@ diff -ruN a/rtl/top/tick_counter.sv b/rtl/top/tick_counter.sv
 diff -ruN a/rtl/top/top_logic.sv b/rtl/top/top_logic.sv
 --- a/rtl/top/top_logic.sv
 +++ b/rtl/top/top_logic.sv
-@@ -72,7 +72,9 @@
+@@ -72,12 +72,15 @@
    logic [FREE_COUNT_W-1:0] high_threshold;
    logic [OFFSET_W-1:0]     age_timeout;
    logic [15:0]             tick_period;
@@ -221,7 +340,13 @@ diff -ruN a/rtl/top/top_logic.sv b/rtl/top/top_logic.sv
    logic [TICK_W-1:0]       tick;
    logic [SLICES-1:0]       evict_pick;
  
-@@ -145,10 +147,16 @@
+   logic [1:0]              evict_cause;
+   logic [SLICES-1:0]       outstanding;
++  logic [SLICES-1:0]       outstanding_two;
+   logic [SLICES-1:0]       returned;
+   logic                    read_issue;
+   logic [5:0]              read_addr;
+@@ -145,10 +148,16 @@
      .high_threshold (high_threshold),
      .age_timeout    (age_timeout),
      .tick_period    (tick_period),
@@ -239,7 +364,7 @@ diff -ruN a/rtl/top/top_logic.sv b/rtl/top/top_logic.sv
    // hash and dispatch
    flow_hash u_hash (
      .clk          (clk),
-@@ -189,6 +197,7 @@
+@@ -189,6 +198,7 @@
      .rst_n          (rst_n_top),
      .tick_period    (tick_period),
      .hold           (tick_hold),
@@ -247,7 +372,7 @@ diff -ruN a/rtl/top/top_logic.sv b/rtl/top/top_logic.sv
      .tick           (tick),
      .partition_tick (cfg_tick)
    );
-@@ -200,6 +209,7 @@
+@@ -200,11 +210,13 @@
      .high_threshold  (high_threshold),
      .age_timeout     (age_timeout),
      .tick            (tick),
@@ -255,6 +380,20 @@ diff -ruN a/rtl/top/top_logic.sv b/rtl/top/top_logic.sv
      .free_count      (free_count),
      .oldest_valid    (oldest_valid),
      .oldest_key      (oldest_key),
+     .oldest_crowded  (oldest_crowded),
+     .outstanding     (outstanding),
++    .outstanding_two (outstanding_two),
+     .returned        (returned),
+     .status_room     (status_room),
+     .status_room_two (status_room_two),
+@@ -225,6 +237,7 @@
+     .read_issue       (read_issue),
+     .read_addr        (read_addr),
+     .outstanding      (outstanding),
++    .outstanding_two  (outstanding_two),
+     .returned         (returned),
+     .read_outstanding (read_outstanding),
+     .room             (status_room),
 diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
 --- a/rtl/top/victim_select.sv
 +++ b/rtl/top/victim_select.sv
@@ -266,7 +405,15 @@ diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
  
    // from the partitions
    input  logic [FREE_COUNT_W-1:0]  free_count,
-@@ -44,6 +45,14 @@
+@@ -18,6 +19,7 @@
+ 
+   // eviction state and status slots
+   input  logic [SLICES-1:0]        outstanding,
++  input  logic [SLICES-1:0]        outstanding_two,
+   input  logic [SLICES-1:0]        returned,
+   input  logic                     status_room,
+   input  logic                     status_room_two,
+@@ -44,6 +46,14 @@
    logic                     pressure_q;
    logic                     pressure;
    logic [TICK_W-1:0]        age_limit;
@@ -281,16 +428,19 @@ diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
  
    logic [TICK_W-1:0]        key [SLICES];
    logic [TICK_W-1:0]        difference;
-@@ -56,6 +65,8 @@
+@@ -56,6 +66,11 @@
    logic [SLICES-1:0]        beats [SLICES];
    logic [SLICES-1:0]        aged;
    logic [SETTLE_W-1:0]      settle [SLICES];
 +  logic [SETTLE_W-1:0]      gone [SLICES];
 +  logic [SLICES-1:0]        report_gone;
++  logic [2:0]               pick_history [SLICES];
++  logic [SLICES-1:0]        renewed;
++  logic [SLICES-1:0]        ready;
  
    logic [SLICES-1:0]        busy;
    logic                     two_busy;
-@@ -69,6 +80,8 @@
+@@ -69,6 +84,8 @@
    logic                     pressure_due;
    logic                     crowd_due;
    logic                     room;
@@ -299,7 +449,7 @@ diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
    logic [SLICES-1:0]        target;
    logic [1:0]               cause;
  
-@@ -106,6 +119,30 @@
+@@ -106,6 +123,30 @@
      age_limit <= tick - TICK_W'(age_timeout);
    end
  
@@ -330,7 +480,7 @@ diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
    // compare stage
    always_comb begin
      for (int i = 0; i < SLICES; i++) begin
-@@ -155,6 +192,25 @@
+@@ -155,6 +196,46 @@
  
      assign busy[s] = outstanding[s] | (settle[s] != '0);
  
@@ -353,10 +503,40 @@ diff -ruN a/rtl/top/victim_select.sv b/rtl/top/victim_select.sv
 +      end
 +    end
 +
++    // renewed report
++    // a slice withdraws its report from the cycle after an eviction command reaches it until the eviction
++    // has spliced its chain, which shows in the compare stage from the fourth cycle after the pick. a report
++    // seen after that drop is the root that follows the eviction, so a second age or crowding eviction can
++    // start on it before the first one's record returns
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        pick_history[s] <= '0;
++        renewed[s] <= 1'b0;
++      end else begin
++        pick_history[s] <= {pick_history[s][1:0], evict_pick[s]};
++        if (evict_pick[s]) begin
++          renewed[s] <= 1'b0;
++        end else if (!reported[s] && pick_history[s] == '0) begin
++          renewed[s] <= 1'b1;
++        end
++      end
++    end
++
++    assign ready[s] = !outstanding[s] | (renewed[s] & !outstanding_two[s]);
++
    end
  
    always_comb begin
-@@ -206,11 +262,11 @@
+@@ -167,7 +248,7 @@
+   end
+ 
+   // select stage
+-  assign candidate = reported & ~outstanding;
++  assign candidate = reported & ready;
+   assign pressure_candidate = reported & ~busy;
+   assign crowded = candidate & reported_crowded;
+ 
+@@ -206,11 +287,11 @@
      if (!rst_n) begin
        evict_pick <= '0;
        evict_valid <= '0;
