@@ -401,11 +401,12 @@ The cause is decided on the roots that the slices last reported, and the record 
 The slice then evicts its root as it stands when the eviction starts.
 A slice's crowded flag counts a new context from its grant, some cycles before the context's heap insert reaches the root.
 So a context that opens with a key already past the timeout, in a slice that it makes crowded, can be evicted under the crowding cause, or under pressure with cause 0.
-The oldest context is chosen among the slices that have no eviction in flight, and ties go to the lower slice.
+The oldest context is chosen among the slices that can take an eviction, and ties go to the lower slice.
+For age and crowding, a slice can take an eviction when it has none in flight, or when it has one in flight and has reported its root again since that eviction reached it.
+So up to two evictions per slice can be in flight, and the slice starts the second once the first one's record has left.
 For age and crowding an eviction is in flight until its victim record (or its empty answer) enters the status FIFO.
 An eviction is started only when the status FIFO has room for its record.
 The status FIFO holds 8 records besides the one offered at the port, and an eviction or a counter read takes its slot when it starts.
-Up to one eviction per slice can be in flight.
 Under pressure at most two slices have an eviction in flight, and for this limit and for the choice of the oldest an eviction counts as in flight until 8 cycles after its victim record (or its empty answer) reaches the top's status logic, two cycles before the record enters the status FIFO.
 The cycles count from there and not from the record's transfer at the port, which ``stat_ready`` can delay.
 Crowding evictions wait while pressure is on.
@@ -698,7 +699,7 @@ A reset sets the low threshold to 96 and the high threshold to 192.
 With these values and no configuration write, pressure starts when the free count falls to 95 and ends when it reaches 192.
 A write of either threshold acts as section "Configuration registers" gives, and a reset returns both to 96 and 192.
 
-When every live context lies in one slice, pressure evicts one context at a time, because each slice has at most one eviction in flight and only slices without one are chosen from.
+When every live context lies in one slice, pressure evicts one context at a time, because pressure chooses only among slices without an eviction in flight.
 Each decision then sees the chain of the eviction before it, and the last pressure victim is the one whose chain lifts the free count to the high threshold or above.
 So with contexts of one granule each in one slice, pressure from the reset values ends at a free count of exactly 192.
 

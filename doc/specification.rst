@@ -1248,7 +1248,7 @@ The new term lies on the path from the quota macros' read data through the ceili
 Tick hold
 ~~~~~~~~~
 
-An eviction takes several cycles, and a slice has at most one in flight, so when more contexts fall due than the slices can evict, the due contexts wait.
+An eviction takes several cycles, and a slice starts at most one at a time, so when more contexts fall due than the slices can evict, the due contexts wait.
 The tick kept running meanwhile, so the waiting keys grew older without bound, and once one passed 2^13 ticks a newer key compared as older, became its slice's root and stopped age eviction there.
 The tick now waits while any key that the slices report is due, whether or not its slice has an eviction in flight, and the context slice's section "Heap" derives the bound on every live key.
 The compare that decides the hold is made in the cycle before the increment that it would stop, on the registered root keys and on limits kept in step with the tick, so no reported key passes the timeout by even one tick.
@@ -1266,10 +1266,25 @@ Victim record after the splice
 The granule manager's link lane hands back a credit for each entry it lets go, in the order of its entries.
 When a slice's link stream accepts an eviction splice, it counts the credits owed up to and including the splice's own, and tells the victim unit once the last of them is back.
 The victim unit holds the record and its data until then.
-It goes on with releases meanwhile, and the top sends the slice no other eviction until the record arrives.
+It goes on with releases meanwhile.
 The record therefore follows the slot's take of the splice, so the settle window of 8 cycles after the record covers the free count as section Eviction of the interface states, and the source's held count and counter 0x07 already include the eviction when the record leaves.
 A longer fixed settle window would also have covered the free count, at the cost of every pressure eviction, and the wait depends on the splices ahead in the lanes.
 Release 1.5's held read of 0x07 stays, and now finds eviction splices queued only for evictions whose records have not yet left.
+
+Second eviction of a slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the record held, each eviction of a slice would otherwise wait out the previous splice's trip through the lane and the credit's return.
+For age and crowding the top therefore starts a second eviction of a slice once the slice has reported its root again after the first, without waiting for the first record.
+The slice withdraws its report from the cycle after a command reaches it until the eviction has spliced its chain, and victim select ignores a drop of the report in the three cycles after its pick, which the drop needs to reach the compare stage, so a report seen after the drop is the root that the eviction left.
+The status logic keeps the second eviction's cause behind the first, and pressure still chooses only slices with no eviction in flight.
+The victim unit takes the second command while the first record is held and starts it when that record has left.
+An empty answer leaves at least 6 cycles after the slice's previous record, so the status logic has taken each record before the next replaces it at its input.
+The slice reports its next root in the cycle after the splice's acceptance, with the crowded flag already counting the evicted context out.
+
+A full insert queue holds back every fragment at the lookup, refused ones included, and one slice's evictions now take more of its heap.
+With six or more inserts queued, two inserts therefore go after each delete, which still puts at most one delete ahead of each insert, as section "Heap" counts.
+The single-slice figures under `Results`_ are those of the mended designs with both changes.
 
 Results
 -------
