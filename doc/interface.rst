@@ -350,7 +350,7 @@ A counter read sends one counter record.
 With the status FIFO empty and ``stat_ready`` high, the record is offered at ``stat_valid`` 9 cycles after the read's handshake.
 Each record ahead of it in the status FIFO adds a cycle, and so does each cycle in which ``stat_ready`` holds it or a record ahead of it at the port.
 A read waits in the input register, with ``desc_ready`` low, while no slot of the status FIFO is free and until the record of the read ahead of it has entered the FIFO, so back-to-back reads are answered 6 cycles apart.
-A read of 0x07 can also be held, as section "Count of evicted contexts" gives.
+In release 1.5's fixed designs a read of 0x07 can also be held, as section "Count of evicted contexts" gives.
 The value counts at least every event whose record (buffer-manager or victim record) left the ports before the read descriptor was taken, and at most the events up to the cycle in which the counter record is written.
 So a read that closely follows fragments may not yet count them, and a settled count is read once the records of the earlier fragments have arrived.
 
@@ -852,4 +852,5 @@ Its counter record can then leave up to 80 cycles later than section "Counters" 
 A counter read that follows waits in the input register behind it, as before, and its own time counts from that answer.
 Configuration writes that follow the read take effect during the wait.
 Reads of other counters, and reads of 0x07 with no eviction splice queued, are answered with the timing of releases 1.0 to 1.3.
-In the mended designs of release 1.6 a victim record leaves only after its splice has been taken, so the hold waits only for evictions whose records have not yet left, within the same bound.
+The mended designs have no such hold.
+Their victim record leaves only after the slot has taken its splice, which counts the eviction, so a read of 0x07 has the timing of every other counter read and counts every eviction whose record left before the read was taken.

@@ -1269,7 +1269,7 @@ The victim unit holds the record and its data until then.
 It goes on with releases meanwhile.
 The record therefore follows the slot's take of the splice, so the settle window of 8 cycles after the record covers the free count as section Eviction of the interface states, and the source's held count and counter 0x07 already include the eviction when the record leaves.
 A longer fixed settle window would also have covered the free count, at the cost of every pressure eviction, and the wait depends on the splices ahead in the lanes.
-Release 1.5's held read of 0x07 stays, and now finds eviction splices queued only for evictions whose records have not yet left.
+Counter 0x07 counts an eviction at the slot's take of its splice, which the record now follows, so the mended designs leave out release 1.5's held read of 0x07, and a plain read counts every eviction whose record has left.
 
 Second eviction of a slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

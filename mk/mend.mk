@@ -11,10 +11,13 @@ mend_variants := eco_mend compact_mend
 mend_rtl_patch := eco/mend/rtl.patch
 mend_bench_patch := eco/mend/bench.patch
 
-# release 1.5's patches of each design
+# release 1.5's patches of each design. The mended source leaves out release 1.5's held read of 0x07
+# (eco/evicted/rtl.patch), which the held victim record makes redundant, and keeps 1.5's bench
 mend_released_rtl_eco_mend := eco/rtl.patch eco/evicted/rtl.patch
+mend_source_rtl_eco_mend := eco/rtl.patch
 mend_released_bench_eco_mend := eco/bench.patch eco/evicted/bench.patch
 mend_released_rtl_compact_mend := eco/rtl.patch eco/metal/rtl.patch eco/evicted/rtl.patch
+mend_source_rtl_compact_mend := eco/rtl.patch eco/metal/rtl.patch
 mend_released_bench_compact_mend := eco/bench.patch eco/metal/bench.patch eco/evicted/bench.patch
 
 .PHONY: mend-sources mend-diff
@@ -22,6 +25,7 @@ mend_released_bench_compact_mend := eco/bench.patch eco/metal/bench.patch eco/ev
 ifneq ($(filter $(VARIANT),$(mend_variants)),)
 
 mend_released_rtl := $(mend_released_rtl_$(VARIANT))
+mend_source_rtl := $(mend_source_rtl_$(VARIANT))
 mend_released_bench := $(mend_released_bench_$(VARIANT))
 mend_src := $(BUILD)/src
 mend_released := $(BUILD)/released
@@ -38,12 +42,12 @@ $(mend_released)/assembled: $(mend_released)/digest
 	@$(call mend_copy,$(mend_released),$(mend_released_rtl) $(mend_released_bench))
 	@touch $@
 
-$(mend_src)/digest: $(mend_sources) $(mend_released_rtl) $(mend_released_bench) $(mend_rtl_patch) \
+$(mend_src)/digest: $(mend_sources) $(mend_source_rtl) $(mend_released_bench) $(mend_rtl_patch) \
   $(wildcard $(mend_bench_patch)) FORCE
-	$(call digest,patch $(mend_released_rtl) $(mend_rtl_patch) $(mend_released_bench) $(wildcard $(mend_bench_patch)))
+	$(call digest,patch $(mend_source_rtl) $(mend_rtl_patch) $(mend_released_bench) $(wildcard $(mend_bench_patch)))
 
 $(mend_src)/assembled: $(mend_src)/digest
-	@$(call mend_copy,$(mend_src),$(mend_released_rtl) $(mend_rtl_patch) $(mend_released_bench) \
+	@$(call mend_copy,$(mend_src),$(mend_source_rtl) $(mend_rtl_patch) $(mend_released_bench) \
 	  $(wildcard $(mend_bench_patch)))
 	@touch $@
 
