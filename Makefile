@@ -11,7 +11,8 @@ THREADS ?= 4
 # of the compact outline (compact_fix) and of the ECO design (eco_fix) on their released layouts, under the
 # limits and constraints of those designs. Release 1.6's mends of the eviction path (mk/mend.mk) lay both of
 # those designs out again at every level, the ECO design as release 1.2's base (eco_mend) and the compact outline
-# as release 1.3's (compact_mend).
+# as release 1.3's (compact_mend). The 1 GHz grade's mend (1ghz_mend, mk/mend_grade.mk) lays eco_mend's source
+# out as the grade was, under the grade's limits and constraints.
 GRADE ?=
 VARIANT ?= $(GRADE)
 grade_suffix := $(if $(VARIANT),_$(VARIANT))
@@ -34,10 +35,15 @@ period_ns_compact_fix := 1.12
 period_ns_eco_fix := 1.12
 period_ns_eco_mend := 1.12
 period_ns_compact_mend := 1.12
+period_ns_1ghz_mend := 1.0
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
 limits_suffix := $(if $(filter spare eco_mend,$(VARIANT)),,$(if $(filter compact_mend,$(VARIANT)),_compact,$(grade_suffix)))
 sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix eco_mend compact_mend,$(VARIANT)),,$(grade_suffix))
+ifeq ($(VARIANT),1ghz_mend)
+limits_suffix := _1ghz
+sdc_suffix := _1ghz
+endif
 # variants whose levels carry spare islands
 spare_variants := spare compact deep eco_mend compact_mend
 
@@ -73,6 +79,7 @@ include mk/evicted_release.mk
 include mk/mend.mk
 include mk/mend_bench.mk
 include mk/mend_flow.mk
+include mk/mend_grade.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the
@@ -101,6 +108,8 @@ else ifneq ($(filter compact_fix eco_fix,$(VARIANT)),)
 signoff: evicted-signoff
 else ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
 signoff: mend-signoff
+else ifeq ($(VARIANT),1ghz_mend)
+signoff: grade-mend-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

@@ -78,7 +78,7 @@ $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) 
 endif
 
 # release 1.6's mended designs are built whole from their mended source (mk/mend.mk)
-ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
+ifneq ($(filter eco_mend compact_mend 1ghz_mend,$(VARIANT)),)
 mend_rtl_files = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(1))
 $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) := $(call mend_rtl_files,$(rtl_$(level)))))
 endif
@@ -92,7 +92,8 @@ level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
 level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
   $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file)) \
   $(if $(filter deep compact_mend,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl) \
-  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl)
+  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl) \
+  $(if $(filter 1ghz_mend,$(VARIANT)),flow/1ghz/$(1).tcl)
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \

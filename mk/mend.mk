@@ -7,7 +7,7 @@
 # copy of release 1.5's source beside it, on which the new checks must fail. Earlier configurations never read
 # eco/mend.
 
-mend_variants := eco_mend compact_mend
+mend_variants := eco_mend compact_mend 1ghz_mend
 mend_rtl_patch := eco/mend/rtl.patch
 mend_bench_patch := eco/mend/bench.patch
 
@@ -16,6 +16,9 @@ mend_released_rtl_eco_mend := eco/rtl.patch eco/evicted/rtl.patch
 mend_released_bench_eco_mend := eco/bench.patch eco/evicted/bench.patch
 mend_released_rtl_compact_mend := eco/rtl.patch eco/metal/rtl.patch eco/evicted/rtl.patch
 mend_released_bench_compact_mend := eco/bench.patch eco/metal/bench.patch eco/evicted/bench.patch
+# the 1 GHz grade's mend builds eco_mend's source byte for byte
+mend_released_rtl_1ghz_mend := $(mend_released_rtl_eco_mend)
+mend_released_bench_1ghz_mend := $(mend_released_bench_eco_mend)
 
 .PHONY: mend-sources mend-diff
 

@@ -73,7 +73,7 @@ own_memory_glob := $(own_memory_models)
 endif
 
 # release 1.6's mended designs have one copy with rtl/ and tb/ side by side, assembled by mk/mend.mk
-ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
+ifneq ($(filter eco_mend compact_mend 1ghz_mend,$(VARIANT)),)
 own_design := designs/$(top)_$(VARIANT).json
 own_copies := $(BUILD)/src/assembled
 own_source = $(BUILD)/src/$(1)

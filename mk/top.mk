@@ -8,7 +8,8 @@ top_settings := $(if $(VARIANT),flow/$(VARIANT)/$(top).tcl,$(top_flow)/settings.
 top_settings_files := $(top_settings) $(if $(VARIANT),$(top_flow)/settings.tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
   $(if $(filter compact,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl $(compact_shape_file)) \
   $(if $(filter deep compact_mend,$(VARIANT)),flow/compact/$(top).tcl flow/spare/$(top).tcl flow/spare/common.tcl) \
-  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl)
+  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl) \
+  $(if $(filter 1ghz_mend,$(VARIANT)),flow/1ghz/$(top).tcl)
 
 .PHONY: top
 
