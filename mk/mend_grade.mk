@@ -2,7 +2,7 @@
 # source, assembled by mk/mend.mk, laid out at every level by the grade's settings, constraints and limits on the
 # grade's outlines and pins, without spare islands. Its frozen checks start from the grade's own final layouts.
 
-.PHONY: grade-databases grade-mend-signoff grade-mend-faults ci-grade-mend
+.PHONY: grade-databases grade-mend-signoff ci-grade-mend
 
 # the grade's final layouts, by the grade's own rules
 grade-databases:
@@ -11,13 +11,15 @@ grade-databases:
 ifeq ($(VARIANT),1ghz_mend)
 
 # every level from a clean checkout, the sign-off command on both partitions side by side and then on the top,
-# whose levels check reads their runs, then the own checks and their planted faults
+# whose levels check reads their runs, then the own checks and their planted faults, and the abstracts held to
+# the release's as the grade's are
 grade-mend-signoff: $(mend_src)/assembled final views $(top)-final $(top)-views grade-databases
 	@status=0; \
 	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
 	  $(MAKE) signoff-$(top) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) own-checks-faults || status=1; \
+	  $(MAKE) GRADE=1ghz grade-pins-check || status=1; \
 	  exit $$status
 
 endif
