@@ -21,6 +21,7 @@ mend_source_rtl_compact_mend := eco/rtl.patch eco/metal/rtl.patch
 mend_released_bench_compact_mend := eco/bench.patch eco/metal/bench.patch eco/evicted/bench.patch
 # the 1 GHz grade's mend builds eco_mend's source byte for byte
 mend_released_rtl_1ghz_mend := $(mend_released_rtl_eco_mend)
+mend_source_rtl_1ghz_mend := $(mend_source_rtl_eco_mend)
 mend_released_bench_1ghz_mend := $(mend_released_bench_eco_mend)
 
 .PHONY: mend-sources mend-diff
