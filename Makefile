@@ -11,7 +11,8 @@ THREADS ?= 4
 # of the compact outline (compact_fix) and of the ECO design (eco_fix) on their released layouts, under the
 # limits and constraints of those designs. Release 1.6's mends of the eviction path (mk/mend.mk) lay both of
 # those designs out again at every level, the ECO design as release 1.2's base (eco_mend) and the compact outline
-# as release 1.3's (compact_mend).
+# as release 1.3's (compact_mend). The same mend on release 1.4's derivative (deep_mend, mk/mend_deep.mk) is laid
+# out again on the derivative's outlines and pins, under the derivative's limits and constraints.
 GRADE ?=
 VARIANT ?= $(GRADE)
 grade_suffix := $(if $(VARIANT),_$(VARIANT))
@@ -34,10 +35,11 @@ period_ns_compact_fix := 1.12
 period_ns_eco_fix := 1.12
 period_ns_eco_mend := 1.12
 period_ns_compact_mend := 1.12
+period_ns_deep_mend := 1.12
 period_ns := $(period_ns_$(VARIANT))
 $(if $(period_ns),,$(error no build variant $(VARIANT)))
-limits_suffix := $(if $(filter spare eco_mend,$(VARIANT)),,$(if $(filter compact_mend,$(VARIANT)),_compact,$(grade_suffix)))
-sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix eco_mend compact_mend,$(VARIANT)),,$(grade_suffix))
+limits_suffix := $(if $(filter spare eco_mend,$(VARIANT)),,$(if $(filter compact_mend,$(VARIANT)),_compact,$(if $(filter deep_mend,$(VARIANT)),_deep,$(grade_suffix))))
+sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix eco_mend compact_mend deep_mend,$(VARIANT)),,$(grade_suffix))
 # variants whose levels carry spare islands
 spare_variants := spare compact deep eco_mend compact_mend
 
@@ -73,6 +75,7 @@ include mk/evicted_release.mk
 include mk/mend.mk
 include mk/mend_bench.mk
 include mk/mend_flow.mk
+include mk/mend_deep.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks, and the
 # same for the late ECO on the frozen final databases. A top's levels check reads its partitions' runs, so the

@@ -59,8 +59,9 @@ $(foreach level,context_slice granule_manager sabarmati_ree,$(eval rtl_$(level) 
 endif
 
 # release 1.4's derivative is built from release 1.2's source with the files of deep/ laid over it (mk/deep.mk):
-# each level's list takes the derivative's new files and leaves out those it no longer instantiates
-ifeq ($(VARIANT),deep)
+# each level's list takes the derivative's new files and leaves out those it no longer instantiates. Its mended
+# design has the same files, patched in its own copy (mk/mend_deep.mk)
+ifneq ($(filter deep deep_mend,$(VARIANT)),)
 deep_removed := rtl/common/register_file_32x46.sv rtl/models/fakeregfile_32x46.v
 deep_files = $(call packages_first,$(sort $(patsubst deep/rtl/%,$(BUILD)/src/rtl/%,$(wildcard deep/rtl/$(1)/*.sv)) \
   $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(filter-out $(deep_removed),$(wildcard rtl/$(1)/*.sv)))))
@@ -87,12 +88,12 @@ compact_shape_file := $(if $(COMPACT_SHAPE),flow/compact/shape_$(COMPACT_SHAPE).
 
 # each level's constraints of a mode, and its settings; a grade's settings file reads the release's first
 # the derivative's slice and top have constraints of their own for its memories; its granule manager takes the release's
-level_sdc = $(or $(if $(filter deep,$(VARIANT)),$(wildcard constraints/$(1)_deep.$(or $(2),func).sdc)),constraints/$(1)$(sdc_suffix).$(or $(2),func).sdc)
+level_sdc = $(or $(if $(filter deep deep_mend,$(VARIANT)),$(wildcard constraints/$(1)_deep.$(or $(2),func).sdc)),constraints/$(1)$(sdc_suffix).$(or $(2),func).sdc)
 level_settings = $(if $(VARIANT),flow/$(VARIANT)/$(1).tcl,flow/$(1).tcl)
 level_settings_files = $(call level_settings,$(1)) $(if $(VARIANT),flow/$(1).tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
   $(if $(filter compact,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl $(compact_shape_file)) \
-  $(if $(filter deep compact_mend,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl) \
-  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl)
+  $(if $(filter deep compact_mend deep_mend,$(VARIANT)),flow/compact/$(1).tcl flow/spare/$(1).tcl flow/spare/common.tcl) \
+  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(1).tcl flow/spare/common.tcl) $(if $(filter deep_mend,$(VARIANT)),flow/deep/$(1).tcl)
 
 level_env = LEVEL=$(1) THREADS=$(THREADS) SDC=$(call level_sdc,$(1)) SETTINGS=$(call level_settings,$(1)) \
   LIBS="$(call cell_libs,SS) $(foreach m,$(memories_$(1)),$(lib_dir)/$(m).lib)" \

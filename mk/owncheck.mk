@@ -61,10 +61,11 @@ own_source = $(if $(own_copy_dir),$(own_copy_dir)/$(if $(filter tb/%,$(1)),bench
 own_memory_glob := rtl/models/*.v
 own_memory_models := $(sort $(wildcard $(own_memory_glob)))
 
-# release 1.4's derivative has one copy with rtl/ and tb/ side by side, assembled by mk/deep.mk. Its memory
-# models are named from the sources, since the copy may not exist yet when make reads this file.
-ifeq ($(VARIANT),deep)
-own_design := designs/$(top)_deep.json
+# release 1.4's derivative has one copy with rtl/ and tb/ side by side, assembled by mk/deep.mk, and so has its
+# mended design (mk/mend_deep.mk). Its memory models are named from the sources, since the copy may not exist
+# yet when make reads this file.
+ifneq ($(filter deep deep_mend,$(VARIANT)),)
+own_design := designs/$(top)_$(VARIANT).json
 own_copies := $(BUILD)/src/assembled
 own_source = $(BUILD)/src/$(1)
 own_memory_models := $(sort $(patsubst deep/rtl/%,$(BUILD)/src/rtl/%,$(wildcard deep/rtl/models/*.v)) \
@@ -112,7 +113,9 @@ floorplan_layout_check = echo "ran flow/layout_check.tcl on $(if $(filter $(top)
 # the partitions' outlines are fixed since RTL freeze, where the floorplan check at 74c573c read these figures
 utilization_at_freeze := $(if $(filter compact deep compact_mend,$(VARIANT)),,context_slice=53.8 granule_manager=53.4)
 # release 1.3's compact outline and release 1.4's derivative size their partitions again from their own netlists
-# at 54%, so no freeze figure stands for them there
+# at 54%, so no freeze figure stands for them there. The derivative's mended design keeps the derivative's
+# outlines, where the floorplan check of the derivative's own layouts reads these figures
+utilization_at_freeze := $(if $(filter deep_mend,$(VARIANT)),context_slice=54.0 granule_manager=53.3,$(utilization_at_freeze))
 
 floorplan_judge = $(PYTHON) checks/floorplan_targets.py --utilization $(planned_utilization_pct) \
   --below $(utilization_below_pct) $(foreach entry,$(utilization_at_freeze),--freeze $(entry)) $(1)
@@ -122,7 +125,7 @@ floorplan_all = $(foreach level,$(LEVELS),$(call floorplan_layout_check,$(level)
 
 # latency and throughput figures of the testbench, and the derivative's slice capacity
 own_figures := $(strip latency:grant_latency workload:descriptor_interval workload:victim_interval \
-  $(if $(filter deep,$(VARIANT)),capacity:slice_contexts))
+  $(if $(filter deep deep_mend,$(VARIANT)),capacity:slice_contexts))
 
 figures_run = $(own_pin) env SIMULATE="$(own_simulation)" $(PYTHON) checks/bench_figures.py --files $(or $(1),$(figures_files)) \
   --top sabarmati_tb --limits signoff/sabarmati_ree$(limits_suffix).limits.toml --period-ns $(period_ns) --work $(or $(2),$(own_dir)/figures) \
