@@ -41,7 +41,7 @@ $(if $(period_ns),,$(error no build variant $(VARIANT)))
 limits_suffix := $(if $(filter spare eco_mend,$(VARIANT)),,$(if $(filter compact_mend,$(VARIANT)),_compact,$(if $(filter deep_mend,$(VARIANT)),_deep,$(grade_suffix))))
 sdc_suffix := $(if $(filter spare compact deep compact_fix eco_fix eco_mend compact_mend deep_mend,$(VARIANT)),,$(grade_suffix))
 # variants whose levels carry spare islands
-spare_variants := spare compact deep eco_mend compact_mend
+spare_variants := spare compact deep eco_mend compact_mend deep_mend
 
 .PHONY: all signoff
 

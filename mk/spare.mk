@@ -234,8 +234,9 @@ ifneq ($(filter $(VARIANT),$(spare_variants)),)
 # within 30 um of an island, and a share of about 2% (1.5 to 3%, since islands are added where registers lie
 # out of reach)
 spares_share_plan := 1.5:3.0
-# the derivative's slice has more registers and takes 42 islands (flow/deep/context_slice.tcl)
-spares_islands_context_slice := $(if $(filter deep,$(VARIANT)),42,29)
+# the derivative's slice has more registers and takes 42 islands (flow/deep/context_slice.tcl), in its mended
+# design too
+spares_islands_context_slice := $(if $(filter deep deep_mend,$(VARIANT)),42,29)
 spares_islands_granule_manager := 18
 spares_islands_$(top) := 14
 spares_final_def = $(if $(filter $(top),$(1)),$(top_dir),$(BUILD)/$(1))/final/$(1).def

@@ -7,8 +7,8 @@ top_sdc ?= $(call level_sdc,$(top))
 top_settings := $(if $(VARIANT),flow/$(VARIANT)/$(top).tcl,$(top_flow)/settings.tcl)
 top_settings_files := $(top_settings) $(if $(VARIANT),$(top_flow)/settings.tcl $(wildcard flow/$(VARIANT)/common.tcl)) \
   $(if $(filter compact,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl $(compact_shape_file)) \
-  $(if $(filter deep compact_mend,$(VARIANT)),flow/compact/$(top).tcl flow/spare/$(top).tcl flow/spare/common.tcl) \
-  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl)
+  $(if $(filter deep compact_mend deep_mend,$(VARIANT)),flow/compact/$(top).tcl flow/spare/$(top).tcl flow/spare/common.tcl) \
+  $(if $(filter eco_mend,$(VARIANT)),flow/spare/$(top).tcl flow/spare/common.tcl) $(if $(filter deep_mend,$(VARIANT)),flow/deep/$(top).tcl)
 
 .PHONY: top
 
@@ -103,7 +103,7 @@ top: $(top)-place $(top)-picture
 
 # bump pads as the sign-off's power sources, written from the grid stage and committed
 .PHONY: bump-sources bump-check
-bump_sources = signoff/$(top)$(if $(filter compact deep,$(VARIANT)),_$(VARIANT))$(if $(filter compact_mend,$(VARIANT)),_compact).bumps.toml
+bump_sources = signoff/$(top)$(if $(filter compact deep,$(VARIANT)),_$(VARIANT))$(if $(filter compact_mend,$(VARIANT)),_compact)$(if $(filter deep_mend,$(VARIANT)),_deep).bumps.toml
 
 bump-sources: $(top_dir)/grid/$(top).odb
 	$(PYTHON) $(top_flow)/bump_sources.py $(top_dir)/grid/bump_points.txt $(bump_sources)
