@@ -104,6 +104,8 @@ else ifneq ($(filter compact_fix eco_fix,$(VARIANT)),)
 signoff: evicted-signoff
 else ifneq ($(filter eco_mend compact_mend,$(VARIANT)),)
 signoff: mend-signoff
+else ifeq ($(VARIANT),deep_mend)
+signoff: deep-mend-signoff
 else
 signoff: final views sabarmati_ree-final eco
 	@status=0; \

@@ -10,7 +10,7 @@ handoff_top_final ?= $(top_dir)/final
 
 # release 1.2's base, release 1.3's compact outline and release 1.4's derivative take the place of the frozen
 # design in their own builds
-handoff_frozen := $(filter frozen base compact deep eco_mend compact_mend,$(handoff_variant))
+handoff_frozen := $(filter frozen base compact deep eco_mend compact_mend deep_mend,$(handoff_variant))
 ifneq ($(handoff_frozen),)
 ifneq ($(handoff_granule_final) $(handoff_granule_views) $(handoff_granule_gds),$(BUILD)/granule_manager/final \
   $(BUILD)/granule_manager/views $(BUILD)/granule_manager/final/granule_manager.gds)
@@ -127,8 +127,8 @@ handoff-variant: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
 
 # the frozen design's hand-off, and the ECO's beside it; release 1.2's is in mk/spare.mk, release 1.3's in
 # mk/compact.mk, release 1.4's in mk/deep_release.mk, release 1.5's in mk/evicted_flow.mk, release 1.6's in
-# mk/mend_flow.mk
-ifeq ($(filter spare compact deep compact_fix eco_fix eco_mend compact_mend,$(VARIANT)),)
+# mk/mend_flow.mk and mk/mend_deep.mk
+ifeq ($(filter spare compact deep compact_fix eco_fix eco_mend compact_mend deep_mend,$(VARIANT)),)
 handoff:
 	@$(MAKE) handoff-variant
 	@$(MAKE) eco

@@ -198,3 +198,76 @@ bench-deep-mend-faults: $(deep_mend_fixed_list)
 	[ -z "$$missed" ]
 
 endif
+
+# sign-off of the mended derivative from a clean checkout (make VARIANT=deep_mend signoff): every level laid out
+# again from the mended source, the derivative's final layouts that the frozen checks start from, the sign-off
+# command on both partitions side by side and then on the top, whose levels check reads their runs, the project's
+# own checks and spare checks with their planted faults, and each level's abstract against the derivative's. The
+# earlier releases' final DEFs are checked apart, by make release-defs-check
+
+.PHONY: deep-mend-signoff deep-mend-databases deep-mend-faults deep-mend-abstract-check deep-mend-function-check \
+  ci-deep-mend
+
+# the derivative's final layouts and views in build/deep, each by its own rules
+deep_mend_start := build/deep
+
+deep-mend-databases:
+	$(MAKE) VARIANT=deep GRADE= COMPACT_SHAPE= DEEP_HEIGHT= final views $(top)-final $(top)-views
+
+ifeq ($(VARIANT),deep_mend)
+
+function-check: $(deep_mend_src)/assembled deep-mend-designs-check
+
+deep-mend-signoff: $(deep_mend_src)/assembled final views $(top)-final $(top)-views deep-mend-databases
+	@status=0; \
+	  $(MAKE) -k -j 2 $(foreach level,$(PARTITIONS),signoff-$(level)) || status=1; \
+	  $(MAKE) signoff-$(top) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) spares-check-all || status=1; \
+	  $(MAKE) deep-mend-abstract-check || status=1; \
+	  $(MAKE) deep-mend-faults || status=1; \
+	  exit $$status
+
+# each own check and the spare check fail on their planted faults in this build
+deep-mend-faults:
+	@status=0; \
+	  $(MAKE) own-checks-faults || status=1; \
+	  $(MAKE) spares-check-all-fault || status=1; \
+	  exit $$status
+
+# every level's abstract is the derivative's byte for byte, so that the mended levels drop into the
+# derivative's places with nothing to change around them
+deep_mend_abstract = $(if $(filter $(top),$(1)),$(top_dir),$(BUILD)/$(1))/views/$(1).lef
+deep_mend_abstract_start = $(deep_mend_start)/$(1)/views/$(1).lef
+
+deep-mend-abstract-check: $(foreach level,$(LEVELS),$(call deep_mend_abstract,$(level)))
+	@failed=0; $(foreach level,$(LEVELS),\
+	  if [ ! -f $(call deep_mend_abstract_start,$(level)) ]; then \
+	    echo "$(level) abstract: no $(call deep_mend_abstract_start,$(level)) to compare with FAIL"; failed=1; \
+	  elif cmp -s $(call deep_mend_abstract,$(level)) $(call deep_mend_abstract_start,$(level)); then \
+	    echo "$(level) abstract: $(call deep_mend_abstract,$(level)) is the derivative's byte for byte PASS"; \
+	  else echo "$(level) abstract: $(call deep_mend_abstract,$(level)) differs from $(call deep_mend_abstract_start,$(level)) FAIL"; \
+	    failed=1; fi;) exit $$failed
+
+# hand-off: every level's views, netlists, extraction and GDS, with the spare lists, in $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	@$(MAKE) handoff-variant handoff_variant=deep_mend
+
+endif
+
+# CI covers the mended derivative with the sign-off command's lock and design checks at every level, the bench at
+# the top (the partitions' bench runs are the same twelve), the design files' source lists, and every level
+# through placement with the sign-off command's early checks. Mutants and coverage are left to the whole runs
+deep_mend_function_command = $(SIGNOFF) run signoff/$(1)_deep_mend.toml -j $(THREADS) --only $(2) \
+  --out $(BUILD)/signoff-function/$(1)
+
+deep-mend-function-check: $(if $(filter deep_mend,$(VARIANT)),$(deep_mend_src)/assembled deep-mend-designs-check)
+	$(call deep_mend_function_command,context_slice,lock$(comma)design)
+	$(call deep_mend_function_command,granule_manager,lock$(comma)design)
+	$(call deep_mend_function_command,$(top),lock$(comma)design$(comma)bench)
+
+ci-deep-mend:
+	$(MAKE) VARIANT=deep_mend deep-mend-function-check early-check
+
+ci: ci-deep-mend

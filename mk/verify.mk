@@ -47,7 +47,7 @@ function_checks_granule_manager := lock,design,bench
 # mutants and coverage judge the RTL, which a speed grade shares with the release, so a grade's run leaves them out;
 # the deep-context derivative and release 1.6's mended designs have RTL of their own, and their runs draw them
 # over that
-function_checks_sabarmati_ree := lock,design,bench$(if $(filter-out deep eco_mend compact_mend,$(VARIANT)),,$(comma)mutants$(comma)coverage)
+function_checks_sabarmati_ree := lock,design,bench$(if $(filter-out deep eco_mend compact_mend deep_mend,$(VARIANT)),,$(comma)mutants$(comma)coverage)
 function_command = $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml -j $(THREADS) --only $(function_checks_$(1)) --out $(BUILD)/signoff-function/$(1)
 
 function-check:
