@@ -29,7 +29,7 @@ diff -ruN a/rtl/slice/context_slice.sv b/rtl/slice/context_slice.sv
      .clear_valid        (clear_valid),
      .clear_evicted      (clear_evicted),
      .clear_index        (clear_index),
-@@ -361,6 +363,7 @@
+@@ -361,12 +363,14 @@
      .splice_request (splice_request),
      .splice_data    (splice_data),
      .splice_accept  (splice_accept),
@@ -37,6 +37,24 @@ diff -ruN a/rtl/slice/context_slice.sv b/rtl/slice/context_slice.sv
      .link_credit_in (link_credit_q),
      .link_valid     (link_valid),
      .link_data      (link_data)
+   );
+ 
+   // root report
++  // an eviction's root returns in the cycle of its splice, and the crowded flag already counts the clear
+   always_ff @(posedge clk) begin
+     if (!slice_rst_n) begin
+       req_credit <= 1'b0;
+@@ -374,8 +378,8 @@
+       oldest_crowded <= 1'b0;
+     end else begin
+       req_credit <= credit_return;
+-      oldest_valid <= root_valid && !evict_valid_q && !evict_busy;
+-      oldest_crowded <= CROWD_W'(live_count) >= crowd_level;
++      oldest_valid <= root_valid && !evict_valid_q && (!evict_busy || (clear_valid && clear_evicted && !evict_waiting));
++      oldest_crowded <= CROWD_W'(live_count - LIVE_W'(clear_valid)) >= crowd_level;
+     end
+   end
+ 
 diff -ruN a/rtl/slice/heap.sv b/rtl/slice/heap.sv
 --- a/rtl/slice/heap.sv
 +++ b/rtl/slice/heap.sv
@@ -129,7 +147,7 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
  
    // context retired
    output logic               clear_valid,
-@@ -72,10 +73,14 @@
+@@ -72,9 +73,13 @@
    logic       root_release;
    logic [4:0] root_release_history;
    logic       evict_stale;
@@ -140,23 +158,21 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
  
    assign idle = state == STATE_IDLE;
 -  assign start_evict = idle && !release_hit && evict_pending;
--  assign evict_waiting = evict_pending;
-+  assign start_evict = idle && !release_hit && (evict_pending || evict_command) && !record_held && !answer_held;
-+  assign evict_waiting = evict_pending || evict_command;
++  assign start_evict = idle && !release_hit && evict_pending && !record_held && !answer_held;
+   assign evict_waiting = evict_pending;
    assign evict_busy = evict_pending || (!idle && evicting);
  
-   assign busy_valid = index_known;
 @@ -93,6 +98,9 @@
    // root since then leaves a younger root behind, and the eviction is answered empty instead
    assign root_release = state == STATE_HEAP && !evicting && delete_accept && root_index == busy_index;
  
 +  // a command can start in the cycle it arrives, when no release has taken a root within the history
-+  assign stale = evict_command ? (root_release || (|root_release_history)) : evict_stale;
++  assign stale = evict_stale;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        root_release_history <= '0;
-@@ -114,9 +122,24 @@
+@@ -114,8 +122,23 @@
        index_known <= 1'b0;
        victim_hold <= 1'b0;
        victim_valid <= 1'b0;
@@ -164,7 +180,6 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
 +      answer_held <= 1'b0;
      end else begin
        victim_valid <= 1'b0;
--      if (evict_command) begin
 +
 +      // the record of an eviction waits until the granule manager has taken its splice
 +      if (record_held && splice_taken) begin
@@ -178,10 +193,9 @@ diff -ruN a/rtl/slice/victim_unit.sv b/rtl/slice/victim_unit.sv
 +        answer_held <= 1'b0;
 +      end
 +
-+      if (evict_command && !start_evict) begin
+       if (evict_command) begin
          evict_pending <= 1'b1;
        end else if (start_evict) begin
-         evict_pending <= 1'b0;
 @@ -128,9 +151,9 @@
              index_known <= 1'b1;
              victim_hold <= 1'b1;
