@@ -146,6 +146,7 @@ deep_mend_grant := granule/granule_grant_pipeline.sv
 deep_mend_select := top/victim_select.sv
 deep_mend_links := slice/link_stream.sv
 deep_mend_victim := slice/victim_unit.sv
+deep_mend_status := top/status_fifo.sv
 deep_mend_faults :=
 define deep_mend_fault
 deep_mend_faults += $(1)
@@ -163,6 +164,11 @@ $(eval $(call deep_mend_fault,offset_unclamped,top/top_logic.sv,s/cfg_offset <= 
 $(eval $(call deep_mend_fault,record_at_accept,$(deep_mend_victim),s/^              record_held <= 1'b1;/              victim_valid <= 1'b1;/,pressure_splices))
 $(eval $(call deep_mend_fault,owed_one_short,$(deep_mend_links),s/ + CREDIT_W'(1) - CREDIT_W'(link_credit_in);/ - CREDIT_W'(link_credit_in);/,pressure_splices key_span))
 $(eval $(call deep_mend_fault,owed_one_over,$(deep_mend_links),s/ + CREDIT_W'(1) - CREDIT_W'(link_credit_in);/ + CREDIT_W'(2) - CREDIT_W'(link_credit_in);/,pressure_splices key_span))
+
+# the second eviction of a slice: its cause kept apart from the first one's, and each slice's settle window
+$(eval $(call deep_mend_fault,cause_two_unused,$(deep_mend_status),s/if (evict_pick\[s\] && outstanding\[s\] && !victim_grant\[s\])/if (evict_pick[s] \&\& 1'b0)/;s/if (evict_pick\[s\] && !(outstanding\[s\] && !victim_grant\[s\]))/if (evict_pick[s] \&\& !(1'b0))/,crowd_edge))
+$(eval $(call deep_mend_fault,settle_index_bit_one,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 2] != '0)/,pressure_spacing))
+$(eval $(call deep_mend_fault,settle_index_bit_zero,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 1] != '0)/,pressure_spacing))
 
 # the fault that the ports cannot show, as for the other mended designs: the tick takes one step more than the
 # rule allows when a hold begins, so a key stands one tick past the timeout until its eviction, and the ports
@@ -184,7 +190,7 @@ deep_mend_fault_run = dir=$(deep_mend_bench_dir)/faults/$(1); file=$(deep_mend_f
       where="$$run ended without one ($$log)"; break; \
     done; \
   fi; \
-  printf '%-20s %-12s %s\n' $(1) "$$verdict" "$$where"; \
+  printf '%-22s %-12s %s\n' $(1) "$$verdict" "$$where"; \
   total=$$((total + 1)); \
   if [ "$$verdict" = caught ]; then caught=$$((caught + 1)); \
   elif [ "$$verdict" = SURVIVED ] && echo " $(deep_mend_unseen) " | grep -q " $(1) "; then unseen="$$unseen $(1)"; \
