@@ -1,7 +1,7 @@
 # bench runs of release 1.6's mended designs (VARIANT=eco_mend or compact_mend) and of release 1.5's RTL, on the
 # copies and file lists of mk/mend.mk
 
-.PHONY: bench-mend bench-mend-on-released mend-sweep bench-mend-faults mend-mutants
+.PHONY: bench-mend bench-mend-on-released bench-mend-on-1.6 mend-sweep bench-mend-faults mend-mutants
 
 ifneq ($(filter $(VARIANT),$(mend_variants)),)
 
@@ -11,8 +11,9 @@ mend_cpu ?= 0
 mend_run_time ?= 300
 mend_design ?= designs/sabarmati_ree_$(VARIANT).json
 
-# the runs of the design file. They are release 1.5's runs, and the evicted run also takes the new directed
-# runs but for the burst at a tick period of 16, while mend holds them all
+# the runs of the design file. They are release 1.5's runs, the evicted run also takes the new directed runs
+# but for the burst at a tick period of 16 and the single-slice flood, which the single_slice run takes, and
+# mend holds them all
 mend_json_runs = $(if $(wildcard $(mend_design)),$(shell $(PYTHON) -c "import json; print(' '.join(p.replace('+test=', '') \
   .replace(' +', ',') for p in json.load(open('$(mend_design)'))['bench']['plusargs']))"))
 
@@ -61,6 +62,33 @@ bench-mend-on-released: $(mend_on_released_list)
 	  if [ "$$verdict" = FAIL ]; then \
 	    echo "bench-mend-on-released $$run: fails as it must ($$(grep -c '^ERROR cycle' $$log) errors, first: $$first)"; \
 	  else echo "bench-mend-on-released $$run: $$verdict on release 1.5's RTL ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# the mended bench on release 1.6's RTL, whose slices start no eviction while the last one's record waits for
+# its splice. both runs of the single-slice victim rate must fail on it
+mend_1_6_rtl_patch := eco/mend/rtl_1_6.patch
+mend_1_6 := $(BUILD)/release_1_6
+mend_1_6_list := $(mend_1_6)/files.f
+mend_on_1_6_runs := slice_flood single_slice
+
+$(mend_1_6)/digest: $(mend_sources) $(mend_released_rtl) $(mend_1_6_rtl_patch) FORCE
+	$(call digest,patch $(mend_released_rtl) $(mend_1_6_rtl_patch))
+
+$(mend_1_6)/assembled: $(mend_1_6)/digest
+	@$(call mend_copy,$(mend_1_6),$(mend_released_rtl) $(mend_1_6_rtl_patch))
+	@touch $@
+
+$(mend_1_6_list): design.json $(mend_1_6)/assembled $(mend_src)/assembled
+	@$(call mend_list_command,$(mend_1_6),$(mend_src))
+
+bench-mend-on-1.6: $(mend_1_6_list)
+	@rm -rf $(mend_bench_dir)/on-1.6 && mkdir -p $(mend_bench_dir)/on-1.6
+	@failed=0; for run in $(mend_on_1_6_runs); do \
+	  $(call mend_run,$(mend_1_6_list),$(mend_bench_dir)/on-1.6); \
+	  figures=$$(grep '^FIGURE .*victim_interval' $$log | sed 's/^FIGURE //' | paste -sd, | sed 's/,/, /g'); \
+	  if [ "$$verdict" = FAIL ]; then \
+	    echo "bench-mend-on-1.6 $$run: fails as it must ($$(grep -c '^ERROR cycle' $$log) errors, first: $$first; $$figures)"; \
+	  else echo "bench-mend-on-1.6 $$run: $$verdict on release 1.6's RTL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
 # random seeds on the mended RTL, four side by side. each summary line holds the seed, the verdict and the first
