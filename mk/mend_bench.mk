@@ -6,7 +6,7 @@
 ifneq ($(filter $(VARIANT),$(mend_variants)),)
 
 mend_bench_dir := $(BUILD)/bench
-mend_cpus ?= 0-5
+mend_cpus ?= 0-3
 mend_cpu ?= 0
 mend_run_time ?= 300
 mend_design ?= designs/sabarmati_ree_$(VARIANT).json
@@ -120,14 +120,26 @@ mend-sweep: $(mend_fixed_list)
 # planted faults of the mend that the new runs must catch, each a sed edit of one file of a copy of the mended
 # RTL: the given-back granule left out of the grant, the tick hold without the slices that have an eviction in
 # flight, a withdrawn report without its stand-in key, the hold compared with the tick before the increment
-# under way, the hold without the wait for status room, the quota offset taken off whole, the victim record
-# sent at the splice's acceptance, and the credits owed for the splice one short or one over. A fault is caught
-# when one of its runs ends in BENCH FAIL or hangs; an edit that matches nothing, a run without a verdict, or a
-# survivor that mend_unseen does not list fails the target
+# under way, the hold without the wait for status room, the quota offset taken off whole or without bit 9, the
+# victim record sent at the splice's acceptance, the credits owed for the splice one short or one over, a
+# settle window two cycles longer or started by the next slice's record, and queued eviction splices left out
+# of the hold of a 0x07 read. then the second eviction of a slice: none at all, the heap's insert turns held to
+# one, the crowded flag that still counts the cleared context, the renewed flag set within three cycles of the
+# pick, and an empty answer sent right behind a record. a fault is caught when one of its runs ends in BENCH
+# FAIL or hangs; an edit that matches nothing, a run without a verdict, or a survivor that mend_unseen does not
+# list fails the target
 mend_grant := granule/granule_grant_pipeline.sv
+mend_lanes := granule/granule_lane_queue.sv
 mend_select := top/victim_select.sv
+mend_status := top/status_fifo.sv
+mend_top := top/top_logic.sv
 mend_links := slice/link_stream.sv
 mend_victim := slice/victim_unit.sv
+mend_slice := slice/context_slice.sv
+mend_heap := slice/heap.sv
+
+# the design file's random run, which places empty answers right behind records
+mend_random_run = $(filter random%,$(mend_json_runs))
 mend_faults :=
 define mend_fault
 mend_faults += $(1)
@@ -141,10 +153,19 @@ $(eval $(call mend_fault,hold_without_busy,$(mend_select),s/assign age_hold = |(
 $(eval $(call mend_fault,stand_in_dropped,$(mend_select),s/^  assign hold_valid = .*;/  assign hold_valid = valid_q;/,key_span))
 $(eval $(call mend_fault,hold_before_advance,$(mend_select),s/assign limit_after = tick_advance ? hold_limit_next : hold_limit;/assign limit_after = hold_limit;/,key_span))
 $(eval $(call mend_fault,hold_without_room,$(mend_select),s/assign tick_hold = room_hold | age_hold;/assign tick_hold = age_hold;/,pressure_splices))
-$(eval $(call mend_fault,offset_unclamped,top/top_logic.sv,s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= quota_offset;/,key_span))
+$(eval $(call mend_fault,offset_unclamped,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= quota_offset;/,key_span))
 $(eval $(call mend_fault,record_at_accept,$(mend_victim),s/^              record_held <= 1'b1;/              victim_valid <= 1'b1;/,pressure_splices))
 $(eval $(call mend_fault,owed_one_short,$(mend_links),s/ + CREDIT_W'(1) - CREDIT_W'(link_credit_in);/ - CREDIT_W'(link_credit_in);/,pressure_splices key_span))
 $(eval $(call mend_fault,owed_one_over,$(mend_links),s/ + CREDIT_W'(1) - CREDIT_W'(link_credit_in);/ + CREDIT_W'(2) - CREDIT_W'(link_credit_in);/,pressure_splices key_span))
+$(eval $(call mend_fault,offset_bit_lost,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : (quota_offset \& ~13'h200);/,key_offset))
+$(eval $(call mend_fault,settle_longer,$(mend_select),s/SETTLE_CYCLES = 3'd5;/SETTLE_CYCLES = 3'd7;/,pressure_spacing))
+$(eval $(call mend_fault,settle_other_slice,$(mend_select),s/end else if (returned\[s\]) begin/end else if (returned[(s + 1) % SLICES]) begin/,pressure_spacing))
+$(eval $(call mend_fault,queued_evictions_lost,$(mend_lanes),s/((POINTER_W + 1)'(entry_offset\[entry\]) < count)/1'b0/,evicted_reset))
+$(eval $(call mend_fault,second_eviction_lost,$(mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s];/,slice_flood))
+$(eval $(call mend_fault,insert_turns_one,$(mend_heap),s/insert_turns <= (insert_count >= TRACK_COUNT_W'(6)) ? 2'd2 : 2'd1;/insert_turns <= 2'd1;/,slice_flood))
+$(eval $(call mend_fault,crowded_without_clear,$(mend_slice),s/oldest_crowded <= live_count - COUNT_W'(clear_valid) >= crowd_level;/oldest_crowded <= live_count >= crowd_level;/,crowd_edge))
+$(eval $(call mend_fault,renewed_unguarded,$(mend_select),s/end else if (!reported\[s\] && pick_history\[s\] == '0) begin/end else if (!reported[s]) begin/,crowd_edge))
+$(eval $(call mend_fault,answer_unspaced,$(mend_victim),s/if (answer_held && spacing == '0 && !victim_valid) begin/if (answer_held \&\& !victim_valid) begin/,$(mend_random_run)))
 
 # faults and mutants that the ports cannot show, so that the bench passes with them:
 # - hold_before_advance, limit_next_same, limit_without_advance: the tick takes one step more than the rule
@@ -156,20 +177,38 @@ $(eval $(call mend_fault,owed_one_over,$(mend_links),s/ + CREDIT_W'(1) - CREDIT_
 #   due, which is at the end of a backlog, and the victims still leave in key order.
 # - withdrawn_without_drop, withdrawn_without_window, window_one_cycle: an eviction in flight holds the tick
 #   through its own stand-in, and no run changes the tick with these edits.
-# - taken_without_credit: the record is released when the splice reaches the head of its lane rather than when
-#   the splice is taken. It reaches the status FIFO up to 14 cycles early, but when it leaves the port the held
-#   count already includes the chain, and the free count a cycle later at most, before any probe after it.
+# - guard_two_cycles: the slice's own withdrawal reaches the compare stage in the fourth cycle after a pick,
+#   so a report that drops in the third cycle stays down into it, and a flag set a cycle early changes nothing.
+# - root_any_clear: the clear of a release leaves evict_busy low unless a command waits, so the edit gives the
+#   same report.
+# - answer_over_record: an empty answer is held only after a start, which waits for the record or answer
+#   before it to leave, so the spacing count is running whenever victim_valid is high.
+# - ready_past_second, root_with_command: a slice withdraws its report while a command waits and starts none
+#   while a record is held, so the top sees no report of the slice while both of its evictions are in flight.
+#   The report of a splice cycle with a command waiting is withdrawn in the next cycle.
+# - turns_at_four: two inserts after a delete from a queue of four instead of six. The single-slice draws
+#   stay within both bounds (3.01 to 3.02 cycles a descriptor, 14.44 to 14.49 a victim).
+# mutants that the ports can show but no run reaches:
+# - spacing_short: records of a slice 4 cycles apart are lost only when the status logic takes the first one
+#   at least 3 cycles late, behind records of lower slices or a counter record in each of those cycles. The
+#   random runs place stale answers right behind a record (11 to 13 a run), but none with such a delay.
+# - start_past_answer: a command that starts while an empty answer waits is lost only when it is stale too,
+#   which needs two stale commands of a slice back to back.
+# - empty_at_once: no run reaches an eviction that finds the heap empty at its heap step. The races of a
+#   release with an eviction all end at the start, through the stale flag.
 mend_unseen := hold_before_advance limit_next_same limit_without_advance stand_in_raw_key stand_in_any_key \
-  withdrawn_without_drop withdrawn_without_window window_one_cycle taken_without_credit
+  withdrawn_without_drop withdrawn_without_window window_one_cycle guard_two_cycles root_any_clear \
+  answer_over_record ready_past_second root_with_command turns_at_four spacing_short start_past_answer \
+  empty_at_once
 
 mend_judge = if cmp -s $$dir/rtl/$$file $(mend_src)/rtl/$$file; then verdict="NOT APPLIED"; where="the edit matched nothing"; \
   else \
     sed 's\#^$(mend_src)/rtl/\#'$$dir'/rtl/\#' $(mend_fixed_list) > $$dir/files.f; verdict=SURVIVED; where="every run passed"; \
     for run in $(1); do \
       $(call mend_run,$$dir/files.f,$$dir); \
-      if [ "$$verdict" = hang ]; then verdict=caught; where="$$run hangs"; break; fi; \
+      if [ "$$verdict" = hang ]; then verdict=caught; where="$${run%%,*} hangs"; break; fi; \
       if [ "$$verdict" = pass ]; then verdict=SURVIVED; continue; fi; \
-      if [ "$$verdict" = FAIL ]; then verdict=caught; where="$$run: $$(echo "$$first" | sed 's/^ERROR cycle [0-9]* //' | cut -c 1-100)"; break; fi; \
+      if [ "$$verdict" = FAIL ]; then verdict=caught; where="$${run%%,*}: $$(echo "$$first" | sed 's/^ERROR cycle [0-9]* //' | cut -c 1-100)"; break; fi; \
       where="$$run ended without one ($$log)"; break; \
     done; \
   fi
@@ -183,7 +222,7 @@ mend_tally = total=$$((total + 1)); \
 mend_fault_run = dir=$(mend_bench_dir)/faults/$(1); file=$(mend_fault_file_$(1)); \
   mkdir -p $$dir && cp -r $(mend_src)/rtl $$dir/ && sed -i "$(mend_fault_edit_$(1))" $$dir/rtl/$$file; \
   $(call mend_judge,$(mend_fault_runs_$(1))); \
-  printf '%-20s %-12s %s\n' $(1) "$$verdict" "$$where"; \
+  printf '%-22s %-12s %s\n' $(1) "$$verdict" "$$where"; \
   $(call mend_tally,$(1))
 
 bench-mend-faults: $(mend_fixed_list)
@@ -194,7 +233,7 @@ bench-mend-faults: $(mend_fixed_list)
 	[ -z "$$missed" ]
 
 # targeted mutants of the lines that the mend changes, each a sed edit of one file of a copy of the mended RTL,
-# run against the run that holds every directed run
+# run against the run that holds every directed run and, where that passes, the design file's random run
 mend_mutants :=
 define mend_mutant
 mend_mutants += $(1)
@@ -221,9 +260,9 @@ $(eval $(call mend_mutant,hold_age_only,$(mend_select),s/assign tick_hold = room
 $(eval $(call mend_mutant,hold_idle_slices,$(mend_select),s/assign age_hold = |(hold_valid & due_after);/assign age_hold = |(hold_valid \& due_after \& ~outstanding);/))
 
 # the quota offset against the timeout
-$(eval $(call mend_mutant,offset_whole,top/top_logic.sv,s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= quota_offset;/))
-$(eval $(call mend_mutant,offset_timeout,top/top_logic.sv,s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= age_timeout;/))
-$(eval $(call mend_mutant,offset_larger,top/top_logic.sv,s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= (quota_offset > age_timeout) ? quota_offset : age_timeout;/))
+$(eval $(call mend_mutant,offset_whole,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= quota_offset;/))
+$(eval $(call mend_mutant,offset_timeout,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= age_timeout;/))
+$(eval $(call mend_mutant,offset_larger,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= (quota_offset > age_timeout) ? quota_offset : age_timeout;/))
 
 # the credits owed for an eviction splice
 $(eval $(call mend_mutant,owed_short,$(mend_links),s/ + CREDIT_W'(1) - CREDIT_W'(link_credit_in);/ - CREDIT_W'(link_credit_in);/))
@@ -236,11 +275,49 @@ $(eval $(call mend_mutant,taken_without_credit,$(mend_links),s/splice_taken <= o
 # the held victim record
 $(eval $(call mend_mutant,record_at_accept,$(mend_victim),s/^              record_held <= 1'b1;/              victim_valid <= 1'b1;/))
 $(eval $(call mend_mutant,record_kept,$(mend_victim),/if (record_held && splice_taken) begin/{n;n;s/record_held <= 1'b0;/record_held <= 1'b1;/}))
-$(eval $(call mend_mutant,record_data_free,$(mend_victim),s/^    if (!record_held) begin/    if (1'b1) begin/))
+$(eval $(call mend_mutant,record_data_free,$(mend_victim),s/^    if (!record_held && !answer_held) begin/    if (1'b1) begin/))
+
+# the second eviction of a slice at the top
+$(eval $(call mend_mutant,ready_first_only,$(mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s];/))
+$(eval $(call mend_mutant,ready_past_second,$(mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s] | renewed[s];/))
+$(eval $(call mend_mutant,ready_unrenewed,$(mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s] | !outstanding_two[s];/))
+$(eval $(call mend_mutant,candidate_any,$(mend_select),s/assign candidate = reported & ready;/assign candidate = reported;/))
+$(eval $(call mend_mutant,renewed_unguarded,$(mend_select),s/end else if (!reported\[s\] && pick_history\[s\] == '0) begin/end else if (!reported[s]) begin/))
+$(eval $(call mend_mutant,renewed_on_report,$(mend_select),s/end else if (!reported\[s\] && pick_history\[s\] == '0) begin/end else if (reported[s] \&\& pick_history[s] == '0) begin/))
+$(eval $(call mend_mutant,guard_two_cycles,$(mend_select),s/(!reported\[s\] && pick_history\[s\] == '0)/(!reported[s] \&\& pick_history[s][1:0] == '0)/))
+$(eval $(call mend_mutant,renewed_kept,$(mend_select),/if (evict_pick\[s\]) begin/{n;s/renewed\[s\] <= 1'b0;/renewed[s] <= renewed[s];/}))
+$(eval $(call mend_mutant,second_not_first,$(mend_status),s/outstanding\[s\] <= evict_pick\[s\] | outstanding_two\[s\] | /outstanding[s] <= evict_pick[s] | /))
+$(eval $(call mend_mutant,second_never,$(mend_status),s/outstanding_two\[s\] <= (evict_pick\[s\] & outstanding\[s\] & !victim_grant\[s\])/outstanding_two[s] <= (1'b0)/))
+$(eval $(call mend_mutant,second_kept,$(mend_status),s/| (outstanding_two\[s\] & !victim_grant\[s\]);/| outstanding_two[s];/))
+$(eval $(call mend_mutant,cause_two_dropped,$(mend_status),s/end else if (victim_grant\[s\] && outstanding_two\[s\]) begin/end else if (1'b0) begin/))
+$(eval $(call mend_mutant,cause_overwritten,$(mend_status),s/if (evict_pick\[s\] && !(outstanding\[s\] && !victim_grant\[s\])) begin/if (evict_pick[s]) begin/))
+
+# the root report in the splice cycle
+$(eval $(call mend_mutant,root_after_splice,$(mend_slice),s/(!evict_busy || (clear_valid && clear_evicted && !evict_waiting))/!evict_busy/))
+$(eval $(call mend_mutant,root_with_command,$(mend_slice),s/clear_valid && clear_evicted && !evict_waiting/clear_valid \&\& clear_evicted/))
+$(eval $(call mend_mutant,root_any_clear,$(mend_slice),s/clear_valid && clear_evicted && !evict_waiting/clear_valid \&\& !evict_waiting/))
+$(eval $(call mend_mutant,crowded_without_clear,$(mend_slice),s/oldest_crowded <= live_count - COUNT_W'(clear_valid) >= crowd_level;/oldest_crowded <= live_count >= crowd_level;/))
+
+# the heap's insert turns
+$(eval $(call mend_mutant,turns_one,$(mend_heap),s/? 2'd2 : 2'd1;/? 2'd1 : 2'd1;/))
+$(eval $(call mend_mutant,turns_two,$(mend_heap),s/? 2'd2 : 2'd1;/? 2'd2 : 2'd2;/))
+$(eval $(call mend_mutant,turns_at_eight,$(mend_heap),s/insert_count >= TRACK_COUNT_W'(6)/insert_count >= TRACK_COUNT_W'(8)/))
+$(eval $(call mend_mutant,turns_at_four,$(mend_heap),s/insert_count >= TRACK_COUNT_W'(6)/insert_count >= TRACK_COUNT_W'(4)/))
+$(eval $(call mend_mutant,turns_spent_at_once,$(mend_heap),s/insert_turns <= insert_turns - 2'd1;/insert_turns <= '0;/))
+$(eval $(call mend_mutant,delete_past_turns,$(mend_heap),s/ && !(insert_turns != '0 && insert_valid);/;/))
+
+# empty answers behind a record
+$(eval $(call mend_mutant,start_past_answer,$(mend_victim),s/ && !record_held && !answer_held;/ \&\& !record_held;/))
+$(eval $(call mend_mutant,answer_unspaced,$(mend_victim),s/if (answer_held && spacing == '0 && !victim_valid) begin/if (answer_held \&\& !victim_valid) begin/))
+$(eval $(call mend_mutant,answer_over_record,$(mend_victim),s/if (answer_held && spacing == '0 && !victim_valid) begin/if (answer_held \&\& spacing == '0) begin/))
+$(eval $(call mend_mutant,spacing_short,$(mend_victim),s/spacing <= 3'd4;/spacing <= 3'd2;/))
+$(eval $(call mend_mutant,answer_data_free,$(mend_victim),s/^    if (!record_held && !answer_held) begin/    if (!record_held) begin/))
+$(eval $(call mend_mutant,stale_never,$(mend_victim),s/assign stale = evict_stale;/assign stale = 1'b0;/))
+$(eval $(call mend_mutant,empty_at_once,$(mend_victim),/end else if (delete_empty) begin/{n;s/answer_held <= 1'b1;/victim_valid <= 1'b1;/}))
 
 mend_mutant_run = dir=$(mend_bench_dir)/mutants/$(1); file=$(mend_mutant_file_$(1)); \
   mkdir -p $$dir && cp -r $(mend_src)/rtl $$dir/ && sed -i "$(mend_mutant_edit_$(1))" $$dir/rtl/$$file; \
-  $(call mend_judge,mend); \
+  $(call mend_judge,mend $(mend_random_run)); \
   printf '%-26s %-12s %s\n' $(1) "$$verdict" "$$where"; \
   $(call mend_tally,$(1))
 
