@@ -65,11 +65,12 @@ bench-mend-on-released: $(mend_on_released_list)
 	done; exit $$failed
 
 # the mended bench on release 1.6's RTL, whose slices start no eviction while the last one's record waits for
-# its splice. both runs of the single-slice victim rate must fail on it
+# its splice, and which holds a read of 0x07 behind queued eviction splices. both runs of the single-slice
+# victim rate must fail on it, and so must the evicted run, on the time of its reads of 0x07
 mend_1_6_rtl_patch := eco/mend/rtl_1_6.patch
 mend_1_6 := $(BUILD)/release_1_6
 mend_1_6_list := $(mend_1_6)/files.f
-mend_on_1_6_runs := slice_flood single_slice
+mend_on_1_6_runs := slice_flood single_slice evicted
 
 $(mend_1_6)/digest: $(mend_sources) $(mend_released_rtl) $(mend_1_6_rtl_patch) FORCE
 	$(call digest,patch $(mend_released_rtl) $(mend_1_6_rtl_patch))
@@ -87,7 +88,7 @@ bench-mend-on-1.6: $(mend_1_6_list)
 	  $(call mend_run,$(mend_1_6_list),$(mend_bench_dir)/on-1.6); \
 	  figures=$$(grep '^FIGURE .*victim_interval' $$log | sed 's/^FIGURE //' | paste -sd, | sed 's/,/, /g'); \
 	  if [ "$$verdict" = FAIL ]; then \
-	    echo "bench-mend-on-1.6 $$run: fails as it must ($$(grep -c '^ERROR cycle' $$log) errors, first: $$first; $$figures)"; \
+	    echo "bench-mend-on-1.6 $$run: fails as it must ($$(grep -c '^ERROR cycle' $$log) errors, first: $$first$${figures:+; $$figures})"; \
 	  else echo "bench-mend-on-1.6 $$run: $$verdict on release 1.6's RTL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
@@ -121,15 +122,13 @@ mend-sweep: $(mend_fixed_list)
 # RTL: the given-back granule left out of the grant, the tick hold without the slices that have an eviction in
 # flight, a withdrawn report without its stand-in key, the hold compared with the tick before the increment
 # under way, the hold without the wait for status room, the quota offset taken off whole or without bit 9, the
-# victim record sent at the splice's acceptance, the credits owed for the splice one short or one over, a
-# settle window two cycles longer or started by the next slice's record, and queued eviction splices left out
-# of the hold of a 0x07 read. then the second eviction of a slice: none at all, the heap's insert turns held to
-# one, the crowded flag that still counts the cleared context, the renewed flag set within three cycles of the
-# pick, and an empty answer sent right behind a record. a fault is caught when one of its runs ends in BENCH
+# victim record sent at the splice's acceptance, the credits owed for the splice one short or one over, and a
+# settle window two cycles longer or started by the next slice's record. then the second eviction of a slice:
+# none at all, the heap's insert turns held to one, the crowded flag that still counts the cleared context, the
+# renewed flag set within three cycles of the pick, and an empty answer sent right behind a record. a fault is caught when one of its runs ends in BENCH
 # FAIL or hangs; an edit that matches nothing, a run without a verdict, or a survivor that mend_unseen does not
 # list fails the target
 mend_grant := granule/granule_grant_pipeline.sv
-mend_lanes := granule/granule_lane_queue.sv
 mend_select := top/victim_select.sv
 mend_status := top/status_fifo.sv
 mend_top := top/top_logic.sv
@@ -160,7 +159,6 @@ $(eval $(call mend_fault,owed_one_over,$(mend_links),s/ + CREDIT_W'(1) - CREDIT_
 $(eval $(call mend_fault,offset_bit_lost,$(mend_top),s/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : quota_offset;/cfg_offset <= (quota_offset > age_timeout) ? age_timeout : (quota_offset \& ~13'h200);/,key_offset))
 $(eval $(call mend_fault,settle_longer,$(mend_select),s/SETTLE_CYCLES = 3'd5;/SETTLE_CYCLES = 3'd7;/,pressure_spacing))
 $(eval $(call mend_fault,settle_other_slice,$(mend_select),s/end else if (returned\[s\]) begin/end else if (returned[(s + 1) % SLICES]) begin/,pressure_spacing))
-$(eval $(call mend_fault,queued_evictions_lost,$(mend_lanes),s/((POINTER_W + 1)'(entry_offset\[entry\]) < count)/1'b0/,evicted_reset))
 $(eval $(call mend_fault,second_eviction_lost,$(mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s];/,slice_flood))
 $(eval $(call mend_fault,insert_turns_one,$(mend_heap),s/insert_turns <= (insert_count >= TRACK_COUNT_W'(6)) ? 2'd2 : 2'd1;/insert_turns <= 2'd1;/,slice_flood))
 $(eval $(call mend_fault,crowded_without_clear,$(mend_slice),s/oldest_crowded <= live_count - COUNT_W'(clear_valid) >= crowd_level;/oldest_crowded <= live_count >= crowd_level;/,crowd_edge))
