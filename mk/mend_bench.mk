@@ -125,9 +125,10 @@ mend-sweep: $(mend_fixed_list)
 # victim record sent at the splice's acceptance, the credits owed for the splice one short or one over, and a
 # settle window two cycles longer or started by the next slice's record. then the second eviction of a slice:
 # none at all, the heap's insert turns held to one, the crowded flag that still counts the cleared context, the
-# renewed flag set within three cycles of the pick, and an empty answer sent right behind a record. a fault is caught when one of its runs ends in BENCH
-# FAIL or hangs; an edit that matches nothing, a run without a verdict, or a survivor that mend_unseen does not
-# list fails the target
+# renewed flag set within three cycles of the pick, an empty answer sent right behind a record, the first
+# record's cause written over by the second pick, and a slice's busy flag taken from the settle window of slice
+# s^2 or s^1. a fault is caught when one of its runs ends in BENCH FAIL or hangs; an edit that matches nothing,
+# a run without a verdict, or a survivor that mend_unseen does not list fails the target
 mend_grant := granule/granule_grant_pipeline.sv
 mend_select := top/victim_select.sv
 mend_status := top/status_fifo.sv
@@ -163,6 +164,9 @@ $(eval $(call mend_fault,second_eviction_lost,$(mend_select),s/assign ready\[s\]
 $(eval $(call mend_fault,insert_turns_one,$(mend_heap),s/insert_turns <= (insert_count >= TRACK_COUNT_W'(6)) ? 2'd2 : 2'd1;/insert_turns <= 2'd1;/,slice_flood))
 $(eval $(call mend_fault,crowded_without_clear,$(mend_slice),s/oldest_crowded <= live_count - COUNT_W'(clear_valid) >= crowd_level;/oldest_crowded <= live_count >= crowd_level;/,crowd_edge))
 $(eval $(call mend_fault,renewed_unguarded,$(mend_select),s/end else if (!reported\[s\] && pick_history\[s\] == '0) begin/end else if (!reported[s]) begin/,crowd_edge))
+$(eval $(call mend_fault,cause_overwritten,$(mend_status),s/if (evict_pick\[s\] && !(outstanding\[s\] && !victim_grant\[s\])) begin/if (evict_pick[s]) begin/,crowd_edge))
+$(eval $(call mend_fault,settle_partner_read,$(mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0);/assign busy[s] = outstanding[s] | (settle[s ^ 2] != '0);/,pressure_spacing))
+$(eval $(call mend_fault,settle_neighbour_read,$(mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0);/assign busy[s] = outstanding[s] | (settle[s ^ 1] != '0);/,pressure_spacing))
 $(eval $(call mend_fault,answer_unspaced,$(mend_victim),s/if (answer_held && spacing == '0 && !victim_valid) begin/if (answer_held \&\& !victim_valid) begin/,$(mend_random_run)))
 
 # faults and mutants that the ports cannot show, so that the bench passes with them:
