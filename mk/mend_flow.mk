@@ -39,7 +39,8 @@ endif
 # since with them CI would pass its time limit
 mend_function_partitions = $(SIGNOFF) run signoff/$(1)_$(VARIANT).toml -j $(THREADS) --only lock,design \
   --out $(BUILD)/signoff-function/$(1)
-mend_function_top_checks := lock,design,bench
+# the 1 GHz grade's mend runs eco_mend's bench on the same source, so CI leaves its bench to the whole runs
+mend_function_top_checks := lock,design$(if $(filter 1ghz_mend,$(VARIANT)),,$(comma)bench)
 
 .PHONY: mend-function-check
 mend-function-check: $(mend_src)/assembled
