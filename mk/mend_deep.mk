@@ -129,6 +129,16 @@ bench-deep-mend: $(deep_mend_fixed_list)
 	echo "bench-deep-mend: $(words $(deep_mend_json_runs)) runs in $$(echo $$total | awk '{ printf "%.1f", $$1 / 1000 }') s on one core"; \
 	exit $$failed
 
+# the single-slice flood of new flows, held to the derivative's recorded 3.11 cycles a descriptor and 15.29 a
+# victim. It stays outside the design file, since the mended derivative misses its descriptor bound (a listed
+# miss, see runs/mend_1_7.rst), and fails when a draw does
+.PHONY: bench-deep-mend-flood
+bench-deep-mend-flood: $(deep_mend_fixed_list)
+	@rm -rf $(deep_mend_bench_dir)/flood && mkdir -p $(deep_mend_bench_dir)/flood
+	@run=slice_flood; $(call deep_mend_run,$(deep_mend_fixed_list),$(deep_mend_bench_dir)/flood,$(deep_mend_cpu)); \
+	  grep '^FIGURE slice_flood' $$log | sed 's/^FIGURE /bench-deep-mend-flood /'; \
+	  echo "bench-deep-mend-flood: $$verdict$${first:+ ($$first)}"; [ "$$verdict" = pass ]
+
 # the new runs on the derivative's RTL with the mended bench must each fail by a check of the bench
 bench-deep-mend-on-released: $(deep_mend_on_released_list)
 	@rm -rf $(deep_mend_bench_dir)/on-released && mkdir -p $(deep_mend_bench_dir)/on-released
