@@ -100,7 +100,7 @@ deep_mend_json_runs = $(shell $(PYTHON) -c "import json; print(' '.join(p.replac
 # the directed runs one by one, the run that holds them all and the capacity run, which must each fail on the
 # derivative's RTL. pressure_spacing bounds what the mend costs, and passes there too
 deep_mend_fault_runs := give_back key_span pressure_splices
-deep_mend_on_released_runs := $(deep_mend_fault_runs) mend capacity
+deep_mend_on_released_runs := $(deep_mend_fault_runs) mend capacity slice_flood
 
 # one run of the bench on file list $(1) with its log in folder $(2), on the cores $(3); it leaves status, log,
 # verdict and the first error. a run passes only when its last line is BENCH PASS, and a time-out is a hang
@@ -129,15 +129,17 @@ bench-deep-mend: $(deep_mend_fixed_list)
 	echo "bench-deep-mend: $(words $(deep_mend_json_runs)) runs in $$(echo $$total | awk '{ printf "%.1f", $$1 / 1000 }') s on one core"; \
 	exit $$failed
 
-# the single-slice flood of new flows, held to the derivative's recorded 3.11 cycles a descriptor and 15.29 a
-# victim. It stays outside the design file, since the mended derivative misses its descriptor bound (a listed
-# miss, see runs/mend_1_7.rst), and fails when a draw does
-.PHONY: bench-deep-mend-flood
-bench-deep-mend-flood: $(deep_mend_fixed_list)
-	@rm -rf $(deep_mend_bench_dir)/flood && mkdir -p $(deep_mend_bench_dir)/flood
-	@run=slice_flood; $(call deep_mend_run,$(deep_mend_fixed_list),$(deep_mend_bench_dir)/flood,$(deep_mend_cpu)); \
-	  grep '^FIGURE slice_flood' $$log | sed 's/^FIGURE /bench-deep-mend-flood /'; \
-	  echo "bench-deep-mend-flood: $$verdict$${first:+ ($$first)}"; [ "$$verdict" = pass ]
+# the saturated single-slice run held to the derivative's recorded 15.29 cycles a victim, apart from the design
+# file: the mended derivative's heap takes a second insert after a delete while six or more wait, which keeps
+# one slice's intake under a flood of new flows, and this run's victims come slower (a listed miss, see
+# runs/mend_1_7.rst). The target fails when the run does
+.PHONY: bench-deep-mend-saturated
+bench-deep-mend-saturated: $(deep_mend_fixed_list)
+	@rm -rf $(deep_mend_bench_dir)/saturated && mkdir -p $(deep_mend_bench_dir)/saturated
+	@run=single_slice,saturated_bound; \
+	  $(call deep_mend_run,$(deep_mend_fixed_list),$(deep_mend_bench_dir)/saturated,$(deep_mend_cpu)); \
+	  grep '^FIGURE single_slice' $$log | sed 's/^FIGURE /bench-deep-mend-saturated /'; \
+	  echo "bench-deep-mend-saturated: $$verdict$${first:+ ($$first)}"; [ "$$verdict" = pass ]
 
 # the new runs on the derivative's RTL with the mended bench must each fail by a check of the bench
 bench-deep-mend-on-released: $(deep_mend_on_released_list)
@@ -178,6 +180,7 @@ $(eval $(call deep_mend_fault,owed_one_over,$(deep_mend_links),s/ + CREDIT_W'(1)
 # the second eviction of a slice: its cause kept apart from the first one's, and each slice's settle window
 $(eval $(call deep_mend_fault,cause_two_unused,$(deep_mend_status),s/if (evict_pick\[s\] && outstanding\[s\] && !victim_grant\[s\])/if (evict_pick[s] \&\& 1'b0)/;s/if (evict_pick\[s\] && !(outstanding\[s\] && !victim_grant\[s\]))/if (evict_pick[s] \&\& !(1'b0))/,crowd_edge))
 $(eval $(call deep_mend_fault,settle_index_bit_one,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 2] != '0)/,pressure_spacing))
+$(eval $(call deep_mend_fault,second_eviction_lost,$(deep_mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s];/,slice_flood))
 $(eval $(call deep_mend_fault,settle_index_bit_zero,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 1] != '0)/,pressure_spacing))
 
 # the fault that the ports cannot show, as for the other mended designs: the tick takes one step more than the

@@ -121,10 +121,13 @@ The derivative and the grade
 ``deep_mend`` carries the mend in the derivative's own copies of the grant pipeline, heap, context slice, top
 logic and status logic (``eco/mend/deep_rtl.patch``) and its bench (``eco/mend/deep_bench.patch``), with the
 directed runs sized for 511 contexts a slice.
-Its heap keeps one insert after each delete: with nine levels, the second insert turn slowed the single_slice
-run's victims from 15.21 to 15.97 cycles against the release's 15.29, while without it the slice_flood run's
-descriptors take 5.06 to 5.32 cycles against the release's 3.12 to 3.22 (``make VARIANT=deep_mend``, slice_flood
-with the bench of 78f4031, outside the design file).
+Its heap takes two inserts after a delete while six or more wait, as the other mended designs' heaps do.
+Without that turn the single-slice flood of new flows held the derivative's intake to 5.06 to 5.32 cycles a
+descriptor against the release's 3.12 to 3.22; with it, the saturated single_slice run's victims come every
+15.97 cycles against the release's 15.29, which stays a listed miss (``make VARIANT=deep_mend
+bench-deep-mend-saturated``, run apart from the design file, fails on it).
+The figures are the derivative's bench runs at the commit of this record, and the scratch row the same RTL with
+one insert after each delete.
 
 .. list-table::
    :header-rows: 1
@@ -137,20 +140,25 @@ with the bench of 78f4031, outside the design file).
      - 3.12-3.22 / 15.10-15.17
      - 15.29
      - 8.96
-   * - one insert a delete (built)
+   * - one insert a delete (scratch)
      - 5.06-5.32 / 14.68-14.72
      - 15.21
      - 11.44
-   * - two inserts a delete while six wait (scratch)
+   * - two inserts a delete while six wait (built)
      - 3.04-3.07 / 14.96-15.08
      - 15.97
      - 11.44
 
-The derivative's slice fills its frozen outline to 54.7% at the floorplan against the plan's 54% (54.0% at the
+The four-slice flood's 11.44 cycles a victim is inside the limit of 12 but slower than the release's 8.96; the
+held record lengthens every eviction of the derivative, whose nine-level heap takes longer per eviction, and the
+second eviction of a slice does not cover pressure, which still waits for each record.
+
+The derivative's slice fills its frozen outline to 54.2% at the floorplan against the plan's 54% (54.0% at the
 derivative's RTL freeze, with no headroom).
-Synthesis draws the same RTL into cells that differ by some 2% from one text change to the next, and the mend's
-registers and terms come to about 1% of the slice.
-Attempts, synthesizing the slice of 08e0f85 alone:
+Synthesis draws the same function into cells that differ by some 2% from one text change to the next (the
+slice of 08e0f85, one heap rule away, came to 5,114.5 um2 and 54.7%), and the mend's registers and terms come to
+about 1% of the slice.
+Attempts, synthesizing the slice of the commit of this record alone:
 
 .. list-table::
    :header-rows: 1
@@ -159,17 +167,17 @@ Attempts, synthesizing the slice of 08e0f85 alone:
      - Cells
      - At the floorplan
    * - as built
-     - 5,114.5 um2
-     - 54.7%
-   * - area goal
-     - 5,083.5 um2
-     - 54.4%
-   * - high effort
-     - 5,067.6 um2
+     - 5,083.0 um2
      - 54.2%
-   * - high effort, area goal, best of 8 draws
-     - 5,060.3 um2
+   * - area goal (keeps the balanced build, which is smaller)
+     - 5,083.0 um2
+     - 54.2%
+   * - high effort
+     - 5,071.9 um2
      - 54.1%
+   * - high effort, area goal, best of 8 draws
+     - 5,068.4 um2
+     - 54.04%
 
 None reaches 54%, and the layout keeps the derivative's synthesis settings; the miss stays listed.
 

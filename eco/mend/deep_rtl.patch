@@ -62,17 +62,17 @@ diff -ruN a/rtl/slice/heap.sv b/rtl/slice/heap.sv
    logic [NODE_W-1:0] matched_node;
    logic              delete_allowed;
    logic              insert_start;
-+  logic              insert_turn;
++  logic [1:0]        insert_turns;
  
    always_comb begin
      matched_node = '0;
-@@ -151,12 +152,25 @@
+@@ -151,12 +152,27 @@
    end
  
    assign delete_allowed = delete_root ? !(size == '0 && insert_valid) : !queued_release;
 -  assign delete_accept = state == STATE_IDLE && !sweep_active && position_count == '0 && delete_request && delete_allowed;
 +  assign delete_accept = state == STATE_IDLE && !sweep_active && position_count == '0 && delete_request && delete_allowed
-+                         && !(insert_turn && insert_valid);
++                         && !(insert_turns != '0 && insert_valid);
    assign delete_empty = size == '0;
    assign root_index = flop_entry[1].index;
    assign insert_start = state == STATE_IDLE && !sweep_active && position_count == '0 && !delete_accept && insert_valid;
@@ -80,13 +80,15 @@ diff -ruN a/rtl/slice/heap.sv b/rtl/slice/heap.sv
  
 +  // an insert that waited through a delete goes next, so a run of deletes cannot hold a queued key back for
 +  // long, which bounds how old a key can be when it first reaches the root
++  // with the queue near full, two inserts go after each delete, which keeps room for the fragments that the
++  // queue holds back
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      insert_turn <= 1'b0;
-+    end else if (insert_start) begin
-+      insert_turn <= 1'b0;
++      insert_turns <= '0;
 +    end else if (delete_accept && insert_valid) begin
-+      insert_turn <= 1'b1;
++      insert_turns <= (insert_count >= TRACK_COUNT_W'(6)) ? 2'd2 : 2'd1;
++    end else if (insert_start && insert_turns != '0) begin
++      insert_turns <= insert_turns - 2'd1;
 +    end
 +  end
 +
