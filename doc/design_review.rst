@@ -395,3 +395,22 @@ Results are those of the mended designs' bench and whole sign-off runs recorded 
      - The slice holds the record until the granule manager's lane has taken the splice, which its link stream sees from the lane's credits, so the window of 8 cycles after the record covers the free count again.
      - pressure_splices and the splice check of every run; planted faults that send the record at acceptance or miscount the credits owed
      - pressure_splices passes with at most one victim more than needed and fails on release 1.5's RTL (6 victims of 64 granules); copies that send the record at acceptance or count one credit too few or too many are caught; the workload's victim interval is 4.72 cycles against 3.70 before (limit 12)
+   * - DR27
+     - high
+     - With the record held until the lane has taken its splice, victim select starts no other eviction of a slice until that record arrives, so each eviction of a slice waits out the previous splice's trip through the lane and the credit's return.
+       A flood of new flows in one slice retires a victim every 18.4 cycles, against the 14.66 that the specification records.
+     - For age and crowding a second eviction of a slice starts once the slice has reported its root again after the first, the victim unit starts it when the first record has left, and the slice reports its next root in the cycle after the splice's acceptance, with the crowded flag counting the clear.
+     - slice_flood (four draws) in single_slice and mend, crowd_edge; planted faults without the second eviction, with the crowded flag before the clear, with the renewed report unguarded, and with the second cause written over the first
+     - 14.39 to 14.47 cycles a victim and 3.03 to 3.05 a descriptor on both mended designs, against 18.39 to 18.46 on release 1.6's RTL, which fails; every planted fault is caught
+   * - DR28
+     - medium
+     - Faster evictions take more of a slice's heap, and a full insert queue holds back every fragment at the lookup, refused ones included, so one slice's intake falls to 3.07 to 3.23 cycles a descriptor under its flood of new flows, and to 4 to 8 where the flood falls back to other slices.
+     - With six or more inserts queued, the heap takes two inserts after a delete, which still puts at most one delete ahead of each insert.
+     - slice_flood's descriptor bound of 3.10; a planted fault with one insert turn
+     - 3.03 to 3.05 cycles a descriptor; the fault gives 3.20 and is caught; in the derivative the same rule slows the saturated single-slice run's victims to 15.97 cycles against 15.29, a listed miss
+   * - DR29
+     - medium
+     - Release 1.5's held read of 0x07 waits for eviction splices queued in the lanes, which the held record already follows, and its counters leave the ECO design's granule manager at 54.7% of its frozen outline.
+     - The mended designs leave the held read out, so a read of 0x07 has plain-read timing and counts every eviction whose record left before it.
+     - the evicted run's reads of 0x07, held to a plain read's time and to every eviction whose record had left
+     - every answer within its bound on both mended designs; release 1.6's RTL misses 20 of them; the granule manager at 53.6%

@@ -1105,6 +1105,13 @@ Both candidates were weighed by an IR estimate at the grid stage with release 1.
 The larger box gains no margin on the worse rail for 12.4% more area, so the derived height stands (DR18).
 Release 1.3's grid is carried over: the M9 straps start from the core's west edge at every width, so the release's offset still puts a VSS strap centre on every VSS bump centre, and the M7 landing stripes stand on 2.4 um over the partitions.
 
+Mended derivative
+~~~~~~~~~~~~~~~~~
+
+The mended derivative (``deep_mend``) carries the whole mend of section `Mended eviction path`_ in its own copies of the grant pipeline, heap, context slice, top logic and status logic, on the derivative's frozen outlines and pins and under its limits.
+Its heap takes two inserts after a delete while six or more wait, as the other mended designs' heaps do.
+With nine level steps a heap operation takes at most 11 cycles of steps and 18 of position writes, so by the count of the context slice's section "Heap" a key reaches the root within 464 cycles, and no live key is older than the larger of the timeout and 4,095 + 2 + 467 = 4,564 ticks.
+
 Count of evicted contexts
 -------------------------
 
