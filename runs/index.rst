@@ -617,7 +617,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router, 0 deck markers
      - the release's outline and pins, held by the frozen check
-     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_eco_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_eco_mend_1_6.txt``
    * - fe201bb
      - granule_manager, eco_mend
      - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
@@ -627,7 +627,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router, 0 deck markers
      - the release's outline and pins, held by the frozen check; 54.7% at the floorplan
-     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_eco_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_eco_mend_1_6.txt``
    * - fe201bb
      - sabarmati_ree, eco_mend
      - every stage over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF FAIL on mutants (25 of 30), OPEN on the M4.W.3 tool row, recorded
@@ -637,7 +637,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router; 3,784 deck markers, all M4.W.3 on nested memory pins
      - the release's outline, pins and pin order, held by the frozen check
-     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_eco_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_eco_mend_1_6.txt``
    * - fe201bb
      - context_slice, compact_mend
      - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
@@ -647,7 +647,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router, 0 deck markers
      - the compact slice's, from the same settings
-     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_compact_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/context_slice_compact_mend_1_6.txt``
    * - fe201bb
      - granule_manager, compact_mend
      - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
@@ -657,7 +657,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router, 0 deck markers
      - the compact granule manager's, from the same settings
-     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_compact_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/granule_manager_compact_mend_1_6.txt``
    * - fe201bb
      - sabarmati_ree, compact_mend
      - every stage over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF FAIL on mutants (25 of 30), OPEN on the M4.W.3 tool row, recorded
@@ -667,4 +667,4 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router; 2,933 deck markers, all M4.W.3 on nested memory pins
      - the compact outline; pin order held to the release's
-     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_compact_mend.txt``
+     - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_compact_mend_1_6.txt``
