@@ -1332,6 +1332,25 @@ The bench check at commit 1bee942, after the testbench review in *Sabarmati-REE 
      - recorded only
      - 14.66
 
+The mended designs' bench holds one slice's victims to the recorded 14.66 cycles in the single-slice run, and adds a flood of new flows, every one hashed to slice 0, in four draws of keys (crowd level 16, 480 buffer-manager credits each returned 3 cycles after its record), which it holds to 3.10 cycles a descriptor and 14.66 a victim between the 2,000th and the 7,000th descriptor taken.
+The sign-off bench of the whole runs at a9d28de printed, for ``eco_mend`` and ``compact_mend`` alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Result
+   * - ``descriptor_interval``, ``victim_interval``, ``grant_latency``
+     - workload, latency
+     - 1.55, 3.66, 11
+   * - ``descriptor_interval``, ``victim_interval``, one slice
+     - single_slice
+     - 3.10, 14.52
+   * - descriptor and victim intervals, flood of new flows, draws 1 to 4
+     - single_slice (slice_flood)
+     - 3.04 / 14.39, 3.03 / 14.40, 3.04 / 14.45, 3.05 / 14.47
+
 Granule ownership among the free list, the prefetch queue, the chains and the grants in flight is covered by one model.
 The slice pipeline with its word buffer, evictions, releases and heap-position writes is covered by another.
 Both are described in *Protocol models*, with their results and what they leave out.
