@@ -185,3 +185,104 @@ None reaches 54%, and the layout keeps the derivative's synthesis settings; the 
 limits on the grade's outlines and pins, without spare islands.
 Its top's clock tree leaves BUFx4 out of the buffer list: with it, one spine net ran 207 um and a leaf buffer's
 clock pin read 72.0 ps at TT against the 60 ps limit; without it the worst pin reads 43.0 ps.
+
+The grade's slice, synthesized at 1.0 ns, fills its frozen outline to 54.5% at the floorplan against the plan's
+54% (53.4% for eco_mend's slice of the same source at 1.12 ns).
+Attempts, synthesizing the grade's slice of 2a77356 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - At the floorplan
+   * - as built
+     - 3,249.2 um2
+     - 54.5%
+   * - area goal
+     - 3,245.3 um2
+     - 54.4%
+   * - high effort
+     - 3,220.8 um2
+     - 54.02%
+   * - high effort, area goal, best of 8 draws
+     - 3,222.4 um2
+     - 54.05%
+
+Sign-off
+--------
+
+The whole runs were made from clean checkouts with an empty build folder and an empty home, four threads a run:
+a9d28de for ``eco_mend`` and ``compact_mend`` and 2a77356 for ``deep_mend`` and ``1ghz_mend`` (2a77356 changes
+only the derivative's heap and bench and files outside the build), each with ``make THREADS=4 release-databases``
+and ``SIGNOFF_RECORD=--record`` on the levels' sign-off targets.
+Each sign-off run builds its benches in the simulator's compiler, whose largest units take 11 to 13 GB; with four
+partition runs, two layouts and scratch runs side by side, memory ran out three times and the kernel killed a
+compile of the ECO design's granule manager (coverage, then gatesim), of its slice (gatesim) and of the compact
+top (coverage).
+Those levels were run again from the same checkouts, with at most three or four sign-off runs at once and a
+watcher that holds the third large compile until memory is back; the derivative's first partition runs were
+stopped for memory and run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold
+     - Notes
+   * - context_slice_eco_mend
+     - SIGNOFF PASS
+     - +35.2 / +17.6 ps
+     - second run; 28 of 30 mutants
+   * - granule_manager_eco_mend
+     - SIGNOFF PASS
+     - +55.4 / +5.5 ps
+     - second run; 29 of 30 mutants
+   * - sabarmati_ree_eco_mend
+     - ECO_TOP_VERDICT
+     - ECO_TOP_SLACK
+     - ECO_TOP_NOTES
+   * - context_slice_compact_mend
+     - SIGNOFF PASS
+     - +27.9 / +17.1 ps
+     - 28 of 30 mutants
+   * - granule_manager_compact_mend
+     - SIGNOFF PASS
+     - +27.8 / +7.8 ps
+     - 29 of 30 mutants
+   * - sabarmati_ree_compact_mend
+     - SIGNOFF OPEN on the M4.W.3 tool row
+     - +128.4 / +16.7 ps
+     - second run; 27 of 30 and 20 of 20 mutants, coverage 99.3% and 99.4%, IR 1.362% and 1.532%, 2,689 markers
+   * - granule_manager_deep_mend
+     - SIGNOFF PASS
+     - +41.9 / +7.3 ps
+     - 27 of 30 mutants
+   * - context_slice_deep_mend
+     - DEEP_SLICE_VERDICT
+     - DEEP_SLICE_SLACK
+     - DEEP_SLICE_NOTES
+   * - sabarmati_ree_deep_mend
+     - not run
+     - +91.1 / +17.4 ps (slack check alone)
+     - the session ended first
+   * - granule_manager_1ghz_mend
+     - GRADE_GM_VERDICT
+     - GRADE_GM_SLACK
+     - GRADE_GM_NOTES
+   * - context_slice_1ghz_mend, sabarmati_ree_1ghz_mend
+     - not run
+     - +37.4 / +8.5 and +80.4 / +17.6 ps (slack check alone)
+     - the session ended first
+
+What was not run or is open
+---------------------------
+
+* The derivative's top and the grade's slice and top had no whole run, and the derivative's slice and the grade's
+  granule manager only as the table gives.
+* Both finished mended tops are OPEN on the nested memories' M4.W.3 tool row.
+* The grade's and the derivative's slices miss the plan's 54% at the floorplan, and the derivative's saturated
+  single-slice run misses its recorded 15.29 cycles a victim (15.97); both listed.
+* No CI run of this commit was made in the session; its time is estimated from release 1.6's (103 minutes) and
+  the two targets added (16 and about 6 minutes measured in the worktrees).
