@@ -240,9 +240,9 @@ stopped for memory and run again.
      - +55.4 / +5.5 ps
      - second run; 29 of 30 mutants
    * - sabarmati_ree_eco_mend
-     - ECO_TOP_VERDICT
-     - ECO_TOP_SLACK
-     - ECO_TOP_NOTES
+     - not finished when this was written
+     - -
+     - -
    * - context_slice_compact_mend
      - SIGNOFF PASS
      - +27.9 / +17.1 ps
@@ -260,17 +260,17 @@ stopped for memory and run again.
      - +41.9 / +7.3 ps
      - 27 of 30 mutants
    * - context_slice_deep_mend
-     - DEEP_SLICE_VERDICT
-     - DEEP_SLICE_SLACK
-     - DEEP_SLICE_NOTES
+     - not finished when this was written
+     - -
+     - -
    * - sabarmati_ree_deep_mend
      - not run
      - +91.1 / +17.4 ps (slack check alone)
      - the session ended first
    * - granule_manager_1ghz_mend
-     - GRADE_GM_VERDICT
-     - GRADE_GM_SLACK
-     - GRADE_GM_NOTES
+     - not finished when this was written
+     - -
+     - -
    * - context_slice_1ghz_mend, sabarmati_ree_1ghz_mend
      - not run
      - +37.4 / +8.5 and +80.4 / +17.6 ps (slack check alone)
