@@ -59,26 +59,34 @@ context_slice_compact,setup_slack_ns,0.05353
 context_slice_compact,synth_cells,13309
 context_slice_compact,timed_endpoints,17588
 context_slice_compact,wire_length_um,107728
-context_slice_compact_mend,bench_cycles,11070
+context_slice_compact_mend,bench_cycles,11006
 context_slice_compact_mend,bench_descriptor_interval,1.55
 context_slice_compact_mend,bench_grant_latency,11
 context_slice_compact_mend,bench_single_slice_descriptor_interval,3.1
-context_slice_compact_mend,bench_single_slice_victim_interval,18.6
-context_slice_compact_mend,bench_victim_interval,4.72
-context_slice_compact_mend,bench_workload_end_ns,11797
+context_slice_compact_mend,bench_single_slice_victim_interval,14.52
+context_slice_compact_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+context_slice_compact_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+context_slice_compact_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+context_slice_compact_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+context_slice_compact_mend,bench_slice_flood_victim_interval_seed_1,14.39
+context_slice_compact_mend,bench_slice_flood_victim_interval_seed_2,14.4
+context_slice_compact_mend,bench_slice_flood_victim_interval_seed_3,14.45
+context_slice_compact_mend,bench_slice_flood_victim_interval_seed_4,14.47
+context_slice_compact_mend,bench_victim_interval,3.66
+context_slice_compact_mend,bench_workload_end_ns,11817
 context_slice_compact_mend,bench_workload_start_ns,348
-context_slice_compact_mend,cell_area_um2,2965.64
-context_slice_compact_mend,core_area_um2,5642.65
-context_slice_compact_mend,die_area_um2,6320.56
+context_slice_compact_mend,cell_area_um2,2965.83
+context_slice_compact_mend,core_area_um2,5649.44
+context_slice_compact_mend,die_area_um2,6327.82
 context_slice_compact_mend,excepted_endpoints,0
 context_slice_compact_mend,exceptions,2
-context_slice_compact_mend,hold_slack_ns,0.011808
+context_slice_compact_mend,hold_slack_ns,0.017113
 context_slice_compact_mend,period_ns,1.12
-context_slice_compact_mend,power_mw,25.3507
-context_slice_compact_mend,setup_slack_ns,0.04833
-context_slice_compact_mend,synth_cells,13254
-context_slice_compact_mend,timed_endpoints,17612
-context_slice_compact_mend,wire_length_um,107231
+context_slice_compact_mend,power_mw,25.3744
+context_slice_compact_mend,setup_slack_ns,0.0279
+context_slice_compact_mend,synth_cells,13386
+context_slice_compact_mend,timed_endpoints,17632
+context_slice_compact_mend,wire_length_um,108405
 context_slice_deep,bench_cycles,12991
 context_slice_deep,bench_descriptor_interval,1.58
 context_slice_deep,bench_grant_latency,11
@@ -101,26 +109,34 @@ context_slice_deep,setup_slack_ns,0.028864
 context_slice_deep,synth_cells,18959
 context_slice_deep,timed_endpoints,25710
 context_slice_deep,wire_length_um,169655
-context_slice_eco_mend,bench_cycles,11070
+context_slice_eco_mend,bench_cycles,11006
 context_slice_eco_mend,bench_descriptor_interval,1.55
 context_slice_eco_mend,bench_grant_latency,11
 context_slice_eco_mend,bench_single_slice_descriptor_interval,3.1
-context_slice_eco_mend,bench_single_slice_victim_interval,18.6
-context_slice_eco_mend,bench_victim_interval,4.72
-context_slice_eco_mend,bench_workload_end_ns,11797
+context_slice_eco_mend,bench_single_slice_victim_interval,14.52
+context_slice_eco_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+context_slice_eco_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+context_slice_eco_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+context_slice_eco_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+context_slice_eco_mend,bench_slice_flood_victim_interval_seed_1,14.39
+context_slice_eco_mend,bench_slice_flood_victim_interval_seed_2,14.4
+context_slice_eco_mend,bench_slice_flood_victim_interval_seed_3,14.45
+context_slice_eco_mend,bench_slice_flood_victim_interval_seed_4,14.47
+context_slice_eco_mend,bench_victim_interval,3.66
+context_slice_eco_mend,bench_workload_end_ns,11817
 context_slice_eco_mend,bench_workload_start_ns,348
-context_slice_eco_mend,cell_area_um2,2959.87
+context_slice_eco_mend,cell_area_um2,2975.15
 context_slice_eco_mend,core_area_um2,5687.34
 context_slice_eco_mend,die_area_um2,6367.81
 context_slice_eco_mend,excepted_endpoints,0
 context_slice_eco_mend,exceptions,2
-context_slice_eco_mend,hold_slack_ns,0.017629
+context_slice_eco_mend,hold_slack_ns,0.017643
 context_slice_eco_mend,period_ns,1.12
-context_slice_eco_mend,power_mw,25.344
-context_slice_eco_mend,setup_slack_ns,0.044722
-context_slice_eco_mend,synth_cells,13254
-context_slice_eco_mend,timed_endpoints,17612
-context_slice_eco_mend,wire_length_um,110082
+context_slice_eco_mend,power_mw,25.4029
+context_slice_eco_mend,setup_slack_ns,0.035192
+context_slice_eco_mend,synth_cells,13386
+context_slice_eco_mend,timed_endpoints,17632
+context_slice_eco_mend,wire_length_um,110241
 context_slice_spare,bench_cycles,10985
 context_slice_spare,bench_descriptor_interval,1.55
 context_slice_spare,bench_grant_latency,11
@@ -241,26 +257,34 @@ granule_manager_compact_fix,setup_slack_ns,0.033015
 granule_manager_compact_fix,synth_cells,7323
 granule_manager_compact_fix,timed_endpoints,11276
 granule_manager_compact_fix,wire_length_um,93442.6
-granule_manager_compact_mend,bench_cycles,11070
+granule_manager_compact_mend,bench_cycles,11006
 granule_manager_compact_mend,bench_descriptor_interval,1.55
 granule_manager_compact_mend,bench_grant_latency,11
 granule_manager_compact_mend,bench_single_slice_descriptor_interval,3.1
-granule_manager_compact_mend,bench_single_slice_victim_interval,18.6
-granule_manager_compact_mend,bench_victim_interval,4.72
-granule_manager_compact_mend,bench_workload_end_ns,11797
+granule_manager_compact_mend,bench_single_slice_victim_interval,14.52
+granule_manager_compact_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+granule_manager_compact_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+granule_manager_compact_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+granule_manager_compact_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+granule_manager_compact_mend,bench_slice_flood_victim_interval_seed_1,14.39
+granule_manager_compact_mend,bench_slice_flood_victim_interval_seed_2,14.4
+granule_manager_compact_mend,bench_slice_flood_victim_interval_seed_3,14.45
+granule_manager_compact_mend,bench_slice_flood_victim_interval_seed_4,14.47
+granule_manager_compact_mend,bench_victim_interval,3.66
+granule_manager_compact_mend,bench_workload_end_ns,11817
 granule_manager_compact_mend,bench_workload_start_ns,348
-granule_manager_compact_mend,cell_area_um2,1784.21
-granule_manager_compact_mend,core_area_um2,3533.59
-granule_manager_compact_mend,die_area_um2,10003.4
+granule_manager_compact_mend,cell_area_um2,1783.43
+granule_manager_compact_mend,core_area_um2,3499.29
+granule_manager_compact_mend,die_area_um2,9967.95
 granule_manager_compact_mend,excepted_endpoints,0
 granule_manager_compact_mend,exceptions,2
-granule_manager_compact_mend,hold_slack_ns,0.005926
+granule_manager_compact_mend,hold_slack_ns,0.007752
 granule_manager_compact_mend,period_ns,1.12
-granule_manager_compact_mend,power_mw,62.9001
-granule_manager_compact_mend,setup_slack_ns,0.038107
-granule_manager_compact_mend,synth_cells,7346
-granule_manager_compact_mend,timed_endpoints,11276
-granule_manager_compact_mend,wire_length_um,90161
+granule_manager_compact_mend,power_mw,62.9983
+granule_manager_compact_mend,setup_slack_ns,0.027837
+granule_manager_compact_mend,synth_cells,7153
+granule_manager_compact_mend,timed_endpoints,11224
+granule_manager_compact_mend,wire_length_um,91347.2
 granule_manager_deep,bench_cycles,12991
 granule_manager_deep,bench_descriptor_interval,1.58
 granule_manager_deep,bench_grant_latency,11
@@ -323,26 +347,34 @@ granule_manager_eco_fix,setup_slack_ns,0.029369
 granule_manager_eco_fix,synth_cells,7308
 granule_manager_eco_fix,timed_endpoints,11240
 granule_manager_eco_fix,wire_length_um,99696.7
-granule_manager_eco_mend,bench_cycles,11070
+granule_manager_eco_mend,bench_cycles,11006
 granule_manager_eco_mend,bench_descriptor_interval,1.55
 granule_manager_eco_mend,bench_grant_latency,11
 granule_manager_eco_mend,bench_single_slice_descriptor_interval,3.1
-granule_manager_eco_mend,bench_single_slice_victim_interval,18.6
-granule_manager_eco_mend,bench_victim_interval,4.72
-granule_manager_eco_mend,bench_workload_end_ns,11797
+granule_manager_eco_mend,bench_single_slice_victim_interval,14.52
+granule_manager_eco_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+granule_manager_eco_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+granule_manager_eco_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+granule_manager_eco_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+granule_manager_eco_mend,bench_slice_flood_victim_interval_seed_1,14.39
+granule_manager_eco_mend,bench_slice_flood_victim_interval_seed_2,14.4
+granule_manager_eco_mend,bench_slice_flood_victim_interval_seed_3,14.45
+granule_manager_eco_mend,bench_slice_flood_victim_interval_seed_4,14.47
+granule_manager_eco_mend,bench_victim_interval,3.66
+granule_manager_eco_mend,bench_workload_end_ns,11817
 granule_manager_eco_mend,bench_workload_start_ns,348
-granule_manager_eco_mend,cell_area_um2,1779.82
+granule_manager_eco_mend,cell_area_um2,1746.57
 granule_manager_eco_mend,core_area_um2,3499.29
 granule_manager_eco_mend,die_area_um2,9967.95
 granule_manager_eco_mend,excepted_endpoints,0
 granule_manager_eco_mend,exceptions,2
-granule_manager_eco_mend,hold_slack_ns,0.01282
+granule_manager_eco_mend,hold_slack_ns,0.005452
 granule_manager_eco_mend,period_ns,1.12
-granule_manager_eco_mend,power_mw,62.9087
-granule_manager_eco_mend,setup_slack_ns,0.021489
-granule_manager_eco_mend,synth_cells,7351
-granule_manager_eco_mend,timed_endpoints,11276
-granule_manager_eco_mend,wire_length_um,88391.6
+granule_manager_eco_mend,power_mw,62.9317
+granule_manager_eco_mend,setup_slack_ns,0.055406
+granule_manager_eco_mend,synth_cells,7114
+granule_manager_eco_mend,timed_endpoints,11224
+granule_manager_eco_mend,wire_length_um,90207.1
 granule_manager_metal,bench_cycles,10985
 granule_manager_metal,bench_descriptor_interval,1.55
 granule_manager_metal,bench_grant_latency,11
@@ -485,27 +517,35 @@ sabarmati_ree_compact_fix,setup_slack_ns,0.120609
 sabarmati_ree_compact_fix,synth_cells,3306
 sabarmati_ree_compact_fix,timed_endpoints,7206
 sabarmati_ree_compact_fix,wire_length_um,122233
-sabarmati_ree_compact_mend,bench_cycles,11070
+sabarmati_ree_compact_mend,bench_cycles,11006
 sabarmati_ree_compact_mend,bench_descriptor_interval,1.55
 sabarmati_ree_compact_mend,bench_grant_latency,11
 sabarmati_ree_compact_mend,bench_single_slice_descriptor_interval,3.1
-sabarmati_ree_compact_mend,bench_single_slice_victim_interval,18.6
-sabarmati_ree_compact_mend,bench_victim_interval,4.72
-sabarmati_ree_compact_mend,bench_workload_end_ns,11797
+sabarmati_ree_compact_mend,bench_single_slice_victim_interval,14.52
+sabarmati_ree_compact_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+sabarmati_ree_compact_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+sabarmati_ree_compact_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+sabarmati_ree_compact_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+sabarmati_ree_compact_mend,bench_slice_flood_victim_interval_seed_1,14.39
+sabarmati_ree_compact_mend,bench_slice_flood_victim_interval_seed_2,14.4
+sabarmati_ree_compact_mend,bench_slice_flood_victim_interval_seed_3,14.45
+sabarmati_ree_compact_mend,bench_slice_flood_victim_interval_seed_4,14.47
+sabarmati_ree_compact_mend,bench_victim_interval,3.66
+sabarmati_ree_compact_mend,bench_workload_end_ns,11817
 sabarmati_ree_compact_mend,bench_workload_start_ns,348
 sabarmati_ree_compact_mend,bounding_box_ratio,2
-sabarmati_ree_compact_mend,cell_area_um2,1227.71
+sabarmati_ree_compact_mend,cell_area_um2,1261.39
 sabarmati_ree_compact_mend,core_area_um2,34680.6
 sabarmati_ree_compact_mend,die_area_um2,60468.5
 sabarmati_ree_compact_mend,excepted_endpoints,0
 sabarmati_ree_compact_mend,exceptions,2
-sabarmati_ree_compact_mend,hold_slack_ns,0.015654
+sabarmati_ree_compact_mend,hold_slack_ns,0.016674
 sabarmati_ree_compact_mend,period_ns,1.12
-sabarmati_ree_compact_mend,power_mw,166.242
-sabarmati_ree_compact_mend,setup_slack_ns,0.101659
-sabarmati_ree_compact_mend,synth_cells,3792
-sabarmati_ree_compact_mend,timed_endpoints,7642
-sabarmati_ree_compact_mend,wire_length_um,123734
+sabarmati_ree_compact_mend,power_mw,166.588
+sabarmati_ree_compact_mend,setup_slack_ns,0.128438
+sabarmati_ree_compact_mend,synth_cells,3909
+sabarmati_ree_compact_mend,timed_endpoints,7754
+sabarmati_ree_compact_mend,wire_length_um,125018
 sabarmati_ree_deep,bench_cycles,12991
 sabarmati_ree_deep,bench_descriptor_interval,1.58
 sabarmati_ree_deep,bench_grant_latency,11
@@ -629,3 +669,33 @@ sabarmati_ree_spare,setup_slack_ns,0.07384
 sabarmati_ree_spare,synth_cells,3305
 sabarmati_ree_spare,timed_endpoints,7214
 sabarmati_ree_spare,wire_length_um,136255
+granule_manager_deep_mend,bench_cycles,13492
+granule_manager_deep_mend,bench_descriptor_interval,1.57
+granule_manager_deep_mend,bench_grant_latency,11
+granule_manager_deep_mend,bench_index_conflict_rate,0.068
+granule_manager_deep_mend,bench_single_slice_descriptor_interval,3.11
+granule_manager_deep_mend,bench_single_slice_victim_interval,15.97
+granule_manager_deep_mend,bench_slice_contexts,511
+granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_1,3.07
+granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_2,3.06
+granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_3,3.05
+granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_4,3.04
+granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_1,15.08
+granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_2,15.02
+granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_3,14.96
+granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_4,14.98
+granule_manager_deep_mend,bench_victim_interval,11.44
+granule_manager_deep_mend,bench_workload_end_ns,12522
+granule_manager_deep_mend,bench_workload_start_ns,348
+granule_manager_deep_mend,cell_area_um2,1769.85
+granule_manager_deep_mend,core_area_um2,3499.29
+granule_manager_deep_mend,die_area_um2,9967.95
+granule_manager_deep_mend,excepted_endpoints,0
+granule_manager_deep_mend,exceptions,2
+granule_manager_deep_mend,hold_slack_ns,0.007315
+granule_manager_deep_mend,period_ns,1.12
+granule_manager_deep_mend,power_mw,62.8085
+granule_manager_deep_mend,setup_slack_ns,0.041859
+granule_manager_deep_mend,synth_cells,7120
+granule_manager_deep_mend,timed_endpoints,11210
+granule_manager_deep_mend,wire_length_um,89279.5
