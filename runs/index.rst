@@ -668,3 +668,63 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 2,933 deck markers, all M4.W.3 on nested memory pins
      - the compact outline; pin order held to the release's
      - `Mended eviction path <mend.rst>`_, ``signoff/sabarmati_ree_compact_mend_1_6.txt``
+   * - a9d28de
+     - context_slice, eco_mend
+     - every stage from the mended RTL, GDS, whole sign-off run (second): SIGNOFF PASS, recorded
+     - +35.2 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the release's outline and pins, held by the frozen check
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/context_slice_eco_mend.txt``
+   * - a9d28de
+     - granule_manager, eco_mend
+     - every stage from the mended RTL without the held read, GDS, whole sign-off run (second): SIGNOFF PASS, recorded
+     - +55.4 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the release's outline and pins, 53.6% at the floorplan
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_eco_mend.txt``
+   * - a9d28de
+     - context_slice, compact_mend
+     - every stage from the mended RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +27.9 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the compact slice's outline
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/context_slice_compact_mend.txt``
+   * - a9d28de
+     - granule_manager, compact_mend
+     - every stage from the mended RTL without the held read, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +27.8 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the compact granule manager's, 53.7% at the floorplan
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_compact_mend.txt``
+   * - a9d28de
+     - sabarmati_ree, compact_mend
+     - every stage over the mended partitions' views, merged GDS, whole sign-off run (second): SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded
+     - +128.4 (sign-off)
+     - 0
+     - +16.7 (sign-off)
+     - 
+     - 0 router; 2,689 deck markers, all M4.W.3 on nested memory pins
+     - the compact outline; pin order held to the release's
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/sabarmati_ree_compact_mend.txt``
+   * - 2a77356
+     - granule_manager, deep_mend
+     - every stage from the mended derivative's RTL, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +41.9 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the derivative's outline and pins, 53.4% at the floorplan
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_deep_mend.txt``
