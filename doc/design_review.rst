@@ -414,3 +414,15 @@ Results are those of the mended designs' bench and whole sign-off runs recorded 
      - The mended designs leave the held read out, so a read of 0x07 has plain-read timing and counts every eviction whose record left before it.
      - the evicted run's reads of 0x07, held to a plain read's time and to every eviction whose record had left
      - every answer within its bound on both mended designs; release 1.6's RTL misses 20 of them; the granule manager at 53.6%
+   * - DR30
+     - medium
+     - The derivative's nine-level heap with one insert after each delete holds one slice's intake to 5.06 to 5.32 cycles a descriptor under a flood of new flows (release 1.4: 3.12 to 3.22), and with the second insert turn its saturated single-slice run's victims come every 15.97 cycles against the recorded 15.29.
+     - The derivative takes the second insert turn of the other mended designs, which keeps the intake, and the saturated run's bound stays as a listed miss apart from the design file.
+     - slice_flood in the derivative's single_slice and mend runs; ``bench-deep-mend-saturated``
+     - the flood gives 3.04 to 3.07 cycles a descriptor and 14.96 to 15.08 a victim against 3.11 and 15.29; the saturated run fails at 15.97, listed
+   * - DR31
+     - medium
+     - With two evictions of a slice in flight, a second eviction's cause can be written over the first one's while its record waits, and a slice's busy flag read from another slice's settle window passes the old spacing check, which held pressure victims to at most 22 cycles apart; both survived the tops' mutants.
+     - crowd_edge ends with an age record and a crowding record picked while both are in flight and checks each cause, and the pressure spacing is held to exactly 22 cycles.
+     - crowd_edge and pressure_spacing; planted faults with the cause written over and with the settle window of slice s^2 or s^1
+     - every planted fault caught on every mended design; the compact top catches 27 of 30 mutants
