@@ -260,17 +260,17 @@ stopped for memory and run again.
      - +41.9 / +7.3 ps
      - 27 of 30 mutants
    * - context_slice_deep_mend
-     - not finished when this was written
-     - -
-     - -
+     - stopped unfinished
+     - +33.8 / +17.8 ps (slack check alone)
+     - stopped at 02:37 so that the ECO top's run could finish in the session
    * - sabarmati_ree_deep_mend
      - not run
      - +91.1 / +17.4 ps (slack check alone)
      - the session ended first
    * - granule_manager_1ghz_mend
-     - not finished when this was written
-     - -
-     - -
+     - stopped unfinished
+     - +26.1 / +2.1 ps (slack check alone)
+     - stopped with the derivative's slice run
    * - context_slice_1ghz_mend, sabarmati_ree_1ghz_mend
      - not run
      - +37.4 / +8.5 and +80.4 / +17.6 ps (slack check alone)
@@ -279,8 +279,8 @@ stopped for memory and run again.
 What was not run or is open
 ---------------------------
 
-* The derivative's top and the grade's slice and top had no whole run, and the derivative's slice and the grade's
-  granule manager only as the table gives.
+* The derivative's slice and top and the grade's three levels have no whole run that finished; the derivative's
+  slice run and the grade's granule manager run were stopped unfinished for the ECO top's.
 * Both finished mended tops are OPEN on the nested memories' M4.W.3 tool row.
 * The grade's and the derivative's slices miss the plan's 54% at the floorplan, and the derivative's saturated
   single-slice run misses its recorded 15.29 cycles a victim (15.97); both listed.
