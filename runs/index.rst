@@ -728,3 +728,13 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router, 0 deck markers
      - the derivative's outline and pins, 53.4% at the floorplan
      - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_deep_mend.txt``
+   * - a9d28de
+     - sabarmati_ree, eco_mend
+     - every stage over the mended partitions' views, merged GDS, whole sign-off run (second): SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded
+     - +145.6 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 
+     - 0 router; 3,778 deck markers, all M4.W.3 on nested memory pins
+     - the release's outline and pins, held by the frozen check
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/sabarmati_ree_eco_mend.txt``

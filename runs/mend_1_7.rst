@@ -240,9 +240,9 @@ stopped for memory and run again.
      - +55.4 / +5.5 ps
      - second run; 29 of 30 mutants
    * - sabarmati_ree_eco_mend
-     - unfinished at the session's end
-     - +145.6 / +13.1 ps (its slack check)
-     - every check up to the mutants and DRC passed, IR 1.57% and 1.36%; mutants at 8 of about 50 runs at 02:47
+     - SIGNOFF OPEN on the M4.W.3 tool row
+     - +145.6 / +13.1 ps
+     - 27 of 30 and 20 of 20 mutants, coverage 99.3% and 99.4%, IR 1.57% and 1.36%, 3,778 markers
    * - context_slice_compact_mend
      - SIGNOFF PASS
      - +27.9 / +17.1 ps
@@ -281,8 +281,7 @@ What was not run or is open
 
 * The derivative's slice and top and the grade's three levels have no whole run that finished; the derivative's
   slice run and the grade's granule manager run were stopped unfinished for the ECO top's.
-* The ECO top's whole run had not finished, so its mutants and DRC are not known; the compact top is OPEN on the
-  nested memories' M4.W.3 tool row.
+* Both mended tops are OPEN on the nested memories' M4.W.3 tool row.
 * The grade's and the derivative's slices miss the plan's 54% at the floorplan, and the derivative's saturated
   single-slice run misses its recorded 15.29 cycles a victim (15.97); both listed.
 * No CI run of this commit was made in the session; its time is estimated from release 1.6's (103 minutes) and

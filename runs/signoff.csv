@@ -609,26 +609,34 @@ sabarmati_ree_eco_fix,setup_slack_ns,0.125552
 sabarmati_ree_eco_fix,synth_cells,3305
 sabarmati_ree_eco_fix,timed_endpoints,7178
 sabarmati_ree_eco_fix,wire_length_um,136199
-sabarmati_ree_eco_mend,bench_cycles,11070
+sabarmati_ree_eco_mend,bench_cycles,11006
 sabarmati_ree_eco_mend,bench_descriptor_interval,1.55
 sabarmati_ree_eco_mend,bench_grant_latency,11
 sabarmati_ree_eco_mend,bench_single_slice_descriptor_interval,3.1
-sabarmati_ree_eco_mend,bench_single_slice_victim_interval,18.6
-sabarmati_ree_eco_mend,bench_victim_interval,4.72
-sabarmati_ree_eco_mend,bench_workload_end_ns,11797
+sabarmati_ree_eco_mend,bench_single_slice_victim_interval,14.52
+sabarmati_ree_eco_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+sabarmati_ree_eco_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+sabarmati_ree_eco_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+sabarmati_ree_eco_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+sabarmati_ree_eco_mend,bench_slice_flood_victim_interval_seed_1,14.39
+sabarmati_ree_eco_mend,bench_slice_flood_victim_interval_seed_2,14.4
+sabarmati_ree_eco_mend,bench_slice_flood_victim_interval_seed_3,14.45
+sabarmati_ree_eco_mend,bench_slice_flood_victim_interval_seed_4,14.47
+sabarmati_ree_eco_mend,bench_victim_interval,3.66
+sabarmati_ree_eco_mend,bench_workload_end_ns,11817
 sabarmati_ree_eco_mend,bench_workload_start_ns,348
-sabarmati_ree_eco_mend,cell_area_um2,1221.24
+sabarmati_ree_eco_mend,cell_area_um2,1273.83
 sabarmati_ree_eco_mend,core_area_um2,65057.1
 sabarmati_ree_eco_mend,die_area_um2,67417.9
 sabarmati_ree_eco_mend,excepted_endpoints,0
 sabarmati_ree_eco_mend,exceptions,2
-sabarmati_ree_eco_mend,hold_slack_ns,0.018974
+sabarmati_ree_eco_mend,hold_slack_ns,0.013108
 sabarmati_ree_eco_mend,period_ns,1.12
-sabarmati_ree_eco_mend,power_mw,166.213
-sabarmati_ree_eco_mend,setup_slack_ns,0.138311
-sabarmati_ree_eco_mend,synth_cells,3804
-sabarmati_ree_eco_mend,timed_endpoints,7650
-sabarmati_ree_eco_mend,wire_length_um,137499
+sabarmati_ree_eco_mend,power_mw,166.461
+sabarmati_ree_eco_mend,setup_slack_ns,0.145563
+sabarmati_ree_eco_mend,synth_cells,3895
+sabarmati_ree_eco_mend,timed_endpoints,7760
+sabarmati_ree_eco_mend,wire_length_um,139144
 sabarmati_ree_metal,bench_cycles,10985
 sabarmati_ree_metal,bench_descriptor_interval,1.55
 sabarmati_ree_metal,bench_grant_latency,11
