@@ -129,18 +129,6 @@ bench-deep-mend: $(deep_mend_fixed_list)
 	echo "bench-deep-mend: $(words $(deep_mend_json_runs)) runs in $$(echo $$total | awk '{ printf "%.1f", $$1 / 1000 }') s on one core"; \
 	exit $$failed
 
-# the saturated single-slice run held to the derivative's recorded 15.29 cycles a victim, apart from the design
-# file: the mended derivative's heap takes a second insert after a delete while six or more wait, which keeps
-# one slice's intake under a flood of new flows, and this run's victims come slower (a listed miss, see
-# runs/mend_1_7.rst). The target fails when the run does
-.PHONY: bench-deep-mend-saturated
-bench-deep-mend-saturated: $(deep_mend_fixed_list)
-	@rm -rf $(deep_mend_bench_dir)/saturated && mkdir -p $(deep_mend_bench_dir)/saturated
-	@run=single_slice,saturated_bound; \
-	  $(call deep_mend_run,$(deep_mend_fixed_list),$(deep_mend_bench_dir)/saturated,$(deep_mend_cpu)); \
-	  grep '^FIGURE single_slice' $$log | sed 's/^FIGURE /bench-deep-mend-saturated /'; \
-	  echo "bench-deep-mend-saturated: $$verdict$${first:+ ($$first)}"; [ "$$verdict" = pass ]
-
 # the new runs on the derivative's RTL with the mended bench must each fail by a check of the bench
 bench-deep-mend-on-released: $(deep_mend_on_released_list)
 	@rm -rf $(deep_mend_bench_dir)/on-released && mkdir -p $(deep_mend_bench_dir)/on-released
@@ -182,6 +170,12 @@ $(eval $(call deep_mend_fault,cause_two_unused,$(deep_mend_status),s/if (evict_p
 $(eval $(call deep_mend_fault,settle_index_bit_one,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 2] != '0)/,pressure_spacing))
 $(eval $(call deep_mend_fault,second_eviction_lost,$(deep_mend_select),s/assign ready\[s\] = .*;/assign ready[s] = !outstanding[s];/,slice_flood))
 $(eval $(call deep_mend_fault,settle_index_bit_zero,$(deep_mend_select),s/assign busy\[s\] = outstanding\[s\] | (settle\[s\] != '0)/assign busy[s] = outstanding[s] | (settle[s ^ 1] != '0)/,pressure_spacing))
+
+# the heap's insert turns: one insert after every delete, and release 1.7's rule, whose second turn also goes
+# within 64 entries of a full heap
+deep_mend_heap := slice/heap.sv
+$(eval $(call deep_mend_fault,insert_turns_one,$(deep_mend_heap),s/insert_turns <= (insert_count >= TRACK_COUNT_W'(6) && size < NODE_W'(SECOND_TURN_SIZE)) ? 2'd2 : 2'd1;/insert_turns <= 2'd1;/,single_slice))
+$(eval $(call deep_mend_fault,second_turn_near_full,$(deep_mend_heap),s/TRACK_COUNT_W'(6) && size < NODE_W'(SECOND_TURN_SIZE)/TRACK_COUNT_W'(6)/,single_slice))
 
 # the fault that the ports cannot show, as for the other mended designs: the tick takes one step more than the
 # rule allows when a hold begins, so a key stands one tick past the timeout until its eviction, and the ports

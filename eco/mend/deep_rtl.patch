@@ -66,7 +66,7 @@ diff -ruN a/rtl/slice/heap.sv b/rtl/slice/heap.sv
  
    always_comb begin
      matched_node = '0;
-@@ -151,12 +152,27 @@
+@@ -151,12 +152,30 @@
    end
  
    assign delete_allowed = delete_root ? !(size == '0 && insert_valid) : !queued_release;
@@ -81,12 +81,15 @@ diff -ruN a/rtl/slice/heap.sv b/rtl/slice/heap.sv
 +  // an insert that waited through a delete goes next, so a run of deletes cannot hold a queued key back for
 +  // long, which bounds how old a key can be when it first reaches the root
 +  // with the queue near full, two inserts go after each delete, which keeps room for the fragments that the
-+  // queue holds back
++  // queue holds back. Within 64 entries of a full heap one insert goes, since a second would only bring the
++  // slice nearer to full while the eviction that makes room waits
++  localparam int SECOND_TURN_SIZE = 448;
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      insert_turns <= '0;
 +    end else if (delete_accept && insert_valid) begin
-+      insert_turns <= (insert_count >= TRACK_COUNT_W'(6)) ? 2'd2 : 2'd1;
++      insert_turns <= (insert_count >= TRACK_COUNT_W'(6) && size < NODE_W'(SECOND_TURN_SIZE)) ? 2'd2 : 2'd1;
 +    end else if (insert_start && insert_turns != '0) begin
 +      insert_turns <= insert_turns - 2'd1;
 +    end
