@@ -416,10 +416,11 @@ Results are those of the mended designs' bench and whole sign-off runs recorded 
      - every answer within its bound on both mended designs; release 1.6's RTL misses 20 of them; the granule manager at 53.6%
    * - DR30
      - medium
-     - The derivative's nine-level heap with one insert after each delete holds one slice's intake to 5.06 to 5.32 cycles a descriptor under a flood of new flows (release 1.4: 3.12 to 3.22), and with the second insert turn its saturated single-slice run's victims come every 15.97 cycles against the recorded 15.29.
-     - The derivative takes the second insert turn of the other mended designs, which keeps the intake, and the saturated run's bound stays as a listed miss apart from the design file.
-     - slice_flood in the derivative's single_slice and mend runs; ``bench-deep-mend-saturated``
-     - the flood gives 3.04 to 3.07 cycles a descriptor and 14.96 to 15.08 a victim against 3.11 and 15.29; the saturated run fails at 15.97, listed
+     - The derivative's saturated single-slice run drives the slice past its reset crowd level of 480, next to a full heap, where a second insert after each delete fills the slice toward 511 while the crowding eviction waits: its victims come every 15.97 cycles against the recorded 15.29.
+       With one insert after each delete, the nine-level heap instead holds one slice's intake to 5.06 to 5.32 cycles a descriptor under a flood of new flows (release 1.4: 3.12 to 3.22).
+     - The derivative's heap takes the second insert turn only while it holds fewer than 448 entries.
+     - single_slice, held to 15.29 cycles a victim, with the four flood draws and two draws that flood a slice already holding hundreds of contexts; planted faults with one insert turn and with the second turn also near a full heap
+     - 15.21 cycles a victim; the floods give 3.04 to 3.07 cycles a descriptor and 14.96 to 15.08 a victim, the refills 3.06 and 15.00 to 15.04, against release 1.4's 3.12 to 3.35 and 15.10 to 15.17; both faults are caught
    * - DR31
      - medium
      - With two evictions of a slice in flight, a second eviction's cause can be written over the first one's while its record waits, and a slice's busy flag read from another slice's settle window passes the old spacing check, which held pressure victims to at most 22 cycles apart; both survived the tops' mutants.

@@ -425,7 +425,7 @@ By the cycle in which the record leaves the slice, the free count includes the c
 An eviction has no bound on its time from the decision to its record at the port.
 It waits for the grants of its context's fragments that have been looked up, which wait for the buffer manager's credits, and its record waits for ``stat_ready``.
 While an eviction is pending, its slice looks up no release, so at most one release of the slice goes ahead of it.
-With no record waiting for a buffer-manager credit and ``stat_ready`` high, the record of an eviction started with none of its slice in flight is at the port within 188 cycles of the decision, and a second eviction's within 188 cycles of the first one's record.
+With no record waiting for a buffer-manager credit, ``stat_ready`` high and the granule manager's grant lanes and link banks taking the slice's requests as they arrive, the record of an eviction started with none of its slice in flight is at the port within 379 cycles of the decision, and a second eviction's within 375 cycles of the first one's record.
 A release of a live flow does the same, without a record.
 A release that names no live flow does nothing.
 A release is handled in descriptor order, so every fragment of its flow taken before it is granted, refused or linked first, and the chain returned includes them.
@@ -718,7 +718,7 @@ Deep-context derivative
 Release 1.4 is a derivative whose slices hold up to 511 contexts each.
 It has the ports, pins, streams, budgets and function of specification 1.2, with the differences below.
 Everything not named here is as in the sections above, except that release 1.4 keeps the eviction path of the releases before the mend, whose faults the README lists; the mended derivative (``deep_mend``) follows sections "Eviction" and "Per-source ceiling" as they stand.
-Its heap has nine levels, and the eviction's bound of 188 cycles in section "Eviction" is derived for eight.
+Its heap has nine levels, each heap operation counts 29 cycles, and in the mended derivative the record is at the port within 391 cycles of the decision, and a second eviction's within 387 cycles of the first one's record, under the conditions of section "Eviction".
 
 Flow hash and refusals
 ~~~~~~~~~~~~~~~~~~~~~~

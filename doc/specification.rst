@@ -1109,8 +1109,12 @@ Mended derivative
 ~~~~~~~~~~~~~~~~~
 
 The mended derivative (``deep_mend``) carries the whole mend of section `Mended eviction path`_ in its own copies of the grant pipeline, heap, context slice, top logic and status logic, on the derivative's frozen outlines and pins and under its limits.
-Its heap takes two inserts after a delete while six or more wait, as the other mended designs' heaps do.
+Its heap takes two inserts after a delete while six or more wait and it holds fewer than 448 entries, and one insert after a delete otherwise.
+Within 64 entries of a full heap a second insert would only bring the slice nearer to full while the crowding eviction that makes room waits, which is where the saturated single-slice run stands, past the reset crowd level of 480.
+A flood of new flows in one slice keeps the heap below about 410 entries, where one insert a delete would let the heap grow only as fast as it is evicted and hold back the slice's intake.
 With nine level steps a heap operation takes at most 11 cycles of steps and 18 of position writes, so by the count of the context slice's section "Heap" a key reaches the root within 464 cycles, and no live key is older than the larger of the timeout and 4,095 + 2 + 467 = 4,564 ticks.
+By the count of section `Second eviction of a slice`_ with 29 cycles an operation, an eviction's record is at the port within 3 + 24 + 11 x 29 + 19 + 26 = 391 cycles of the decision, and a second eviction's within 387 cycles of the first one's record.
+The count keeps two insert turns, which the heap gives below 448 entries.
 
 Count of evicted contexts
 -------------------------
@@ -1292,6 +1296,14 @@ The slice reports its next root in the cycle after the splice's acceptance, with
 A full insert queue holds back every fragment at the lookup, refused ones included, and one slice's evictions now take more of its heap.
 With six or more inserts queued, two inserts therefore go after each delete, which still puts at most one delete ahead of each insert, as section "Heap" counts.
 The single-slice figures under `Results`_ are those of the mended designs with both changes.
+
+The bound of *Sabarmati-REE interface*, section "Eviction", on an eviction's time is counted from the cycle of victim select's pick register.
+The slice's pin register and the victim unit's start take 3 cycles, and a release looked up in that time goes ahead of the eviction.
+A release's delete waits while its index is still in the insert queue, so the release can wait for the heap operation under way (an earlier release's delete, up to 23 more cycles), for up to 8 queued inserts with its own, and then for its own delete and two insert turns, 11 heap operations of at most 28 cycles each.
+From its delete's acceptance the eviction takes 19 cycles to its record at the port (the table read and the drain of a grant in flight, the splice, the lane's take, the credit's return and the status logic), and up to 26 more behind 8 queued links, three other lanes' splices and three other slices' records.
+That gives 3 + 23 + 11 x 28 + 19 + 26 = 379 cycles.
+A second eviction is picked at least 4 cycles before the first record reaches the port, and the same chain follows, so its record comes within 375 cycles of the first one's.
+The count takes the slice's last grant and links as served on arrival, since the grant lanes' arbitration among slices and the free-list controller's turns at the link banks have no bound of their own.
 
 Results
 -------
