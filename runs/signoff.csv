@@ -707,3 +707,87 @@ granule_manager_deep_mend,setup_slack_ns,0.041859
 granule_manager_deep_mend,synth_cells,7120
 granule_manager_deep_mend,timed_endpoints,11210
 granule_manager_deep_mend,wire_length_um,89279.5
+context_slice_1ghz_mend,bench_cycles,11006
+context_slice_1ghz_mend,bench_descriptor_interval,1.55
+context_slice_1ghz_mend,bench_grant_latency,11
+context_slice_1ghz_mend,bench_single_slice_descriptor_interval,3.1
+context_slice_1ghz_mend,bench_single_slice_victim_interval,14.52
+context_slice_1ghz_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+context_slice_1ghz_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+context_slice_1ghz_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+context_slice_1ghz_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+context_slice_1ghz_mend,bench_slice_flood_victim_interval_seed_1,14.39
+context_slice_1ghz_mend,bench_slice_flood_victim_interval_seed_2,14.4
+context_slice_1ghz_mend,bench_slice_flood_victim_interval_seed_3,14.45
+context_slice_1ghz_mend,bench_slice_flood_victim_interval_seed_4,14.47
+context_slice_1ghz_mend,bench_victim_interval,3.66
+context_slice_1ghz_mend,bench_workload_end_ns,10551
+context_slice_1ghz_mend,bench_workload_start_ns,311
+context_slice_1ghz_mend,cell_area_um2,3016.08
+context_slice_1ghz_mend,core_area_um2,5687.34
+context_slice_1ghz_mend,die_area_um2,6367.81
+context_slice_1ghz_mend,excepted_endpoints,0
+context_slice_1ghz_mend,exceptions,2
+context_slice_1ghz_mend,hold_slack_ns,0.008481
+context_slice_1ghz_mend,period_ns,1
+context_slice_1ghz_mend,power_mw,28.4419
+context_slice_1ghz_mend,setup_slack_ns,0.03744
+context_slice_1ghz_mend,synth_cells,13833
+context_slice_1ghz_mend,timed_endpoints,17574
+context_slice_1ghz_mend,wire_length_um,109894
+granule_manager_1ghz_mend,bench_cycles,11006
+granule_manager_1ghz_mend,bench_descriptor_interval,1.55
+granule_manager_1ghz_mend,bench_grant_latency,11
+granule_manager_1ghz_mend,bench_single_slice_descriptor_interval,3.1
+granule_manager_1ghz_mend,bench_single_slice_victim_interval,14.52
+granule_manager_1ghz_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+granule_manager_1ghz_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+granule_manager_1ghz_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+granule_manager_1ghz_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+granule_manager_1ghz_mend,bench_slice_flood_victim_interval_seed_1,14.39
+granule_manager_1ghz_mend,bench_slice_flood_victim_interval_seed_2,14.4
+granule_manager_1ghz_mend,bench_slice_flood_victim_interval_seed_3,14.45
+granule_manager_1ghz_mend,bench_slice_flood_victim_interval_seed_4,14.47
+granule_manager_1ghz_mend,bench_victim_interval,3.66
+granule_manager_1ghz_mend,bench_workload_end_ns,10551
+granule_manager_1ghz_mend,bench_workload_start_ns,311
+granule_manager_1ghz_mend,cell_area_um2,1770.71
+granule_manager_1ghz_mend,core_area_um2,3499.29
+granule_manager_1ghz_mend,die_area_um2,9967.95
+granule_manager_1ghz_mend,excepted_endpoints,0
+granule_manager_1ghz_mend,exceptions,2
+granule_manager_1ghz_mend,hold_slack_ns,0.002091
+granule_manager_1ghz_mend,period_ns,1
+granule_manager_1ghz_mend,power_mw,70.3619
+granule_manager_1ghz_mend,setup_slack_ns,0.026094
+granule_manager_1ghz_mend,synth_cells,7153
+granule_manager_1ghz_mend,timed_endpoints,11188
+granule_manager_1ghz_mend,wire_length_um,89471.1
+sabarmati_ree_1ghz_mend,bench_cycles,11006
+sabarmati_ree_1ghz_mend,bench_descriptor_interval,1.55
+sabarmati_ree_1ghz_mend,bench_grant_latency,11
+sabarmati_ree_1ghz_mend,bench_single_slice_descriptor_interval,3.1
+sabarmati_ree_1ghz_mend,bench_single_slice_victim_interval,14.52
+sabarmati_ree_1ghz_mend,bench_slice_flood_descriptor_interval_seed_1,3.04
+sabarmati_ree_1ghz_mend,bench_slice_flood_descriptor_interval_seed_2,3.03
+sabarmati_ree_1ghz_mend,bench_slice_flood_descriptor_interval_seed_3,3.04
+sabarmati_ree_1ghz_mend,bench_slice_flood_descriptor_interval_seed_4,3.05
+sabarmati_ree_1ghz_mend,bench_slice_flood_victim_interval_seed_1,14.39
+sabarmati_ree_1ghz_mend,bench_slice_flood_victim_interval_seed_2,14.4
+sabarmati_ree_1ghz_mend,bench_slice_flood_victim_interval_seed_3,14.45
+sabarmati_ree_1ghz_mend,bench_slice_flood_victim_interval_seed_4,14.47
+sabarmati_ree_1ghz_mend,bench_victim_interval,3.66
+sabarmati_ree_1ghz_mend,bench_workload_end_ns,10551
+sabarmati_ree_1ghz_mend,bench_workload_start_ns,311
+sabarmati_ree_1ghz_mend,cell_area_um2,1191.35
+sabarmati_ree_1ghz_mend,core_area_um2,65057.1
+sabarmati_ree_1ghz_mend,die_area_um2,67417.9
+sabarmati_ree_1ghz_mend,excepted_endpoints,0
+sabarmati_ree_1ghz_mend,exceptions,2
+sabarmati_ree_1ghz_mend,hold_slack_ns,0.01756
+sabarmati_ree_1ghz_mend,period_ns,1
+sabarmati_ree_1ghz_mend,power_mw,186.369
+sabarmati_ree_1ghz_mend,setup_slack_ns,0.080446
+sabarmati_ree_1ghz_mend,synth_cells,3916
+sabarmati_ree_1ghz_mend,timed_endpoints,7726
+sabarmati_ree_1ghz_mend,wire_length_um,135092
