@@ -82,7 +82,8 @@ endif
 
 # bench runs of the mended derivative and of the derivative's RTL, on the copies and file lists above
 
-.PHONY: bench-deep-mend bench-deep-mend-on-released bench-deep-mend-faults
+.PHONY: bench-deep-mend bench-deep-mend-on-released bench-deep-mend-faults bench-deep-mend-reset-flood \
+  deep-mend-turn-rules
 
 ifeq ($(VARIANT),deep_mend)
 
@@ -209,6 +210,43 @@ bench-deep-mend-faults: $(deep_mend_fixed_list)
 	$(foreach fault,$(deep_mend_faults),$(call deep_mend_fault_run,$(fault))) \
 	echo "bench-deep-mend-faults: $$caught of $$total caught$${unseen:+, not seen at the ports:$$unseen}$${missed:+, missed:$$missed}"; \
 	[ -z "$$missed" ]
+
+# the flood of new flows into slice 0 at the reset crowd level, on the mended RTL and on the derivative's RTL with
+# the mended bench, compared draw by draw. It fails on the source as built, a listed miss, and stays out of the
+# design file and CI
+deep_mend_reset_flood_dir := $(deep_mend_bench_dir)/reset-flood
+
+bench-deep-mend-reset-flood: $(deep_mend_fixed_list) $(deep_mend_on_released_list)
+	@rm -rf $(deep_mend_reset_flood_dir) && mkdir -p $(deep_mend_reset_flood_dir)/mended $(deep_mend_reset_flood_dir)/derivative
+	@run=slice_reset_flood; \
+	  $(call deep_mend_run,$(deep_mend_fixed_list),$(deep_mend_reset_flood_dir)/mended,$(deep_mend_cpu)); \
+	  echo "bench-deep-mend-reset-flood: mended RTL $$verdict$${first:+, first: $$first}"; \
+	  $(call deep_mend_run,$(deep_mend_on_released_list),$(deep_mend_reset_flood_dir)/derivative,$(deep_mend_cpu)); \
+	  echo "bench-deep-mend-reset-flood: the derivative's RTL $$verdict"; \
+	  $(PYTHON) eco/mend/flood_figures.py compare --mended $(deep_mend_reset_flood_dir)/mended/slice_reset_flood.log \
+	    --released $(deep_mend_reset_flood_dir)/derivative/slice_reset_flood.log --draws 4 --limit 3.11
+
+# the heap's insert turn rules of eco/mend/turn_rules.py, each on a copy of the mended RTL, and the derivative's
+# RTL, in the saturated single-slice run and the flood at the reset crowd level; the table goes to
+# runs/deep_mend_turn_rules.txt. The study is outside the build and CI
+deep_mend_turn_dir := $(deep_mend_bench_dir)/turn-rules
+deep_mend_turn_rules = $(shell $(PYTHON) eco/mend/turn_rules.py --list | cut -f 1)
+
+deep-mend-turn-rules: $(deep_mend_fixed_list) $(deep_mend_on_released_list)
+	@rm -rf $(deep_mend_turn_dir) && mkdir -p $(deep_mend_turn_dir)/derivative
+	@for rule in $(deep_mend_turn_rules); do \
+	  $(PYTHON) eco/mend/turn_rules.py --rtl $(deep_mend_src)/rtl --out $(deep_mend_turn_dir)/$$rule $$rule || exit 1; \
+	  sed 's#^$(deep_mend_src)/rtl/#$(deep_mend_turn_dir)/'$$rule'/rtl/#' $(deep_mend_fixed_list) \
+	    > $(deep_mend_turn_dir)/$$rule/files.f; done
+	@cp $(deep_mend_on_released_list) $(deep_mend_turn_dir)/derivative/files.f
+	@core=0; for rule in derivative $(deep_mend_turn_rules); do \
+	  ( for run in single_slice slice_reset_flood; do \
+	      $(call deep_mend_run,$(deep_mend_turn_dir)/$$rule/files.f,$(deep_mend_turn_dir)/$$rule,$$core); \
+	      echo "deep-mend-turn-rules $$rule $$run: $$verdict"; done ) & \
+	  core=$$(( (core + 1) % 4 )); [ $$core -ne 0 ] || wait; done; wait
+	@$(PYTHON) eco/mend/flood_figures.py study --folder $(deep_mend_turn_dir) --draws 4 \
+	  derivative $(deep_mend_turn_rules) > $(deep_mend_turn_dir)/table.txt; status=$$?; \
+	  cat $(deep_mend_turn_dir)/table.txt; cp $(deep_mend_turn_dir)/table.txt runs/deep_mend_turn_rules.txt; exit $$status
 
 endif
 
