@@ -420,10 +420,16 @@ Results are those of the mended designs' bench and whole sign-off runs recorded 
        With one insert after each delete, the nine-level heap instead holds one slice's intake to 5.06 to 5.32 cycles a descriptor under a flood of new flows (release 1.4: 3.12 to 3.22).
      - The derivative's heap takes the second insert turn only while it holds fewer than 448 entries.
      - single_slice, held to 15.29 cycles a victim, with the four flood draws and two draws that flood a slice already holding hundreds of contexts; planted faults with one insert turn and with the second turn also near a full heap
-     - 15.21 cycles a victim; the floods give 3.04 to 3.07 cycles a descriptor and 14.96 to 15.08 a victim, the refills 3.06 and 15.00 to 15.04, against release 1.4's 3.12 to 3.35 and 15.10 to 15.17; both faults are caught
+     - 15.21 cycles a victim; the floods give 3.04 to 3.07 cycles a descriptor and 14.96 to 15.08 a victim, the refills 3.06 and 15.00 to 15.04, against release 1.4's 3.12 to 3.35 and 15.10 to 15.17; both faults are caught; at the reset crowd level the rule holds back one slice's intake (DR32)
    * - DR31
      - medium
      - With two evictions of a slice in flight, a second eviction's cause can be written over the first one's while its record waits, and a slice's busy flag read from another slice's settle window passes the old spacing check, which held pressure victims to at most 22 cycles apart; both survived the tops' mutants.
      - crowd_edge ends with an age record and a crowding record picked while both are in flight and checks each cause, and the pressure spacing is held to exactly 22 cycles.
      - crowd_edge and pressure_spacing; planted faults with the cause written over and with the settle window of slice s^2 or s^1
      - every planted fault caught on every mended design; the compact top catches 27 of 30 mutants
+   * - DR32
+     - medium
+     - At the reset crowd level of 480 a flood of new flows in one slice holds the derivative's heap at about 481 entries, past the 448 of DR30's rule, so one insert goes after each delete and the full insert queue holds back fragments that an index conflict would refuse: the slice takes a descriptor every 4.54 to 6.65 cycles, where release 1.4's derivative takes one every 3.00.
+     - None; open. Seven other turn rules were run in place of the size term, and none keeps both the saturated run's 15.29 cycles a victim and this flood's 3.00 cycles a descriptor (``runs/deep_mend_turn_rules.txt``).
+     - slice_reset_flood, four draws, compared draw by draw with release 1.4's RTL (``bench-deep-mend-reset-flood``, outside the design file and CI)
+     - fails on the source as built: 5.94, 6.65, 4.54 and 4.87 cycles a descriptor against 3.00 on each draw

@@ -1110,8 +1110,10 @@ Mended derivative
 
 The mended derivative (``deep_mend``) carries the whole mend of section `Mended eviction path`_ in its own copies of the grant pipeline, heap, context slice, top logic and status logic, on the derivative's frozen outlines and pins and under its limits.
 Its heap takes two inserts after a delete while six or more wait and it holds fewer than 448 entries, and one insert after a delete otherwise.
-Within 64 entries of a full heap a second insert would only bring the slice nearer to full while the crowding eviction that makes room waits, which is where the saturated single-slice run stands, past the reset crowd level of 480.
-A flood of new flows in one slice keeps the heap below about 410 entries, where one insert a delete would let the heap grow only as fast as it is evicted and hold back the slice's intake.
+Within 64 entries of a full heap a second insert would only bring the slice nearer to full while the crowding eviction that makes room waits, which is where the saturated single-slice run stands, past the reset crowd level of 480: its victims come every 15.21 cycles against the derivative's recorded 15.29.
+At a crowd level of 16, and after a prefill at 160, a flood of new flows in one slice keeps the heap below 448 entries, where two inserts a delete keep the slice's intake at 3.04 to 3.07 cycles a descriptor.
+At the reset crowd level the same flood holds the heap at about 481 entries: one insert goes after each delete, the insert queue stays full, and it holds back at the lookup the fragments that an index conflict would refuse, so the slice takes a descriptor every 4.54 to 6.65 cycles where release 1.4's derivative takes one every 3.00 (four draws of keys; a miss).
+The heap can take in more of such a flood only with inserts ahead of its deletes, which slows the saturated run's victims in the same way: of the rules tried in place of the size term, those that take the flood at 3.01 to 3.02 cycles give 15.53 to 15.97 cycles a victim, and the one that keeps 15.28 takes the flood at 3.08 to 3.15 (``runs/deep_mend_turn_rules.txt``).
 With nine level steps a heap operation takes at most 11 cycles of steps and 18 of position writes, so by the count of the context slice's section "Heap" a key reaches the root within 464 cycles, and no live key is older than the larger of the timeout and 4,095 + 2 + 467 = 4,564 ticks.
 By the count of section `Second eviction of a slice`_ with 29 cycles an operation, an eviction's record is at the port within 3 + 24 + 11 x 29 + 19 + 26 = 391 cycles of the decision, and a second eviction's within 387 cycles of the first one's record.
 The count keeps two insert turns, which the heap gives below 448 entries.

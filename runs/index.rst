@@ -727,7 +727,7 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 
      - 0 router, 0 deck markers
      - the derivative's outline and pins, 53.4% at the floorplan
-     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_deep_mend.txt``
+     - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/granule_manager_deep_mend_1_7.txt``
    * - a9d28de
      - sabarmati_ree, eco_mend
      - every stage over the mended partitions' views, merged GDS, whole sign-off run (second): SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded
@@ -738,3 +738,93 @@ Placement rows use ideal clocks, and later rows propagated clocks with extracted
      - 0 router; 3,778 deck markers, all M4.W.3 on nested memory pins
      - the release's outline and pins, held by the frozen check
      - `Mended designs, release 1.7 <mend_1_7.rst>`_, ``signoff/sabarmati_ree_eco_mend.txt``
+   * - 75da876
+     - context_slice, 1ghz_mend
+     - the grade's layout of eco_mend's source, whole sign-off run: SIGNOFF PASS, recorded
+     - +37.4 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the grade's outline and pins; 54.5% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/context_slice_1ghz_mend.txt``
+   * - 75da876
+     - granule_manager, 1ghz_mend
+     - the grade's layout of eco_mend's source, whole sign-off run: SIGNOFF PASS, recorded
+     - +26.1 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the grade's outline and pins, 53.7% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/granule_manager_1ghz_mend.txt``
+   * - 75da876
+     - sabarmati_ree, 1ghz_mend
+     - the grade's top over its mended partitions, merged GDS, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded
+     - +80.4 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 
+     - 0 router; 3,892 deck markers, all M4.W.3 on nested memory pins
+     - the grade's outline and pins, held by the grade's pins check
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/sabarmati_ree_1ghz_mend.txt``
+   * - 35f281c
+     - context_slice, deep_mend
+     - every stage from the derivative's RTL with the heap's turn rule of 1.8, GDS, whole sign-off run: SIGNOFF PASS, recorded
+     - +31.6 (sign-off)
+     - 0
+     - +15.7 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the derivative's outline and pins; 54.2% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, the excerpt of 407b724's run, the same
+   * - 35f281c
+     - granule_manager, deep_mend
+     - the layout of 2a77356 (unchanged inputs), whole sign-off run: SIGNOFF PASS, recorded
+     - +41.9 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the derivative's outline and pins, 53.4% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, the excerpt of 407b724's run, the same
+   * - 35f281c
+     - sabarmati_ree, deep_mend
+     - every stage over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded
+     - +123.2 (sign-off)
+     - 0
+     - +16.5 (sign-off)
+     - 
+     - 0 router; 3,621 deck markers, all M4.W.3 on nested memory pins
+     - the derivative's outline and pins, abstracts byte for byte
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, the excerpt of 407b724's run, the same
+   * - 407b724
+     - context_slice, deep_mend
+     - every stage from an empty build folder, the RTL of 35f281c, GDS, whole sign-off run: SIGNOFF PASS, recorded, the same layout and figures as 35f281c's
+     - +31.6 (sign-off)
+     - 0
+     - +15.7 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the derivative's outline and pins; 54.2% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/context_slice_deep_mend.txt``
+   * - 407b724
+     - granule_manager, deep_mend
+     - every stage from an empty build folder, whole sign-off run: SIGNOFF PASS, recorded, the same figures as 35f281c's
+     - +41.9 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 
+     - 0 router, 0 deck markers
+     - the derivative's outline and pins, 53.4% at the floorplan
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/granule_manager_deep_mend.txt``
+   * - 407b724
+     - sabarmati_ree, deep_mend
+     - every stage from an empty build folder over the mended partitions' views, merged GDS, whole sign-off run: SIGNOFF OPEN on the M4.W.3 tool row, 27 of 30 mutants, recorded, the same figures as 35f281c's
+     - +123.2 (sign-off)
+     - 0
+     - +16.5 (sign-off)
+     - 
+     - 0 router; 3,621 deck markers, all M4.W.3 on nested memory pins
+     - the derivative's outline and pins, abstracts byte for byte
+     - `Mended derivative and grade, release 1.8 <mend_1_8.rst>`_, ``signoff/sabarmati_ree_deep_mend.txt``

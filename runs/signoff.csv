@@ -682,7 +682,7 @@ granule_manager_deep_mend,bench_descriptor_interval,1.57
 granule_manager_deep_mend,bench_grant_latency,11
 granule_manager_deep_mend,bench_index_conflict_rate,0.068
 granule_manager_deep_mend,bench_single_slice_descriptor_interval,3.11
-granule_manager_deep_mend,bench_single_slice_victim_interval,15.97
+granule_manager_deep_mend,bench_single_slice_victim_interval,15.21
 granule_manager_deep_mend,bench_slice_contexts,511
 granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_1,3.07
 granule_manager_deep_mend,bench_slice_flood_descriptor_interval_seed_2,3.06
@@ -692,6 +692,10 @@ granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_1,15.08
 granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_2,15.02
 granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_3,14.96
 granule_manager_deep_mend,bench_slice_flood_victim_interval_seed_4,14.98
+granule_manager_deep_mend,bench_slice_refill_descriptor_interval_seed_5,3.06
+granule_manager_deep_mend,bench_slice_refill_descriptor_interval_seed_6,3.06
+granule_manager_deep_mend,bench_slice_refill_victim_interval_seed_5,15
+granule_manager_deep_mend,bench_slice_refill_victim_interval_seed_6,15.04
 granule_manager_deep_mend,bench_victim_interval,11.44
 granule_manager_deep_mend,bench_workload_end_ns,12522
 granule_manager_deep_mend,bench_workload_start_ns,348
@@ -791,3 +795,72 @@ sabarmati_ree_1ghz_mend,setup_slack_ns,0.080446
 sabarmati_ree_1ghz_mend,synth_cells,3916
 sabarmati_ree_1ghz_mend,timed_endpoints,7726
 sabarmati_ree_1ghz_mend,wire_length_um,135092
+context_slice_deep_mend,bench_cycles,13492
+context_slice_deep_mend,bench_descriptor_interval,1.57
+context_slice_deep_mend,bench_grant_latency,11
+context_slice_deep_mend,bench_index_conflict_rate,0.068
+context_slice_deep_mend,bench_single_slice_descriptor_interval,3.11
+context_slice_deep_mend,bench_single_slice_victim_interval,15.21
+context_slice_deep_mend,bench_slice_contexts,511
+context_slice_deep_mend,bench_slice_flood_descriptor_interval_seed_1,3.07
+context_slice_deep_mend,bench_slice_flood_descriptor_interval_seed_2,3.06
+context_slice_deep_mend,bench_slice_flood_descriptor_interval_seed_3,3.05
+context_slice_deep_mend,bench_slice_flood_descriptor_interval_seed_4,3.04
+context_slice_deep_mend,bench_slice_flood_victim_interval_seed_1,15.08
+context_slice_deep_mend,bench_slice_flood_victim_interval_seed_2,15.02
+context_slice_deep_mend,bench_slice_flood_victim_interval_seed_3,14.96
+context_slice_deep_mend,bench_slice_flood_victim_interval_seed_4,14.98
+context_slice_deep_mend,bench_slice_refill_descriptor_interval_seed_5,3.06
+context_slice_deep_mend,bench_slice_refill_descriptor_interval_seed_6,3.06
+context_slice_deep_mend,bench_slice_refill_victim_interval_seed_5,15
+context_slice_deep_mend,bench_slice_refill_victim_interval_seed_6,15.04
+context_slice_deep_mend,bench_victim_interval,11.44
+context_slice_deep_mend,bench_workload_end_ns,12522
+context_slice_deep_mend,bench_workload_start_ns,348
+context_slice_deep_mend,cell_area_um2,4341.62
+context_slice_deep_mend,core_area_um2,8674.81
+context_slice_deep_mend,die_area_um2,9513.45
+context_slice_deep_mend,excepted_endpoints,0
+context_slice_deep_mend,exceptions,2
+context_slice_deep_mend,hold_slack_ns,0.015674
+context_slice_deep_mend,period_ns,1.12
+context_slice_deep_mend,power_mw,31.1812
+context_slice_deep_mend,setup_slack_ns,0.031627
+context_slice_deep_mend,synth_cells,19012
+context_slice_deep_mend,timed_endpoints,25754
+context_slice_deep_mend,wire_length_um,170079
+sabarmati_ree_deep_mend,bench_cycles,13492
+sabarmati_ree_deep_mend,bench_descriptor_interval,1.57
+sabarmati_ree_deep_mend,bench_grant_latency,11
+sabarmati_ree_deep_mend,bench_index_conflict_rate,0.068
+sabarmati_ree_deep_mend,bench_single_slice_descriptor_interval,3.11
+sabarmati_ree_deep_mend,bench_single_slice_victim_interval,15.21
+sabarmati_ree_deep_mend,bench_slice_contexts,511
+sabarmati_ree_deep_mend,bench_slice_flood_descriptor_interval_seed_1,3.07
+sabarmati_ree_deep_mend,bench_slice_flood_descriptor_interval_seed_2,3.06
+sabarmati_ree_deep_mend,bench_slice_flood_descriptor_interval_seed_3,3.05
+sabarmati_ree_deep_mend,bench_slice_flood_descriptor_interval_seed_4,3.04
+sabarmati_ree_deep_mend,bench_slice_flood_victim_interval_seed_1,15.08
+sabarmati_ree_deep_mend,bench_slice_flood_victim_interval_seed_2,15.02
+sabarmati_ree_deep_mend,bench_slice_flood_victim_interval_seed_3,14.96
+sabarmati_ree_deep_mend,bench_slice_flood_victim_interval_seed_4,14.98
+sabarmati_ree_deep_mend,bench_slice_refill_descriptor_interval_seed_5,3.06
+sabarmati_ree_deep_mend,bench_slice_refill_descriptor_interval_seed_6,3.06
+sabarmati_ree_deep_mend,bench_slice_refill_victim_interval_seed_5,15
+sabarmati_ree_deep_mend,bench_slice_refill_victim_interval_seed_6,15.04
+sabarmati_ree_deep_mend,bench_victim_interval,11.44
+sabarmati_ree_deep_mend,bench_workload_end_ns,12522
+sabarmati_ree_deep_mend,bench_workload_start_ns,348
+sabarmati_ree_deep_mend,bounding_box_ratio,2
+sabarmati_ree_deep_mend,cell_area_um2,1333.84
+sabarmati_ree_deep_mend,core_area_um2,43054.4
+sabarmati_ree_deep_mend,die_area_um2,77696.8
+sabarmati_ree_deep_mend,excepted_endpoints,0
+sabarmati_ree_deep_mend,exceptions,2
+sabarmati_ree_deep_mend,hold_slack_ns,0.016538
+sabarmati_ree_deep_mend,period_ns,1.12
+sabarmati_ree_deep_mend,power_mw,189.452
+sabarmati_ree_deep_mend,setup_slack_ns,0.123232
+sabarmati_ree_deep_mend,synth_cells,4008
+sabarmati_ree_deep_mend,timed_endpoints,7912
+sabarmati_ree_deep_mend,wire_length_um,148252
